@@ -146,3 +146,86 @@ proc scan_stitch {block flops in_bus out_bus chain_count {record ""}} {
   }
   return $lengths
 }
+
+# Reorder each chain after the clock tree so that neighbours share a clock
+# net. Chain ends stay where they are. Flops of one clock net follow each
+# other in their old order, and the nets come in the order of their mean
+# old position. Links between flops on different branches of the tree need
+# hold buffers, so this keeps those links few.
+proc scan_reorder {block record new_record} {
+  set chains [dict create]
+  set file [open $record]
+  foreach line [split [string trim [read $file]] \n] {
+    set space [string first " " $line]
+    set name [string range $line [expr {$space + 1}] end]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "scan record names $name, which is not in the block"
+    }
+    dict lappend chains [string range $line 0 [expr {$space - 1}]] $inst
+  }
+  close $file
+
+  set lines {}
+  dict for {k chain} $chains {
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    set groups [dict create]
+    set index 0
+    foreach inst [lrange $chain 1 end-1] {
+      incr index
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
+    }
+    set ordered {}
+    dict for {net members} $groups {
+      set sum 0
+      foreach member $members {
+        incr sum [lindex $member 0]
+      }
+      lappend ordered [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    set new_chain [list $first]
+    foreach group [lsort -real -index 0 $ordered] {
+      foreach member [lindex $group 1] {
+        lappend new_chain [lindex $member 1]
+      }
+    }
+    lappend new_chain $last
+
+    set previous [[$first findITerm QN] getNet]
+    foreach inst [lrange $new_chain 1 end] {
+      set pin [$inst findITerm SI]
+      $pin disconnect
+      $pin connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    foreach inst $new_chain {
+      lappend lines "$k [$inst getName]"
+    }
+  }
+
+  # Buffers left driving nothing
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![string match BUF* [$master getName]]} continue
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+
+  set file [open $new_record w]
+  puts $file [join $lines \n]
+  close $file
+  return $removed
+}

@@ -5,3 +5,9 @@ create_clock -name clk -period 1066.7 [get_ports clk]
 # Test mode and scan enable stay free, so that timing repair sees the paths
 # of every mode at once, the scan shift paths among them.
 source flow/xp/common.sdc
+
+# Scan enable and test mode are constant in func and bist, and shift runs
+# at 10 ns, where signoff's shift mode times them. Their setup at the core
+# period would only size the clock gates' test-enable paths for nothing,
+# while their hold is still repaired here.
+set_false_path -setup -from [get_ports {scan_en test_mode}]

@@ -13,3 +13,27 @@ set scan_chains 8
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
+set clock_min_layer M4
+
+# Clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+
+# SRAM clock lead over the register leaves, which covers the SRAM's 50 ps
+# input hold at the fast corner without hold buffers.
+set sram_clock_lead 60.0
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_tap_delay 18.0
+set sram_clock_reach 120.0
+set sram_clock_tries 8
+
+# Repair margins in ps
+set setup_margin 5
+set hold_margin 8
+set hold_buffer_percent 40
+
+# Routing
+set routing_threads 8
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

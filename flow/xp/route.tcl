@@ -1,0 +1,25 @@
+# Crosspoint partition detailed route and fill
+
+set build_dir [expr {[info exists ::env(XP_BUILD_DIR)] ? $::env(XP_BUILD_DIR) : "build/xp"}]
+
+read_db $build_dir/5_1_grt.odb
+source flow/common/platform.tcl
+source flow/xp/settings.tcl
+set_thread_count $routing_threads
+
+# Detailed route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $clock_min_layer-$max_routing_layer
+file mkdir $build_dir/reports
+detailed_route \
+  -output_drc $build_dir/reports/5_2_route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+write_db $build_dir/5_2_route.odb
+
+# Fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build_dir/5_3_fill.odb
