@@ -603,8 +603,12 @@ synchronous resets everywhere except in the reset synchronisers, which are
 bypassed in test mode. The flow swaps flops to scan flops with its own odb
 script, because ``scan_replace`` crashes on this kit.
 
-Each crosspoint has 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, stitched
-after synthesis and tied low in the RTL. The top joins them through each row,
+Each crosspoint has 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, tied
+low in the RTL. The flow stitches them by location after global placement,
+each chain in a vertical strip of the partition. After the clock tree each
+chain is reordered so that flops on one clock net follow each other, with the
+chain's first and last flop kept. A link between two branches of the tree
+needs hold buffers, and the reorder keeps such links few. The top joins them through each row,
 so chain ``i`` (0 to 7) runs through nodes 0 to 3 and chain ``8 + i`` through
 nodes 4 to 7. Chains 16 to 18 hold the top's own ``clk`` registers and chain 19
 its ``pclk`` registers. That gives 20 chains at the top, all on the west edge.

@@ -13,13 +13,10 @@ XP_RTL      := $(wildcard rtl/xp/*.sv) $(wildcard rtl/common/*.sv)
 XP_SDC      := flow/xp/flow.sdc flow/xp/common.sdc
 XP_LAYOUT   := flow/common/platform.tcl flow/common/scan.tcl flow/xp/settings.tcl
 
-XP_VIEWS    := $(XP_BUILD)/views/xp.lef $(XP_BUILD)/views/xp_slow.lib \
-               $(XP_BUILD)/views/xp_typical.lib $(XP_BUILD)/views/xp_fast.lib
-
 XP_TIME      = /usr/bin/time -f '$@: %e s, peak %M KB' -a -o $(XP_BUILD)/run_times.txt
 XP_OPENROAD  = $(XP_TIME) openroad -threads $(XP_THREADS) -exit
 
-.PHONY: xp-synth xp-floorplan xp-place xp-gpl xp-cts xp-grt xp-route xp-final xp-gds xp-views xp check-floorplan check-floorplan-selftest
+.PHONY: xp-synth xp-floorplan xp-place xp-gpl xp-cts xp-grt xp-route xp-fill xp-eco xp-final xp-gds xp check-floorplan check-floorplan-selftest
 
 xp-synth: $(XP_BUILD)/1_synth.odb
 xp-floorplan: $(XP_BUILD)/2_floorplan.odb
@@ -27,11 +24,12 @@ xp-place: $(XP_BUILD)/3_place.odb
 xp-gpl: xp-place
 xp-cts: $(XP_BUILD)/4_cts.odb
 xp-grt: $(XP_BUILD)/5_1_grt.odb
-xp-route: $(XP_BUILD)/5_3_fill.odb
+xp-route: $(XP_BUILD)/5_2_route.odb
+xp-fill: $(XP_BUILD)/5_3_fill.odb
+xp-eco: $(XP_BUILD)/5_4_eco.odb
 xp-final: $(XP_BUILD)/final.odb
 xp-gds: $(XP_BUILD)/final.gds
-xp-views: $(XP_VIEWS)
-xp: xp-gds xp-views
+xp: xp-gds
 
 # Synthesis in the stock flow
 $(XP_BUILD)/1_synth.odb: $(XP_RTL) flow/xp/config.mk flow/xp/flow.sdc
@@ -61,9 +59,19 @@ $(XP_BUILD)/5_1_grt.odb: $(XP_BUILD)/4_cts.odb flow/xp/grt.tcl $(XP_LAYOUT) $(XP
 	$(XP_OPENROAD) flow/xp/grt.tcl > $(XP_BUILD)/5_1_grt.log 2>&1 \
 	  || { tail -20 $(XP_BUILD)/5_1_grt.log; exit 1; }
 
-$(XP_BUILD)/5_3_fill.odb: $(XP_BUILD)/5_1_grt.odb flow/xp/route.tcl $(XP_LAYOUT)
+$(XP_BUILD)/5_2_route.odb: $(XP_BUILD)/5_1_grt.odb flow/xp/route.tcl $(XP_LAYOUT)
 	$(XP_OPENROAD) flow/xp/route.tcl > $(XP_BUILD)/5_2_route.log 2>&1 \
 	  || { tail -20 $(XP_BUILD)/5_2_route.log; exit 1; }
+
+$(XP_BUILD)/5_3_fill.odb: $(XP_BUILD)/5_2_route.odb flow/xp/fill.tcl $(XP_LAYOUT)
+	$(XP_OPENROAD) flow/xp/fill.tcl > $(XP_BUILD)/5_3_fill.log 2>&1 \
+	  || { tail -20 $(XP_BUILD)/5_3_fill.log; exit 1; }
+
+# Timing ECO on the routed database. It is not in the chain to the final
+# database yet: its detailed route of the rerouted nets has not converged.
+$(XP_BUILD)/5_4_eco.odb: $(XP_BUILD)/5_3_fill.odb flow/xp/eco.tcl $(XP_LAYOUT) $(XP_SDC)
+	$(XP_OPENROAD) flow/xp/eco.tcl > $(XP_BUILD)/5_4_eco.log 2>&1 \
+	  || { tail -20 $(XP_BUILD)/5_4_eco.log; exit 1; }
 
 $(XP_BUILD)/final.odb: $(XP_BUILD)/5_3_fill.odb flow/xp/final.tcl $(XP_LAYOUT) $(XP_SDC)
 	$(XP_OPENROAD) flow/xp/final.tcl > $(XP_BUILD)/6_final.log 2>&1 \
@@ -80,15 +88,6 @@ $(XP_BUILD)/final.gds: $(XP_BUILD)/final.odb
 	  do-gds > $(XP_BUILD)/6_gds.log 2>&1 \
 	  || { tail -20 $(XP_BUILD)/6_gds.log; exit 1; }
 	cp $(XP_RESULTS)/6_final.gds $@
-
-# Abstract and timing views for the top, one corner per session
-$(XP_BUILD)/views/xp.lef $(XP_BUILD)/views/xp_slow.lib &: $(XP_BUILD)/final.odb flow/xp/views.tcl $(XP_SDC)
-	VIEW_CORNER=slow $(XP_OPENROAD) flow/xp/views.tcl > $(XP_BUILD)/views_slow.log 2>&1 \
-	  || { tail -20 $(XP_BUILD)/views_slow.log; exit 1; }
-
-$(XP_BUILD)/views/xp_typical.lib $(XP_BUILD)/views/xp_fast.lib: $(XP_BUILD)/views/xp_%.lib: $(XP_BUILD)/final.odb flow/xp/views.tcl $(XP_SDC)
-	VIEW_CORNER=$* $(XP_OPENROAD) flow/xp/views.tcl > $(XP_BUILD)/views_$*.log 2>&1 \
-	  || { tail -20 $(XP_BUILD)/views_$*.log; exit 1; }
 
 # Floorplan and scan check
 XP_CHECK = openroad -python -exit scripts/check_floorplan.py --floorplan $(XP_BUILD)/2_floorplan.odb

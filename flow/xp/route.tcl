@@ -1,4 +1,4 @@
-# Crosspoint partition detailed route and fill
+# Crosspoint partition detailed route
 
 set build_dir [expr {[info exists ::env(XP_BUILD_DIR)] ? $::env(XP_BUILD_DIR) : "build/xp"}]
 
@@ -16,10 +16,3 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose 1
 write_db $build_dir/5_2_route.odb
-
-# Fill
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-write_db $build_dir/5_3_fill.odb

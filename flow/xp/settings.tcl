@@ -36,4 +36,14 @@ set hold_buffer_percent 40
 
 # Routing
 set routing_threads 8
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+
+# ECO on the routed database. Hold in the flat design reads a few ps worse
+# than in the partition alone, so the partition keeps that much hold margin.
+set eco_setup_margin 2
+set eco_hold_margin 6

@@ -1,0 +1,73 @@
+xp routing
+==========
+
+The partition was routed from the clock tree of run 6 in
+``runs/xp_clock_tree.rst`` by ``make xp``: ``flow/xp/grt.tcl`` (global route
+and repair on its parasitics, 6 threads), ``flow/xp/route.tcl`` (detailed
+route, 8 threads) and ``flow/xp/fill.tcl``.
+
+Global route
+------------
+
+No layer overflowed, so detailed routing started from this result::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              392838        204204           51.98%             0 /  0 /  0
+   M3              677142        346049           51.10%             0 /  0 /  0
+   M4              520258        222055           42.68%             0 /  0 /  0
+   M5              566942        211188           37.25%             0 /  0 /  0
+   M6              419935         95186           22.67%             0 /  0 /  0
+
+Repair on global-route parasitics left setup at -3.8 ps (one endpoint) and
+hold at -0.8 ps, at 57% utilisation.
+
+Detailed route
+--------------
+
+The router needed six passes and 88 minutes on 8 threads (10 h 47 min of CPU,
+17.8 GB peak). Most of the first pass's markers were M2 end-of-line keep-outs
+(7,773) and M2 and M3 spacing and shorts, all of which later passes removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Markers
+     - 25,694
+     - 4,516
+     - 3,823
+     - 145
+     - 15
+     - 0
+
+The routed block has 625,667 µm of signal wire and 647,739 vias. Fill needs
+fillers of every flavour: with LVT fillers alone ``filler_placement`` stopped
+on ``No fillers found for RVTN`` (DPL-0050), since each flavour's rows take
+only their own implant.
+
+Timing on extracted parasitics
+------------------------------
+
+The first timing ECO run read its slack before any parasitics reached the
+timer: ``extract_parasitics`` annotates nothing by itself
+(``report_parasitic_annotation`` found 50,868 unannotated drivers), so the
+run repaired a hold miss of -41 ps that existed only without wires. Its
+incremental global route then stopped on GRT-0116. The ECO, the final stage
+and the partition views now write the SPEF and read it back for each corner.
+With the parasitics read, the routed block before the ECO stands at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup WNS at SS
+     - +6.3 ps
+   * - Hold WNS, worse of SS and FF
+     - -0.1 ps (one endpoint, ``u_port_v.pair_high[60]`` at FF)
