@@ -67,13 +67,12 @@ $(XP_BUILD)/5_3_fill.odb: $(XP_BUILD)/5_2_route.odb flow/xp/fill.tcl $(XP_LAYOUT
 	$(XP_OPENROAD) flow/xp/fill.tcl > $(XP_BUILD)/5_3_fill.log 2>&1 \
 	  || { tail -20 $(XP_BUILD)/5_3_fill.log; exit 1; }
 
-# Timing ECO on the routed database. It is not in the chain to the final
-# database yet: its detailed route of the rerouted nets has not converged.
+# Timing ECO on the routed database
 $(XP_BUILD)/5_4_eco.odb: $(XP_BUILD)/5_3_fill.odb flow/xp/eco.tcl $(XP_LAYOUT) $(XP_SDC)
 	$(XP_OPENROAD) flow/xp/eco.tcl > $(XP_BUILD)/5_4_eco.log 2>&1 \
 	  || { tail -20 $(XP_BUILD)/5_4_eco.log; exit 1; }
 
-$(XP_BUILD)/final.odb: $(XP_BUILD)/5_3_fill.odb flow/xp/final.tcl $(XP_LAYOUT) $(XP_SDC)
+$(XP_BUILD)/final.odb: $(XP_BUILD)/5_4_eco.odb flow/xp/final.tcl $(XP_LAYOUT) $(XP_SDC)
 	$(XP_OPENROAD) flow/xp/final.tcl > $(XP_BUILD)/6_final.log 2>&1 \
 	  || { tail -20 $(XP_BUILD)/6_final.log; exit 1; }
 

@@ -71,3 +71,20 @@ With the parasitics read, the routed block before the ECO stands at:
      - +6.3 ps
    * - Hold WNS, worse of SS and FF
      - -0.1 ps (one endpoint, ``u_port_v.pair_high[60]`` at FF)
+
+Timing ECO
+----------
+
+The first ECO (``flow/xp/eco.tcl`` in its first form) repaired on the
+extracted parasitics, rerouted the touched nets with an incremental global
+route and ran the detailed router. It added 24 buffers for 19 slew misses and
+110 hold buffers, and 671 nets lost their wires. The detailed router then ran
+clean for the first fifth of the block and jumped to 1,068,034 markers at 30%
+of its first pass, the same as in an earlier try that kept every net's old
+guides. Both runs were stopped, and the cause is not found yet.
+
+The ECO now changes only threshold flavours, which share footprints and pin
+shapes, so no wire moves: the drivers of nets over the slew limit and the
+cells of setup paths within 12 ps go to SLVT, and the launching flop of a
+hold miss goes to RVT where the setup paths through it keep 12 ps. Fill is
+placed again around the swapped cells.

@@ -5,109 +5,130 @@ set build_dir [expr {[info exists ::env(XP_BUILD_DIR)] ? $::env(XP_BUILD_DIR) : 
 read_db $build_dir/5_3_fill.odb
 source flow/common/platform.tcl
 source flow/xp/settings.tcl
-set_thread_count $routing_threads
 set ::clock_tree_built 1
 read_sdc flow/xp/flow.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $clock_min_layer-$max_routing_layer
+set db [ord::get_db]
 
 # Parasitics of the routed wires
 # The extractor annotates nothing in the timer by itself, so its SPEF is
 # read back for each corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_fill.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_3_fill.spef
+proc read_parasitics {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
-report_parasitic_annotation
+define_process_corner -ext_model_index 0 X
+read_parasitics $build_dir/5_3_fill.spef
 puts "ECO: before"
 report_worst_slack -max
 report_worst_slack -min
-report_tns -max
-report_tns -min
 
-# Nothing to repair
-# A detailed route of the whole block takes longer than the rest of the
-# stage, so the database passes unchanged when timing is already met.
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-set slew_misses [sta::max_slew_violation_count]
-if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin * 1e-12 && $slew_misses == 0} {
-  puts "ECO: nothing to repair"
-  write_db $build_dir/5_4_eco.odb
-  exit
-}
-
-# Pin positions of every signal net, to find the nets that the repair touches
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+# Cells are only swapped between threshold flavours, which share one
+# footprint and pin shapes, so no wire moves. Rerouting nets on this
+# database did not converge (runs/xp_route.rst).
+proc swap_flavour {inst flavour} {
+  set master [$inst getMaster]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem old]} {
+    return 0
   }
-  return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before [$net getName] [net_pins $net]
+  if {$old eq $flavour} {
+    return 0
+  }
+  set new [[ord::get_db] findMaster $stem$flavour]
+  if {$new eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $new
+  puts "ECO: [$inst getName] [$master getName] -> [$new getName]"
+  return 1
 }
 
-# Repair
+proc path_insts {path} {
+  set insts {}
+  foreach pin [get_property $path points] {
+    set pin [get_property $pin pin]
+    if {[get_property $pin is_port]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst ne "NULL" && [lsearch -exact $insts $inst] < 0} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# Slew: the driver of each net with a pin over its limit goes to SLVT,
+# the fastest flavour
+set swapped 0
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set drivers {}
+foreach line [split $report \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    error "ECO: no pin $name from the slew report"
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {$inst ne "NULL" && [lsearch -exact $drivers $inst] < 0} {
+      lappend drivers $inst
+    }
+  }
+}
+foreach inst $drivers {
+  incr swapped [swap_flavour $inst SL]
+}
+puts "ECO: [llength $drivers] drivers of nets over the slew limit"
+
+# Setup: the cells of each failing path go to SLVT
+for {set round 0} {$round < 3} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
+    -group_path_count 50 -endpoint_path_count 1]
+  if {[llength $paths] == 0} break
+  foreach path $paths {
+    foreach inst [path_insts $path] {
+      incr swapped [swap_flavour $inst SL]
+    }
+  }
+}
+
+# Hold: the launching flop goes to RVT, the slowest flavour, where the
+# setup paths through it keep their margin
+for {set round 0} {$round < 3} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1]
+  if {[llength $paths] == 0} break
+  foreach path $paths {
+    set start [lindex [path_insts $path] 0]
+    if {$start eq "" || [string match *_R [[$start getMaster] getName]]} continue
+    set old [[$start getMaster] getName]
+    if {![swap_flavour $start R]} continue
+    incr swapped
+    set through [find_timing_paths -path_delay max -through [get_pins [$start getName]/*] -group_path_count 1]
+    if {[llength $through] && [get_property [lindex $through 0] slack] < $eco_setup_margin} {
+      $start swapMaster [[ord::get_db] findMaster $old]
+      puts "ECO: [$start getName] back to $old, setup through it would drop below the margin"
+      incr swapped -1
+    }
+  }
+}
+puts "ECO: $swapped cells swapped"
+
+# Fill next to a swapped cell must match its implant, so fill is placed
+# again around the new flavours.
 remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
-detailed_placement
-
-# Wires of the nets whose pins changed or moved are taken out, and the
-# router puts them back.
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
-}
-puts "ECO: $touched nets rerouted"
-# Global routing restored from the old guides stopped with GRT-0116 in the
-# first ECO run. The detailed router settles what is left, and the routing
-# check judges the result.
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $build_dir/reports/5_4_congestion.rpt
-
-# Every net keeps its guides from the first global route, and the detailed
-# router reroutes any net that has guides. Only the rerouted nets keep them.
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-  }
-}
-detailed_route \
-  -output_drc $build_dir/reports/5_4_eco_drc.rpt \
-  -verbose 1
-
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Parasitics after the ECO
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_4_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_4_eco.spef
-}
-report_parasitic_annotation
 puts "ECO: after"
+report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

@@ -2,7 +2,7 @@
 
 set build_dir [expr {[info exists ::env(XP_BUILD_DIR)] ? $::env(XP_BUILD_DIR) : "build/xp"}]
 
-read_db $build_dir/5_3_fill.odb
+read_db $build_dir/5_4_eco.odb
 source flow/common/platform.tcl
 source flow/xp/settings.tcl
 set ::clock_tree_built 1

@@ -43,7 +43,7 @@ foreach flavour {L R SL} {
   }
 }
 
-# ECO on the routed database. Hold in the flat design reads a few ps worse
-# than in the partition alone, so the partition keeps that much hold margin.
-set eco_setup_margin 2
+# ECO on the routed database. Sign-off read some input paths up to 9 ps
+# worse than the flow's own extraction, so the setup margin covers that.
+set eco_setup_margin 12
 set eco_hold_margin 6
