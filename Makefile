@@ -14,6 +14,7 @@ all: xp-place mesh-place
 
 include flow/xp.mk
 include flow/mesh.mk
+include flow/reports.mk
 
 # CI: the function checks and the flow run side by side
 test:
@@ -46,9 +47,20 @@ picture: xp-place mesh-place
 	openroad -python -exit scripts/layout_picture.py $(BUILD)/xp/3_place.odb doc/images/xp_placed.png 320
 	openroad -python -exit scripts/layout_picture.py $(BUILD)/mesh/place.odb doc/images/mesh_placed.png 640
 
-signoff: xp-place mesh-place
-	$(SIGNOFF) run signoff/xp.toml -j $(JOBS)
-	$(SIGNOFF) run signoff/mesh.toml -j $(JOBS)
+# Both levels to GDS, the whole sign-off of each, then the project's own
+# scripts. Every step runs even when an earlier one fails, and the target
+# fails if any of them did.
+signoff: xp mesh-final sram-lib
+	@status=0; \
+	$(SIGNOFF) run signoff/xp.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/mesh.toml -j $(JOBS) || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) scan-sim-selftest || status=1; \
+	$(MAKE) xsim || status=1; \
+	$(MAKE) xsim-selftest || status=1; \
+	$(MAKE) reports || status=1; \
+	$(MAKE) reports-selftest || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/xp $(BUILD)/mesh $(BUILD)/signoff $(BUILD)/model
