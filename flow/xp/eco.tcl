@@ -12,19 +12,12 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Parasitics of the routed wires
-# The extractor annotates nothing in the timer by itself, so its SPEF is
-# read back for each corner.
-proc read_parasitics {spef} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+# Parasitics of the routed wires, extracted by the fill stage. Extraction
+# in this session would drop the router's patches from the database.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_3_fill.spef
 }
-define_process_corner -ext_model_index 0 X
-read_parasitics $build_dir/5_3_fill.spef
+report_parasitic_annotation
 puts "ECO: before"
 report_worst_slack -max
 report_worst_slack -min

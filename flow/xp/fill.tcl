@@ -12,3 +12,9 @@ global_connect
 check_placement -verbose
 
 write_db $build_dir/5_3_fill.odb
+
+# Parasitics for the ECO. They are extracted only after the database is
+# written, because extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_fill.spef
