@@ -14,6 +14,7 @@ all: xp-place mesh-place
 
 include flow/xp.mk
 include flow/mesh.mk
+include flow/sim.mk
 include flow/reports.mk
 
 # CI: the function checks and the flow run side by side
@@ -29,10 +30,10 @@ bench:
 	$(SIGNOFF) run signoff/xp.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/xp.bench
 	$(SIGNOFF) run signoff/mesh.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/mesh.bench
 
-# Bench and mutants at both levels
+# Bench, mutants and coverage at both levels
 function:
-	$(SIGNOFF) run signoff/xp.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/xp.function
-	$(SIGNOFF) run signoff/mesh.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/mesh.function
+	$(SIGNOFF) run signoff/xp.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/xp.function
+	$(SIGNOFF) run signoff/mesh.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/mesh.function
 
 # Constraints and taps: the placed partition, and the top's synthesised netlist
 early: xp-place mesh-synth mesh-views

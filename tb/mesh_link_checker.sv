@@ -229,7 +229,9 @@ module mesh_link_checker
       int buffer = (class_index == CLASS_DAT) ? MESH_LINE_CREDITS : MESH_NARROW_CREDITS;
       bit starts = partner_valid[class_index] && (class_index != CLASS_DAT || partner_beat == 0);
       int vc = int'(partner_vc[class_index]);
-      if (starts) begin
+      if (starts && partner_avail[class_index][vc] == 0 && overflow_unchecked[PORT] > 0) begin
+        overflow_unchecked[PORT]--;
+      end else if (starts) begin
         assert (partner_avail[class_index][vc] > 0)
         else bench_error($sformatf("%s: bench partner sent %s on VC%0d without credit", link,
                                    class_name(class_index), vc));

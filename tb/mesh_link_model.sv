@@ -225,6 +225,14 @@ module mesh_link_model
       logic [51:0] flit;
       int vc = -1;
       next_valid[class_index] = 1'b0;
+      if (class_index == CLASS_REQ && mesh_ready_q && overflow_destination[PORT] >= 0) begin
+        next_valid[class_index] = 1'b1;
+        next_vc[class_index] = 1'b0;
+        next_flit[class_index] = 148'(new_narrow_flit(class_index, overflow_destination[PORT]));
+        overflow_destination[PORT] = -1;
+        overflow_unchecked[PORT]++;
+        continue;
+      end
       if (mesh_ready_q && narrow_count[PORT][class_index] != 0) begin
         vc = pick_vc(class_index, next_narrow_vc(PORT, class_index));
       end

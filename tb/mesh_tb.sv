@@ -444,6 +444,24 @@ module mesh_tb;
     core_reset_window = 1'b0;
   endtask
 
+  // core reset of an idle mesh, timed from the release to every link ready
+  task automatic timed_core_reset(output int waited);
+    core_reset_window = 1'b1;
+    rst_n = 1'b0;
+    cycles(CORE_RESET_MIN_CYCLES);
+    if (!no_link_ready()) begin
+      bench_error("timed core reset: tx_ready still high on some link");
+    end
+    rst_n = 1'b1;
+    waited = 0;
+    while (!all_links_ready() && waited < 20) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(8);
+    core_reset_window = 1'b0;
+  endtask
+
   // presetn falls and rises on pclk edges, and pready must stay low in between
   task automatic apb_reset(int length, bit access_first);
     @(posedge pclk);
@@ -813,6 +831,8 @@ module mesh_tb;
 
   task automatic test_resets();
     logic [31:0] data;
+    int normal_release;
+    int test_release;
     power_on();
 
     // core reset alone, minimum length, registers keep their values
@@ -887,6 +907,22 @@ module mesh_tb;
     cycles(300);
     quiesce_and_check("resets");
     expect_error_flags(32'h0, "ERROR at the end");
+
+    // Test mode bypasses the core synchroniser, so the links come up two
+    // cycles sooner. The mesh must be idle, because test mode also opens
+    // every clock gate.
+    timed_core_reset(normal_release);
+    test_mode = 1'b1;
+    timed_core_reset(test_release);
+    test_mode = 1'b0;
+    if (test_release != normal_release - 2) begin
+      bench_error($sformatf("links ready %0d cycles after a core reset in test mode, %0d without", test_release,
+                            normal_release));
+    end
+    core_reset(CORE_RESET_MIN_CYCLES);
+    all_to_all(30);
+    cycles(200);
+    quiesce_and_check("after test mode");
   endtask
 
   // each partner reset alone, and all partners released after the mesh
@@ -1348,6 +1384,29 @@ module mesh_tb;
     quiesce_and_check("traffic after one credit too many");
     clear_error_flags();
     expect_error_flags(32'h0, "ERROR after the clear");
+
+    // A request into a full buffer (rule 10). Agent 1 stops returning credits,
+    // so agent 0's VC0 requests back up into its own input, and one flit more
+    // is sent once its credits are gone. The buffer is undefined until the core
+    // reset, which also clears the flag.
+    hold_credits[1] = 1'b1;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 32; index++) begin
+      send_narrow(0, CLASS_REQ, 1, 0);
+    end
+    cycles(150);
+    if (partner_credits[0][CLASS_REQ][0] != 0 || narrow_count[0][CLASS_REQ] == 0) begin
+      bench_error($sformatf("agent0 still holds %0d request credits on VC0 with %0d flits waiting",
+                            partner_credits[0][CLASS_REQ][0], narrow_count[0][CLASS_REQ]));
+    end
+    expect_error_flags(32'h0, "ERROR with a full request buffer");
+    overflow_destination[0] = 1;
+    cycles(4);
+    expect_error_flags(32'h1 << ERROR_CREDIT_LSB, "ERROR after a flit into a full buffer");
+    hold_credits[1] = 1'b0;
+    core_reset(CORE_RESET_MIN_CYCLES);
+    expect_error_flags(32'h0, "ERROR after the core reset");
+    quiesce_and_check("after a flit into a full buffer");
   endtask
 
   // illegal codes and U-turns are dropped at entry with their credits returned

@@ -27,6 +27,11 @@ package mesh_tb_pkg;
   bit extra_credit [NUM_PORTS];
   bit header_noise [NUM_PORTS];
 
+  // A request flit to this code goes out once on VC0 without a credit (rule 10),
+  // and the checker lets that many flits pass without one.
+  int overflow_destination [NUM_PORTS];
+  int overflow_unchecked [NUM_PORTS];
+
   // Traffic waiting in each partner, in ring buffers. Queues inside unpacked
   // arrays are avoided because this Verilator version mixes them up when they are
   // indexed by a loop variable.
@@ -115,6 +120,8 @@ package mesh_tb_pkg;
       hold_credits[port] = 1'b0;
       extra_credit[port] = 1'b0;
       header_noise[port] = 1'b0;
+      overflow_destination[port] = -1;
+      overflow_unchecked[port] = 0;
       line_head[port] = 0;
       line_count[port] = 0;
       for (int class_index = 0; class_index < NARROW_CLASSES; class_index++) begin
