@@ -36,7 +36,7 @@ function:
 	$(SIGNOFF) run signoff/mesh.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/mesh.function
 
 # Constraints and taps: the placed partition, and the top's synthesised netlist
-early: xp-place mesh-synth mesh-views
+early: xp-place mesh-synth mesh-views sram-lib
 	$(SIGNOFF) run signoff/xp.toml --early $(BUILD)/xp/3_place.odb -j $(JOBS) --out $(BUILD)/signoff/xp.early
 	$(SIGNOFF) run signoff/mesh.toml --early $(BUILD)/mesh/synth.v -j $(JOBS) --out $(BUILD)/signoff/mesh.early
 
@@ -51,9 +51,11 @@ picture: xp-place mesh-place
 # Both levels to GDS, the whole sign-off of each, then the project's own
 # scripts. Every step runs even when an earlier one fails, and the target
 # fails if any of them did.
-signoff: xp mesh-final sram-lib
+signoff:
+	$(MAKE) xp sram-lib
 	@status=0; \
 	$(SIGNOFF) run signoff/xp.toml -j $(JOBS) || status=1; \
+	$(MAKE) mesh-final MESH_XP_ODB=build/xp/final.odb || status=1; \
 	$(SIGNOFF) run signoff/mesh.toml -j $(JOBS) || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) scan-sim-selftest || status=1; \

@@ -1,12 +1,14 @@
-# mesh: synthesis, floorplan and placement of the top level
+# mesh: synthesis, floorplan, placement, clock tree, routing and stream-out of the top level
 
 MESH_BUILD := build/mesh
 MESH_FLOW := flow/mesh
 MESH_VIEWS := $(MESH_BUILD)/views
-MESH_THREADS ?= 3
+MESH_THREADS ?= 4
 
 FLOW_HOME ?= /opt/orfs/flow
-MESH_OPENROAD := openroad -no_init -no_splash -threads $(MESH_THREADS) -exit
+MESH_TIME = /usr/bin/time -f '$@: %e s, peak %M KB' -a -o $(MESH_BUILD)/run_times.txt
+MESH_OPENROAD = env MESH_THREADS=$(MESH_THREADS) MESH_VIEWS=$(MESH_XP_VIEWS_DIR) \
+                openroad -no_init -no_splash -threads $(MESH_THREADS) -exit
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on ORFS's command
 # line. DFFHQx4 is barred because it has no scan twin.
@@ -21,13 +23,28 @@ MESH_SDC := $(MESH_FLOW)/flow.sdc $(MESH_FLOW)/common.sdc
 # Partition views, written from the partition's placed database
 MESH_XP_ODB ?= build/xp/3_place.odb
 MESH_XP_SDC ?= flow/xp/flow.sdc
-MESH_XP_VIEWS := $(MESH_VIEWS)/xp.lef $(MESH_VIEWS)/xp_slow.lib $(MESH_VIEWS)/xp_typical.lib $(MESH_VIEWS)/xp_fast.lib
+MESH_XP_VIEW_FILES := xp.lef xp_slow.lib xp_typical.lib xp_fast.lib
 
-.PHONY: mesh-synth mesh-views mesh-floorplan mesh-place mesh-early mesh-bumps
+# A routed partition may come with views of its own, which are then read
+# where they are.
+MESH_XP_OWN_VIEWS := build/xp/views
+MESH_XP_VIEWS_DIR ?= $(if $(filter 4,$(words $(wildcard $(addprefix $(MESH_XP_OWN_VIEWS)/,$(MESH_XP_VIEW_FILES))))),$(MESH_XP_OWN_VIEWS),$(MESH_VIEWS))
+MESH_XP_VIEWS := $(addprefix $(MESH_XP_VIEWS_DIR)/,$(MESH_XP_VIEW_FILES))
+
+# The partition's mean register clock arrival at each corner, measured
+# beside the top's own views, which the clock tree balances to
+MESH_XP_ARRIVALS := $(MESH_VIEWS)/xp_slow.arrival $(MESH_VIEWS)/xp_fast.arrival
+
+.PHONY: mesh-synth mesh-views mesh-floorplan mesh-place mesh-cts mesh-grt mesh-route mesh-final \
+        mesh-early mesh-bumps mesh-bumps-update sram-lib
 mesh-synth: $(MESH_BUILD)/synth.v
 mesh-views: $(MESH_XP_VIEWS)
 mesh-floorplan: $(MESH_BUILD)/floorplan.odb
 mesh-place: $(MESH_BUILD)/place.odb
+mesh-cts: $(MESH_BUILD)/cts.odb
+mesh-grt: $(MESH_BUILD)/grt.odb
+mesh-route: $(MESH_BUILD)/route.odb
+mesh-final: $(MESH_BUILD)/final.gds
 
 # xp as a port-only module. The kit's SRAM and clock gate are read as
 # black boxes only so that the partition's RTL elaborates.
@@ -47,7 +64,7 @@ $(MESH_BUILD)/synth.v: $(MESH_RTL) $(MESH_BUILD)/xp_blackbox.v $(MESH_FLOW)/conf
 
 # One corner per session, because a session with several corners writes the
 # slow clock-to-output into every view.
-$(MESH_VIEWS)/xp.lef $(MESH_VIEWS)/xp_slow.lib &: $(MESH_XP_ODB) $(MESH_XP_SDC) $(MESH_FLOW)/views.tcl
+$(MESH_VIEWS)/xp.lef $(MESH_VIEWS)/xp_slow.lib $(MESH_VIEWS)/xp_slow.arrival &: $(MESH_XP_ODB) $(MESH_XP_SDC) $(MESH_FLOW)/views.tcl
 	mkdir -p $(@D) $(MESH_BUILD)/logs
 	XP_ODB=$(MESH_XP_ODB) XP_SDC=$(MESH_XP_SDC) VIEW_CORNER=slow VIEW_LEF=1 \
 	  $(MESH_OPENROAD) $(MESH_FLOW)/views.tcl > $(MESH_BUILD)/logs/views_slow.log 2>&1 || \
@@ -70,10 +87,80 @@ $(MESH_BUILD)/place.odb: $(MESH_BUILD)/floorplan.odb $(MESH_SDC) \
 	$(MESH_OPENROAD) $(MESH_FLOW)/place.tcl > $(MESH_BUILD)/logs/place.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/place.log; exit 1)
 
-# Feed points for the [power] table of signoff/mesh.toml
-mesh-bumps: $(MESH_BUILD)/floorplan.odb
-	$(MESH_OPENROAD) $(MESH_FLOW)/bumps.tcl
-
 # Constraints and taps of every mode on the placed top
 mesh-early: $(MESH_BUILD)/place.odb
 	signoff run signoff/mesh.toml --early $(MESH_BUILD)/place.odb
+
+$(MESH_VIEWS)/xp_fast.arrival: $(MESH_VIEWS)/xp_fast.lib
+
+# Clock trees, global route with repair and fill, detailed route
+$(MESH_BUILD)/cts_tree.odb: $(MESH_BUILD)/place.odb $(MESH_XP_VIEWS) $(MESH_XP_ARRIVALS) $(MESH_SDC) $(MESH_FLOW)/setup.tcl \
+                            $(MESH_FLOW)/clock.tcl $(MESH_FLOW)/cts.tcl
+	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/cts.tcl > $(MESH_BUILD)/logs/cts.log 2>&1 || \
+	  (tail -20 $(MESH_BUILD)/logs/cts.log; exit 1)
+
+$(MESH_BUILD)/cts.odb: $(MESH_BUILD)/cts_tree.odb $(MESH_FLOW)/cts_repair.tcl
+	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/cts_repair.tcl > $(MESH_BUILD)/logs/cts_repair.log 2>&1 || \
+	  (tail -20 $(MESH_BUILD)/logs/cts_repair.log; exit 1)
+
+$(MESH_BUILD)/grt.odb: $(MESH_BUILD)/cts.odb $(MESH_FLOW)/grt.tcl
+	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/grt.tcl > $(MESH_BUILD)/logs/grt.log 2>&1 || \
+	  (tail -20 $(MESH_BUILD)/logs/grt.log; exit 1)
+
+$(MESH_BUILD)/route.odb: $(MESH_BUILD)/grt.odb $(MESH_FLOW)/route.tcl
+	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/route.tcl > $(MESH_BUILD)/logs/route.log 2>&1 || \
+	  (tail -20 $(MESH_BUILD)/logs/route.log; exit 1)
+
+# Hand-off database, DEF and netlist, and the use of the M7 tracks
+$(MESH_BUILD)/final.odb $(MESH_BUILD)/final.def $(MESH_BUILD)/final.v &: $(MESH_BUILD)/route.odb \
+                             $(MESH_FLOW)/final.tcl $(MESH_FLOW)/m7_tracks.py
+	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/final.tcl > $(MESH_BUILD)/logs/final.log 2>&1 || \
+	  (tail -20 $(MESH_BUILD)/logs/final.log; exit 1)
+	python3 $(MESH_FLOW)/m7_tracks.py $(MESH_BUILD)/final.def > $(MESH_BUILD)/reports/m7_tracks.txt || \
+	  (cat $(MESH_BUILD)/reports/m7_tracks.txt; exit 1)
+	cat $(MESH_BUILD)/reports/m7_tracks.txt
+
+# Stream-out with the kit's cells and the partition's own GDS. The SRAM has
+# no layout in the kit and stays an empty cell.
+MESH_XP_GDS ?= build/xp/final.gds
+MESH_GDS_ALLOW_EMPTY ?= fakeram.*
+MESH_PLATFORM := $(FLOW_HOME)/platforms/asap7
+MESH_KIT_GDS := $(foreach vt,L R SL,$(MESH_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MESH_LEFS := $(MESH_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L R SL,$(MESH_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(MESH_XP_VIEWS_DIR)/xp.lef
+
+# LEF paths in the .lyt count from the DEF's folder.
+$(MESH_BUILD)/klayout.lyt: $(MESH_PLATFORM)/KLayout/asap7.lyt $(MESH_XP_VIEWS_DIR)/xp.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(MESH_LEFS) --reference-dir $(MESH_BUILD)
+
+$(MESH_BUILD)/final.gds: $(MESH_BUILD)/final.def $(MESH_BUILD)/klayout.lyt $(MESH_XP_GDS)
+	GDS_ALLOW_EMPTY='$(MESH_GDS_ALLOW_EMPTY)' $(MESH_TIME) klayout -zz -rd design_name=mesh \
+	  -rd in_def=$(MESH_BUILD)/final.def -rd in_files="$(MESH_KIT_GDS) $(MESH_XP_GDS)" \
+	  -rd seal_file= -rd out_file=$@.part -rd tech_file=$(MESH_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(MESH_BUILD)/logs/gds.log 2>&1 || \
+	  (grep -E 'ERROR|Error' $(MESH_BUILD)/logs/gds.log | head -20; exit 1)
+	mv $@.part $@
+
+# Run-time copy of the kit's SRAM Liberty without power tables, for sign-off
+MESH_SRAM_LIB := build/lib/fakeram7_64x256_nopower.lib
+sram-lib: $(MESH_SRAM_LIB)
+
+$(MESH_SRAM_LIB): $(MESH_PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(MESH_FLOW)/lib_nopower.py
+	mkdir -p $(@D)
+	python3 $(MESH_FLOW)/lib_nopower.py $< $@
+
+# Bump feed points of signoff/mesh.toml's [power] table. mesh-bumps writes
+# them afresh from the floorplan and fails if the committed table differs.
+MESH_POWER_TABLE ?= signoff/mesh.power.toml
+
+mesh-bumps: $(MESH_BUILD)/floorplan.odb $(MESH_FLOW)/bumps.tcl
+	MESH_POWER_TABLE=$(MESH_BUILD)/power.toml $(MESH_OPENROAD) $(MESH_FLOW)/bumps.tcl \
+	  > $(MESH_BUILD)/logs/bumps.log 2>&1 || (tail -20 $(MESH_BUILD)/logs/bumps.log; exit 1)
+	@cmp -s $(MESH_BUILD)/power.toml $(MESH_POWER_TABLE) || \
+	  { echo "$(MESH_POWER_TABLE) differs from the floorplan's bumps in $(MESH_BUILD)/power.toml (make mesh-bumps-update)"; exit 1; }
+	@echo "$(MESH_POWER_TABLE) matches the floorplan's bumps"
+
+mesh-bumps-update: $(MESH_BUILD)/floorplan.odb $(MESH_FLOW)/bumps.tcl
+	MESH_POWER_TABLE=$(MESH_POWER_TABLE) $(MESH_OPENROAD) $(MESH_FLOW)/bumps.tcl

@@ -1,4 +1,4 @@
-include = "signoff/mesh.limits.toml"
+include = ["signoff/mesh.limits.toml", "signoff/mesh.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -6,6 +6,11 @@ patience = 4
 synth = "build/mesh/synth.v"
 odb = "build/mesh/final.odb"
 gds = "build/mesh/final.gds"
+
+# Bump feed points are in signoff/mesh.power.toml, written by flow/mesh/bumps.tcl.
+# Each SRAM counts as exactly 3 mW, and its Liberty is read without power tables.
+[power]
+macro_mw.fakeram7_64x256 = 3.0
 
 [[mode]]
 name = "func"
@@ -73,6 +78,7 @@ load_ff = 10
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
+lib = "build/lib/fakeram7_64x256_nopower.lib"
 
 # The partition, by its abstract and timing views
 [[macro]]

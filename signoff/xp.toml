@@ -7,9 +7,15 @@ synth = "build/xp/synth.v"
 odb = "build/xp/final.odb"
 gds = "build/xp/final.gds"
 
+# The SRAM is read from a run-time copy of the kit's Liberty without its
+# power tables (make sram-lib), and counts exactly 3 mW under [power].
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
+lib = { slow = "build/lib/fakeram7_64x256_nopower.lib", typical = "build/lib/fakeram7_64x256_nopower.lib", fast = "build/lib/fakeram7_64x256_nopower.lib" }
+
+[power]
+macro_mw.fakeram7_64x256 = 3.0
 
 [[mode]]
 name = "func"

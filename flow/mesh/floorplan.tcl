@@ -55,20 +55,30 @@ source $platform/openRoad/make_tracks.tcl
 # which keeps its M4 and M6 pins on track. A mirrored copy can't have both:
 # its M4 tracks need the top edge 24 nm past an M4 pitch and its M6 tracks
 # 32 nm past an M6 pitch, and those differ by 8 nm on a 16 nm common grid.
-# We keep its M6 pins, the larger share, on track, and its M4 pins sit 8 nm
-# off track.
+# We keep its M4 pins on track and let its M6 pins sit 8 nm off, because the
+# detailed router found no access to some M4 pins 8 nm off track (DRT-0073)
+# and reaches the M6 pins either way.
+# Column and row steps are rounded down to the grid, so that no channel
+# comes out wider than 12 um.
 proc snap {value pitch offset} {
   return [expr {round(($value - $offset) / $pitch) * $pitch + $offset}]
 }
+proc snap_down {value pitch offset} {
+  return [expr {floor(($value - $offset) / $pitch + 1e-9) * $pitch + $offset}]
+}
+set column_x0 [snap $west 0.144 0]
+set column_step [snap_down [expr {$side_x + $channel}] 0.144 0]
+set south_top [snap [expr {$south + $side_y}] 0.048 0.024]
+set north_y [snap_down [expr {$south_top + $channel}] 0.192 0]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "xp"} continue
   regexp {u_xp([0-7])$} [$inst getName] -> node
-  set x [snap [expr {$west + ($node % 4) * ($side_x + $channel)}] 0.144 0]
+  set x [expr {$column_x0 + ($node % 4) * $column_step}]
   if {$node < 4} {
-    set y [expr {[snap [expr {$south + $side_y}] 0.064 0.032] - $side_y}]
+    set y [expr {$south_top - $side_y}]
     place_macro -macro_name [$inst getName] -location "$x $y" -orientation MX -exact
   } else {
-    set y [snap [expr {$south + $side_y + $channel}] 0.192 0]
+    set y $north_y
     place_macro -macro_name [$inst getName] -location "$x $y" -orientation R0 -exact
   }
   $inst setPlacementStatus LOCKED

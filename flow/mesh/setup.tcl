@@ -6,6 +6,9 @@ if {[info exists ::env(MESH_BUILD)]} {
   set build $::env(MESH_BUILD)
 }
 set views $build/views
+if {[info exists ::env(MESH_VIEWS)]} {
+  set views $::env(MESH_VIEWS)
+}
 
 source $platform/liberty_suppressions.tcl
 
@@ -21,4 +24,12 @@ foreach {corner kit view} {slow SS xp_slow.lib fast FF xp_fast.lib} {
   read_liberty -corner $corner $views/$view
 }
 
-set_thread_count 3
+# Cells kept out of repair and the tree, as in synthesis. A stage sets them
+# once its design is read.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+set threads 4
+if {[info exists ::env(MESH_THREADS)]} {
+  set threads $::env(MESH_THREADS)
+}
+set_thread_count $threads

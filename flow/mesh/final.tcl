@@ -1,0 +1,31 @@
+# mesh hand-off files: database, DEF and netlist of the routed top
+
+# No timing here, so no Liberty is read.
+set build build/mesh
+if {[info exists ::env(MESH_BUILD)]} {
+  set build $::env(MESH_BUILD)
+}
+set_thread_count [expr {[info exists ::env(MESH_THREADS)] ? $::env(MESH_THREADS) : 4}]
+
+read_db $build/route.odb
+
+# Supplies of every cell, fill and decap included
+global_connect
+check_placement
+
+write_db $build/final.odb
+write_def $build/final.def
+
+# Fill, decap and tap cells have no logic and stay out of the netlist.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]} {
+      lappend physical $name
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/final.v
+
+report_design_area
