@@ -96,7 +96,9 @@ fixes above, and were reviewed the same way.
        tables, made by the flow outside the repository, and adds exactly 3 mW
        per macro.
      - power report at each level (IR sign-off) listing 3 mW per SRAM
-     - open: power not run yet
+     - partly: the partition's run gives 12.74 mW for its four SRAMs, 0.74 mW
+       above 4 x 3 mW, and the source of the rest is not traced; the top is
+       not run yet
    * - R7
      - The cell ceilings in the sign-off limits (48,000 for ``xp``, 26,000
        for ``mesh``) are twice the planned sizes.
@@ -122,7 +124,9 @@ fixes above, and were reviewed the same way.
      - None yet. Hold buffers on the SRAM inputs are the fallback if FF hold
        fails.
      - partition hold sign-off at FF
-     - open: no clock tree yet
+     - passed: the SRAM clocks lead the register mean by 50 to 58 ps at SS,
+       and the partition's hold passes at FF in every mode (worst +0.07 ps,
+       on a flop-to-flop path, runs/xp_route.rst)
    * - N3
      - The top's 1.8% IR share depends on the M8 and M9 strap widths, which
        the plan left open.
@@ -198,8 +202,9 @@ fixes above, and were reviewed the same way.
      - minor
      - ``err_credit`` pulses and that buffer's contents are undefined until
        the next core reset (rule 10).
-     - not covered by a bench run yet
-     - open
+     - ``test=credit_max``
+     - passed: ``test=credit_max`` sends a request into a full buffer and
+       checks ``err_credit``
 
 Rules are numbered as in interface.rst. The Murphi models link.m and alloc.m
 are in model/murphi/, and model_check.rst describes them.

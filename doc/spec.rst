@@ -754,6 +754,38 @@ edge and those of row 0 on the south edge, each group in front of its own
 partition. ``mem0`` and ``mem1`` are on the west edge, ``mem2`` and ``mem3`` on
 the east edge, and the APB, test, clock and reset pins on the west edge.
 
+Die areas
+---------
+
+The two outlines below are the ones the layout is built on, and they are the
+figures to hold as goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Die area (µm²)
+     - Derivation
+   * - ``xp``
+     - 160.92 µm x 160.92 µm
+     - 25,895
+     - core of 158.76 µm a side for 54% utilisation of the synthesised
+       cells, their scan growth, taps and the four SRAMs, plus a 1.08 µm margin
+   * - ``mesh``
+     - 713.718 µm x 343.980 µm
+     - 245,505
+     - four partition columns and two rows with 11.88 µm channels, a 20 µm
+       west margin, 14.4 µm east, 5.0 µm south and 5.3 µm north, on the site
+       and row grid (2.07:1)
+
+Partition origins step by 172.8 µm across and 172.8 µm up, which is the
+partition side plus 12 µm rounded down to the M3/M5 pin grid (0.144 µm) and
+the M6 pin grid (0.192 µm). Rounding down keeps every channel under 12 µm.
+The routed partition stands at 57% utilisation: the clock tree, hold buffers
+and repair added about 6% of cell area after placement (13,658 µm² placed,
+14,431 µm² routed).
+
 Channel track budget
 --------------------
 

@@ -76,6 +76,83 @@ route. DRC is blank until a layout is routed.
      -
      - 28,847 placed instances
      - mesh_placement.rst
+   * - xp cts 6
+     - 3f2cf9a
+     - xp
+     - clock tree, repair
+     - +4.7
+     - 0
+     - +7.9 (flow, both corners)
+     -
+     -
+     - 57%, 2,095 hold buffers
+     - xp_clock_tree.rst
+   * - xp grt 1
+     - 3f2cf9a
+     - xp
+     - global route, repair
+     - -3.8
+     - -3.8
+     - -0.8
+     - 0 (global route)
+     -
+     - 14,431 um2, 57%
+     - xp_route.rst
+   * - xp route 1
+     - 81b6ae7
+     - xp
+     - detailed route, fill, GDS
+     - +6.3 (flow SDC)
+     - 0
+     - -0.1
+     - 0
+     - 0 router markers
+     - 625,667 um wire
+     - xp_route.rst
+   * - xp signoff 3
+     - 26b20e5
+     - xp
+     - flavour-swap ECO, GDS, whole sign-off
+     - +1.3
+     - 0
+     - +0.07 (FF)
+     - 0
+     - 81 (V1.S.3)
+     - 57.3%, 48,676 cells, 63 swapped
+     - xp_route.rst
+   * - mesh cts 1
+     - 1435b12
+     - mesh
+     - own trunk and register taps, repair
+     - -61.8 (scan_out ports)
+     -
+     - +2.0
+     -
+     -
+     - 9,933 hold buffers
+     - mesh_clock_route.rst
+   * - mesh grt 1
+     - 1435b12
+     - mesh
+     - global route, repair
+     - -107.6
+     - -794
+     - -1.1
+     - 0 (global route)
+     -
+     - 375,858 um wire
+     - mesh_clock_route.rst
+   * - mesh route 1
+     - 1435b12
+     - mesh
+     - first detailed route pass, stopped
+     -
+     -
+     -
+     -
+     - 30,063 router markers
+     -
+     - mesh_clock_route.rst
    * - bench 1
      - c035870
      - both

@@ -88,3 +88,55 @@ shapes, so no wire moves: the drivers of nets over the slew limit and the
 cells of setup paths within 12 ps go to SLVT, and the launching flop of a
 hold miss goes to RVT where the setup paths through it keep 12 ps. Fill is
 placed again around the swapped cells.
+
+The second whole sign-off run found 13 M2 shapes of the database missing
+from the GDS (``gds/wires``). In that build the ECO extracted parasitics in
+its own session and then wrote its database. Extraction now runs once, in
+the fill stage after its database is written, and the ECO reads that SPEF.
+The third run's trace passed.
+
+Whole sign-off
+--------------
+
+Third run of ``signoff run signoff/xp.toml`` on the final database of commit
+``26b20e5`` (39 minutes with ``-j 5``). Every check passed except those below,
+which stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup WNS, func and bist at SS
+     - +1.3 ps (+92 ps at TT, +131 ps at FF)
+   * - Setup WNS, shift at SS
+     - +8,935 ps
+   * - Hold WNS at FF, every mode
+     - +0.07 ps (+13.5 ps at SS)
+   * - Clock latency, skew, port skew at SS
+     - 330 ps, 63 ps, 30 ps
+   * - Clock pin slew at TT (limit 60 ps)
+     - 59.9 ps
+   * - Slew over 320 ps
+     - 27 pins at SS, 11 at TT, 15 at FF (open)
+   * - Power at TT, workload
+     - 32.2 mW, of which 12.7 mW SRAMs (estimate, typical-only SRAM view)
+   * - Static IR drop (limit 0.6%)
+     - VDD 19.5%, VSS 1.0% (open)
+   * - Router markers, LVS trace, antennas
+     - 0, clean, none (the kit has no antenna rules)
+   * - DRC
+     - 81 V1.S.3 markers in 58 of 289 windows (open)
+   * - Utilisation, placed cells
+     - 57.3%, 48,676
+   * - Coverage, mutants
+     - 100% lines and branches; 27 of 30, 18 of 20 in control
+   * - Gate-level bench on the synthesised and final netlists
+     - every run passes
+
+The two VDD rails at y = 49.95 µm and 110.97 µm run along the top edge of
+the south SRAMs' halo and the bottom edge of the north SRAMs' halo. Along
+their whole length they sit at 0.56 to 0.62 V, while every other rail stays
+above 0.695 V. They have M1 to M5 via stacks to 16 straps, where a full rail
+has 30. We have not yet found why the grid script leaves them so, and the
+partition grid is the next fix.

@@ -10,61 +10,73 @@ virtual channel. The crosspoint is hardened once as the partition `xp` (four
 which adds the memory-link edge stages, an APB4 register block on its own
 clock, the memory BIST controller and the reset tree.
 
-![The placed top: eight partitions (grey), edge stages in the west and east margins, channel logic](doc/images/mesh_placed.png)
+![One routed partition: SRAMs in the corners (grey), cells coloured by unit](doc/images/xp_routed.png)
 
-The picture is drawn by `scripts/layout_picture.py` from the placed database
-(`make picture`); `doc/images/xp_placed.png` shows one partition, its cells
-coloured by input port.
+The picture is drawn by `scripts/layout_picture.py` from the partition's final
+database (`make picture`); `doc/images/mesh_placed.png` shows the placed top.
 
-**State: not signed off.** The design is built at full size and placed at both
-levels at the target clock. The clock tree, routing, GDS and the whole sign-off
-run are not done yet; every open sign-off item is in `signoff/pending`.
-Figures below come from the runs named, at the commits listed in
-`runs/runs.rst` (the latest is `28f8c2d`).
-RTL freeze has not been declared.
+**State: not signed off.** The partition `xp` is routed to GDS and has had its
+whole sign-off run in every mode and corner: everything passes except static
+IR drop, 81 DRC markers of one rule and 27 pins over the slew limit. The top
+`mesh` is placed with its clock trees and globally routed with the routed
+partition's views; its detailed route, GDS and sign-off run are open. Every
+open item is in `signoff/pending` with its figure. Figures below come from the
+runs named in `runs/runs.rst`; the partition's come from its third whole
+sign-off run at commit `26b20e5`. RTL freeze has not been declared (see below).
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 32 ps uncertainty | 937.5 MHz | `xp` placed: WNS +0.9 ps, TNS 0; `mesh` placed: WNS +178.7 ps (ideal clocks, placement parasitics) | runs/xp_placement.rst run 5, runs/mesh_placement.rst run 2 |
-| Hold at SS and FF, 10 ps uncertainty | no violation | not measured: no clock tree yet | open |
+| Core clock, setup at SS with 5% OCV and 32 ps uncertainty | 937.5 MHz | `xp` routed: +1.3 ps in func and bist, every corner met; `mesh`: open | runs/xp_route.rst |
+| Hold at SS and FF, 10 ps uncertainty | no violation | `xp` routed: +0.07 ps at FF, +13.5 ps at SS, every mode; `mesh`: open | runs/xp_route.rst |
 | Stream rate, lowest class (`stream_rate_pct`) | at least 99 | 100 | bench, test=stream |
 | Narrow hop latency | at most 4 cycles | 2 cycles per crosspoint | bench, test=latency |
-| Data hop, first beat in to first beat out | at most 6 cycles | 6 cycles per crosspoint (5 when the write phase matches) | bench, test=latency |
-| Partition outline | square, 54% | 160.92 um square; 53.0% at floorplan, 54.1% placed | runs/xp_placement.rst run 5 |
-| Block outline | about 2:1, channels at most 12 um | 713.718 x 343.980 um (2.07:1), channels 11.9 to 12.1 um | runs/mesh_placement.rst |
-| Free M7 for the chip | a third of the tracks | 33.4% reserved as blockage stripes; grid straps 3.4% | runs/mesh_placement.rst |
-| Routing layers | `xp` M1 to M6, `mesh` to M7, M8/M9 power | set in the flows and held by the floorplan check for `xp` | check-floorplan |
-| SLVT share | at most 35% of cells | `xp` 10.1%, `mesh` 4.5% (placed) | runs/xp_placement.rst, runs/mesh_placement.rst |
-| Partition cells (planned 24,000; limit 48,000 x 1.5) | estimate | 39,895 at `NARROW_DEPTH` 4 (first synthesis) | doc/spec.rst, Levels |
+| Data hop, first beat in to first beat out | at most 6 cycles | 6 cycles per crosspoint | bench, test=latency |
+| Partition outline | square, 54% | 160.92 um square, 25,895 um2; 54% placed, 57.3% routed | runs/xp_route.rst |
+| Block outline | about 2:1, channels at most 12 um | 713.718 x 343.980 um, 245,505 um2 (2.07:1), channels 11.88 um | doc/spec.rst, Die areas |
+| Free M7 for the chip | a third of the tracks | 33.4% reserved as blockage stripes; grid straps 3.4% (floorplan) | runs/mesh_placement.rst |
+| Routing layers | `xp` M1 to M6, `mesh` to M7, M8/M9 power | `xp` routed on M2 to M6 | runs/xp_route.rst |
+| SLVT share | at most 35% of cells | `xp` final 9.5%; `mesh` 3.7% after global route; whole design 9.0% | make slvt-share (top from its global-routed database) |
+| Partition cells (planned 24,000; limit 48,000 x 1.5) | estimate | 39,891 synthesised, 48,676 placed with clock tree, repair and hold buffers | runs/xp_route.rst |
 | Top cells of its own (planned 13,000; limit 26,000 x 1.5) | estimate | 21,763 (first synthesis) | doc/spec.rst, Levels |
-| Static IR drop per rail at 1.25 x peak power | 3% (0.6% `xp`, 1.8% `mesh`) | not measured | open |
+| Static IR drop per rail at 1.25 x peak power | 3% (0.6% `xp`, 1.8% `mesh`) | `xp`: VDD 19.5%, VSS 1.0% (open, estimate: SRAMs at 3 mW); `mesh`: open | runs/xp_route.rst |
+| Power at the workload | report | `xp` 32.2 mW, 12.7 mW of it SRAMs (estimate) | runs/xp_route.rst |
 | Mutants caught | 26 of 30, 14 of 20 in control | `xp` 27 and 18, `mesh` 26 and 18 | runs/bench_mutants.rst |
-| Coverage | 90% lines and branches | not run yet (from RTL freeze) | open |
-| DRC, LVS, antennas | clean | not routed yet | open |
+| Coverage | 90% lines and branches | `xp` 100% and 100%, `mesh` 100% and 99.6% | signoff coverage |
+| DRC, LVS, antennas | clean | `xp`: 81 V1.S.3 markers (open), LVS trace clean, no antenna rules in the kit; `mesh`: open | runs/xp_route.rst |
+| Scan shift through every chain | every chain passes | `xp` final netlist: 8 of 8; `mesh`: on placed netlists only | make scan-sim |
+| Four-state simulation, no unknown control output after reset | pass | passes on the RTL with one rewrite that Icarus needs (see below) | make xsim |
 
-Cell counts are about 1.66 times the planned sizes: the flops alone (12,150
+Cell counts are about 1.66 times the planned sizes: the flops alone (12,171
 per partition, mostly narrow FIFOs and line headers) are half the planned
 partition count, and `NARROW_DEPTH` is already at its lowest legal value.
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the review table
-(doc/design_review.rst), the Murphi models of the link protocol and the
-allocator (`make model`, all seven checks pass), the RTL of both levels, the
-self-checking bench with 12 runs passing at both levels, mutants at both
-levels, constraints in three modes at both levels, the partition flow through
-placement with scan chains and its floorplan check, the top flow through
-placement, and the early sign-off of both levels.
+(doc/design_review.rst), the Murphi models (`make model`), the RTL of both
+levels, the self-checking bench with 12 runs at both levels, mutants and
+coverage at both levels (in CI), constraints in three modes at both levels,
+the partition flow to GDS (clock tree with early SRAM clocks, chains reordered
+by clock net, global and detailed route, a flavour-swap timing ECO, fill and
+stream-out), the partition's whole sign-off run apart from the items below,
+the scan shift simulation of the partition's final netlist, and the project's
+own report scripts with their planted faults.
 
-Open: clock trees, routing, GDS, the partition's abstract and timing views
-from a routed partition, the whole `signoff run` at both levels in every mode,
-flat timing across the hierarchy, IR and power, the scan shift simulation and
-the four-state simulation, coverage, and `make signoff` to GDS. The review
-findings that these cover (R4, R6, N2, N3) are open in doc/design_review.rst.
-A flit arriving at a full buffer (interface rule 10) is flagged but has no
-bench run yet.
+Open:
+
+- `xp`: static IR drop (two VDD rails by the SRAM halos), 81 V1.S.3 DRC
+  markers and 27 slew misses. A timing ECO that reroutes nets does not
+  converge yet, so the ECO only swaps threshold flavours.
+- `mesh`: detailed route, GDS and the whole sign-off run, so also the flat
+  timing across the hierarchy (review finding R4), the top's IR drop, the
+  scan shift simulation of the final top netlist and the M7 share after
+  routing.
+- RTL freeze. Icarus stops on a member select of a packed-struct element of
+  an unpacked array in `rtl/mesh/mesh_mbist_ctrl.sv`; a rewrite through a
+  local wire, equal in function, lets `make xsim` pass. It changes the top's
+  RTL, so it lands with the next top run, and the freeze follows it.
 
 ## Tools
 
@@ -80,9 +92,12 @@ needs Debian's `rumur`. No kit file is copied into the repository.
 | `make test` | CI: bench and mutants at both levels beside the partition flow through placement, the floorplan check and its planted faults, and the early sign-off of both levels (17 minutes from a clean checkout on this 15-core machine) |
 | `make bench` | bench runs at both levels through `signoff` |
 | `make xp-place`, `make mesh-place` | synthesis, floorplan and placement of each level, into `build/` |
+| `make xp` | the partition to `build/xp/final.gds` (about two hours, most of it detailed routing) |
+| `make scan-sim`, `make xsim` | scan shift through every chain of the final netlists; four-state RTL simulation of the top |
+| `make reports` | flat timing, clock arrival, SLVT share, utilisation, hop latency and M7 share, on the final data |
 | `make model` | the Murphi checks (outside CI, about six minutes) |
 | `make picture` | the layout pictures in doc/images |
-| `make signoff` | the whole sign-off run of both levels; fails until routing exists |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, then the project's own scripts |
 
 `build/` may be a link to a cache folder; every result in it is rebuilt from
 the committed files.
