@@ -209,14 +209,18 @@ module mesh_mbist_ctrl (
     end
   end
 
+  // Each node reads its column's command through a local copy, because
+  // Icarus cannot select a member of one element of a struct array.
   for (genvar n = 0; n < 8; n++) begin : g_node
-    assign xp_hold[n]    = column_q[n % 4].hold;
-    assign xp_active[n]  = column_q[n % 4].active;
-    assign xp_valid[n]   = column_q[n % 4].valid;
-    assign xp_write[n]   = column_q[n % 4].write;
-    assign xp_addr[n]    = column_q[n % 4].addr;
-    assign xp_pattern[n] = column_q[n % 4].pattern;
-    assign xp_invert[n]  = column_q[n % 4].invert;
+    command_t column;
+    assign column        = column_q[n % 4];
+    assign xp_hold[n]    = column.hold;
+    assign xp_active[n]  = column.active;
+    assign xp_valid[n]   = column.valid;
+    assign xp_write[n]   = column.write;
+    assign xp_addr[n]    = column.addr;
+    assign xp_pattern[n] = column.pattern;
+    assign xp_invert[n]  = column.invert;
   end
 
   // idle and fail return: column, central
