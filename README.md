@@ -22,7 +22,11 @@ IR drop, 81 DRC markers of one rule and 27 pins over the slew limit. The top
 partition's views; its detailed route, GDS and sign-off run are open. Every
 open item is in `signoff/pending` with its figure. Figures below come from the
 runs named in `runs/runs.rst`; the partition's come from its third whole
-sign-off run at commit `26b20e5`. RTL freeze has not been declared (see below).
+sign-off run at commit `26b20e5`.
+
+**RTL freeze** is declared at commit `fed6c64`: the RTL of that commit is the
+one the layout is built from. A later RTL change needs a reason from a report,
+a review or a failing test, and the change and its reason go in its commit.
 
 ## Targets and results
 
@@ -46,7 +50,7 @@ sign-off run at commit `26b20e5`. RTL freeze has not been declared (see below).
 | Coverage | 90% lines and branches | `xp` 100% and 100%, `mesh` 100% and 99.6% | signoff coverage |
 | DRC, LVS, antennas | clean | `xp`: 81 V1.S.3 markers (open), LVS trace clean, no antenna rules in the kit; `mesh`: open | runs/xp_route.rst |
 | Scan shift through every chain | every chain passes | `xp` final netlist: 8 of 8; `mesh`: on placed netlists only | make scan-sim |
-| Four-state simulation, no unknown control output after reset | pass | passes on the RTL with one rewrite that Icarus needs (see below) | make xsim |
+| Four-state simulation, no unknown control output after reset | pass | passes: 1,939 cycles after reset, no unknown control output | make xsim |
 
 Cell counts are about 1.66 times the planned sizes: the flops alone (12,171
 per partition, mostly narrow FIFOs and line headers) are half the planned
@@ -61,8 +65,9 @@ coverage at both levels (in CI), constraints in three modes at both levels,
 the partition flow to GDS (clock tree with early SRAM clocks, chains reordered
 by clock net, global and detailed route, a flavour-swap timing ECO, fill and
 stream-out), the partition's whole sign-off run apart from the items below,
-the scan shift simulation of the partition's final netlist, and the project's
-own report scripts with their planted faults.
+the scan shift simulation of the partition's final netlist, the four-state
+simulation of the top's RTL, RTL freeze, and the project's own report scripts
+with their planted faults.
 
 Open:
 
@@ -73,10 +78,9 @@ Open:
   timing across the hierarchy (review finding R4), the top's IR drop, the
   scan shift simulation of the final top netlist and the M7 share after
   routing.
-- RTL freeze. Icarus stops on a member select of a packed-struct element of
-  an unpacked array in `rtl/mesh/mesh_mbist_ctrl.sv`; a rewrite through a
-  local wire, equal in function, lets `make xsim` pass. It changes the top's
-  RTL, so it lands with the next top run, and the freeze follows it.
+- The top's database was built from the RTL before `fed6c64`, whose only
+  RTL change (a local copy of a struct element for Icarus) is equal in
+  function; the next top run starts from the frozen RTL.
 
 ## Tools
 
