@@ -5,7 +5,9 @@ One row per run that decided something. Setup figures are at SS (0.63 V,
 100 C) with 5% OCV and 32 ps of uncertainty; hold is the worst over the loaded
 corners. Before the clock tree every figure is with ideal clocks and placement
 parasitics. Overflow is the placer's routing estimate unless marked as global
-route. DRC is blank until a layout is routed.
+route. DRC is blank until a layout is routed. ``runs/signoff.csv`` holds the
+figures of each level's last whole sign-off run and is written by
+``signoff run --record``.
 
 .. list-table::
    :header-rows: 1

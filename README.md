@@ -16,8 +16,9 @@ The picture is drawn by `scripts/layout_picture.py` from the partition's final
 database (`make picture`); `doc/images/mesh_placed.png` shows the placed top.
 
 **State: not signed off.** The partition `xp` is routed to GDS and has had its
-whole sign-off run in every mode and corner: everything passes except static
-IR drop, 81 DRC markers of one rule and 27 pins over the slew limit. The top
+whole sign-off run in every mode and corner, which gives SIGNOFF OPEN: 24
+checks pass, and static IR drop, 81 DRC markers of one rule and 27 pins over
+the slew limit stay open. The top
 `mesh` is placed with its clock trees and globally routed with the routed
 partition's views; its detailed route, GDS and sign-off run are open. Every
 open item is in `signoff/pending` with its figure. Figures below come from the
