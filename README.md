@@ -87,14 +87,15 @@ Open:
 
 The project needs `signoff` (the sign-off command, read with `signoff help`),
 OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator,
-and the ASAP7 kit as installed in `$FLOW_HOME/platforms/asap7`. `make model`
-needs Debian's `rumur`. No kit file is copied into the repository.
+Icarus Verilog (`make scan-sim`, `make xsim`), KLayout for the stream-out, and
+the ASAP7 kit as installed in `$FLOW_HOME/platforms/asap7`. `make model` needs
+Debian's `rumur`. No kit file is copied into the repository.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: bench and mutants at both levels beside the partition flow through placement, the floorplan check and its planted faults, and the early sign-off of both levels (17 minutes from a clean checkout on this 15-core machine) |
+| `make test` | CI: bench, mutants and coverage at both levels beside the partition flow through placement, the floorplan check and its planted faults, and the early sign-off of both levels (17 min 15 s from a clean checkout of `8d94353` on this 15-core machine) |
 | `make bench` | bench runs at both levels through `signoff` |
 | `make xp-place`, `make mesh-place` | synthesis, floorplan and placement of each level, into `build/` |
 | `make xp` | the partition to `build/xp/final.gds` (about two hours, most of it detailed routing) |
