@@ -111,9 +111,14 @@ $(MESH_BUILD)/route.odb: $(MESH_BUILD)/grt.odb $(MESH_FLOW)/route.tcl
 	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/route.tcl > $(MESH_BUILD)/logs/route.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/route.log; exit 1)
 
+# Rail via stacks that the router's last markers name come out of the grid
+$(MESH_BUILD)/route_trim.odb: $(MESH_BUILD)/route.odb $(MESH_FLOW)/grid_trim.tcl
+	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/grid_trim.tcl > $(MESH_BUILD)/logs/grid_trim.log 2>&1 || \
+	  (tail -20 $(MESH_BUILD)/logs/grid_trim.log; exit 1)
+
 # Hand-off database, DEF and netlist. The use of the M7 tracks is measured
 # by scripts/m7_share.tcl (make m7-share).
-$(MESH_BUILD)/final.odb $(MESH_BUILD)/final.def $(MESH_BUILD)/final.v &: $(MESH_BUILD)/route.odb \
+$(MESH_BUILD)/final.odb $(MESH_BUILD)/final.def $(MESH_BUILD)/final.v &: $(MESH_BUILD)/route_trim.odb \
                              $(MESH_FLOW)/final.tcl
 	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/final.tcl > $(MESH_BUILD)/logs/final.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/final.log; exit 1)

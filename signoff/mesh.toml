@@ -96,3 +96,32 @@ reason = "the top's own flops are swapped to scan flops and stitched into chains
 what = "unread_input"
 names = ["apb_pprot"]
 reason = "APB4 protection is ignored by the register block (doc/interface.rst, APB registers)"
+
+# Clock and reset crossings of the top (doc/spec.rst, "Reset and test" and
+# "Memory BIST"; doc/interface.rst, "APB registers")
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.stage1", "u_reset.u_core_sync.stage2"]
+modes = ["func", "bist"]
+reason = "rst_n is asserted asynchronously and released through mesh_reset's 2-flop synchroniser on clk, which drives the top's reset tree (doc/spec.rst, mesh_reset)"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_apb_sync.stage1", "u_reset.u_apb_sync.stage2"]
+modes = ["func", "bist"]
+reason = "presetn is asserted asynchronously and released through a 2-flop synchroniser on pclk (doc/spec.rst, mesh_reset)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+to = ["u_mbist.u_enable_sync.stage1"]
+modes = ["func"]
+reason = "the mbist_en pin is asynchronous; BIST starts on the rising edge of its synchronised copy (doc/spec.rst, memory BIST); in bist mode it is held by case analysis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.adaptive", "u_apb.clear_ack", "u_apb.clear_req", "u_apb.g_result_sync[*].u_sync.in", "u_apb.start_ack", "u_apb.start_req", "u_errors.flags", "u_mbist.busy", "u_mbist.hold", "u_mbist.mbist_done", "u_mbist.mbist_fail", "u_mbist.result"]
+modes = ["func", "bist"]
+reason = "pclk and clk are asynchronous: the APB start and clear requests and their acknowledges are 2-flop handshakes, and BIST_STATUS, BIST_RESULT and ERROR are core-side levels read through 2-flop synchronisers (doc/interface.rst, APB registers)"

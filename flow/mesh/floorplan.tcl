@@ -48,6 +48,19 @@ initialize_floorplan -die_area "0 0 $die_x $die_y" \
 set track_platform $platform
 source flow/common/tracks.tcl
 
+# Outermost rows
+# pdngen puts no vias on a rail that lies on the core's edge, and both
+# outermost rails are VSS: the cells of the first and last rows were fed from
+# nowhere and read 189 mV of drop (runs/mesh_route.rst). Those two rows are
+# taken out, so that every rail lies inside the core and gets its vias.
+set core [$block getCoreArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$core yMin] || [$box yMax] == [$core yMax]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Partitions
 # The south row is mirrored about x, so that in both rows the agent side
 # faces the die edge and the vertical side faces the horizontal channel.

@@ -16,7 +16,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set column0 [[$block findInst u_xp0] getBBox]
 set column1 [[$block findInst u_xp1] getBBox]
 set column_pitch [expr {double([$column1 xMin] - [$column0 xMin]) / $dbu}]
-set period [expr {$column_pitch / 5}]
+# A sixth of it also lands a pair over the middle of every partition, three
+# periods from the channel centre. The IR solver feeds a hardened
+# partition's current into each of its M6 supply pins at the partition's
+# middle, so a strap pair there keeps that current off the pins' length:
+# with a fifth of the pitch the pairs stood 17 um either side of the middle,
+# and most of the top's 26 mV of drop at the partitions was along the pins
+# (runs/mesh_route.rst).
+set period [expr {$column_pitch / 6}]
 set channel_centre [expr {([$column0 xMax] + [$column1 xMin]) / 2.0 / $dbu}]
 set phase [expr {fmod($channel_centre, $period)}]
 
@@ -43,14 +50,34 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # Straps and mesh
 add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing \
   -pitch $period -offset $strap_offset -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -extend_to_boundary
+# M8 and M9: a VDD and a VSS strap every 5 um, 1.5 um wide with 1 um
+# between them (the deck allows 2 um at most and wants 1 um beside wide
+# metal), so that each net covers 30% of both layers. The bumps stand on a
+# 50 um grid centred on the die (flow/mesh/bumps.tcl); the M9 VDD straps sit
+# 1.25 um below a multiple of 5 um from a bump column and the VSS straps
+# 1.25 um above, so that three straps of its own net lie under every 16 um
+# pad, VDD and VSS alike. M8 follows the bump rows the same way.
+set bump_pitch 50.0
+set mesh_pitch 5.0
+set mesh_width 1.5
+set mesh_spacing 1.0
+set die_height [expr {double([$die yMax]) / $dbu}]
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set bump_x0 [expr {($die_width - (floor($die_width / $bump_pitch) - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {($die_height - (floor($die_height / $bump_pitch) - 1) * $bump_pitch) / 2}]
+set m9_offset [expr {fmod($bump_x0 - $mesh_pitch / 4 - $mesh_width / 2 - $core_left + 10 * $mesh_pitch, $mesh_pitch)}]
+set m8_offset [expr {fmod($bump_y0 - $mesh_pitch / 4 - $mesh_width / 2 - $core_bottom + 10 * $mesh_pitch, $mesh_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $m8_offset -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $m9_offset -extend_to_boundary
 
 # Vias
 # Cut pitches keep V6/V7 cuts 46 nm apart and V8 cuts 74 nm apart, which
-# pdngen's default arrays do not.
+# pdngen's default arrays do not. The rails' stacks up to M7 need it too:
+# without it their V6 arrays broke V6.S.1-2-3 24,626 times.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
