@@ -59,6 +59,36 @@ proc via_layers {box} {
 }
 set order {M1 1 M2 2 M3 3 M4 4 M5 5 M6 6 M7 7 M8 8 M9 9}
 
+# Rail stacks (M2-M3 vias) on the M2 rail piece of the net under (x, y)
+proc rail_stacks {net x y} {
+  set pieces {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M2"} continue
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+      lappend pieces [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $pieces] != 1} {
+    error "[llength $pieces] M2 rail pieces of [$net getName] under ($x, $y)"
+  }
+  lassign [lindex $pieces 0] left right rail_y
+  set count 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      lassign [via_layers $box] bottom top
+      if {$bottom ne "M2"} continue
+      set vx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set vy [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$vx >= $left && $vx <= $right && abs($vy - $rail_y) < 10} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 set margin [expr {round(0.1 * $dbu)}]
 set removed 0
 set trimmed_markers 0
@@ -101,27 +131,48 @@ foreach marker $markers {
     continue
   }
 
-  # Its whole stack: every via of the net below M7 at the same rail and strap
+  # Its whole stack: every via of the net below M7 at the same rail and
+  # strap, and the metal patches that pdngen adds inside the stack on M3 to
+  # M6. A rail piece in a margin or channel may have no other stack (rails
+  # stop at the partitions): such a stack stays, and so does its marker.
   set doomed {}
+  set kept 0
   foreach box $hit {
     set cx [expr {([$box xMin] + [$box xMax]) / 2}]
     set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[rail_stacks $net $cx $cy] < 2} {
+      set kept 1
+      continue
+    }
     foreach swire [$net getSWires] {
       foreach other [$swire getWires] {
-        if {![$other isVia]} continue
-        lassign [via_layers $other] bottom top
-        if {[dict get $order $top] > 7} continue
         set ox [expr {([$other xMin] + [$other xMax]) / 2}]
         set oy [expr {([$other yMin] + [$other yMax]) / 2}]
         if {abs($ox - $cx) > $margin || abs($oy - $cy) > $margin / 4} continue
+        if {[$other isVia]} {
+          lassign [via_layers $other] bottom top
+          if {[dict get $order $top] > 7} continue
+        } else {
+          set level_other [dict get $order [[$other getTechLayer] getName]]
+          if {$level_other < 3 || $level_other > 6} continue
+          # patches only, never a strap or rail
+          if {[$other getDX] > 2 * $margin && [$other getDY] > 2 * $margin} continue
+          if {[$other getDX] > 10 * $margin || [$other getDY] > 10 * $margin} continue
+        }
         if {[lsearch -exact $doomed $other] < 0} {
           lappend doomed $other
         }
       }
     }
   }
+  if {$kept && ![llength $doomed]} {
+    incr left_markers
+    puts "Left (the only stack on its rail piece): $names on $layer at ($x0, $y0) - ($x1, $y1)"
+    continue
+  }
   foreach box $doomed {
-    puts [format "Removed %s %s via at (%.3f, %.3f)" [$net getName] [via_layers $box] \
+    set what [expr {[$box isVia] ? "[via_layers $box] via" : "[[$box getTechLayer] getName] patch"}]
+    puts [format "Removed %s %s at (%.3f, %.3f)" [$net getName] $what \
       [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     odb::dbSBox_destroy $box
     incr removed

@@ -391,8 +391,10 @@ def main():
     for name in (["xp", "mesh"] if args.level == "mesh" else ["xp"]):
         keeps[name], inputs_used[name] = design.shift_cone(design.modules[name], inputs_used)
     simulated = []
-    for path in netlists:
-        target = out / ("shift_" + pathlib.Path(path).name)
+    # Both levels' final netlists are called final.v, so each copy is
+    # numbered.
+    for index, path in enumerate(netlists):
+        target = out / f"shift_{index}_{pathlib.Path(path).name}"
         dropped = design.write_pruned(path, target, keeps)
         simulated.append(str(target))
         print(f"{path}: {dropped} instances outside the shift cone left out")
