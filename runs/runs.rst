@@ -243,6 +243,28 @@ figures of each level's last whole sign-off run and is written by
      - 10 router, 24,626 V6.S.1-2-3
      - 271.8 mW; IR VDD 3.72%, VSS 27.0%
      - mesh_route.rst
+   * - mesh route 5
+     - a9f3952
+     - mesh
+     - floorplan to detailed route (iteration 8) with the grid fixes and the final views
+     -
+     -
+     -
+     - 0 (global route)
+     - 14, all at rail via stacks
+     - 372,851 um at global route; 90 min, 38.0 GB
+     - mesh_route.rst
+   * - mesh signoff 2
+     - 4c99daf
+     - mesh
+     - grid trim, final, GDS, whole sign-off with --record
+     - +115.5
+     - 0
+     - -19.2 (FF), -6.3 (TT)
+     - 0
+     - 5 router; DRC 0 (504 windows)
+     - 271.8 mW; IR VDD 4.67%, VSS 2.13%
+     - mesh_route.rst
    * - flat 1
      - fb5e940
      - both

@@ -20,14 +20,14 @@ databases of both levels (`make picture`).
 **State: not signed off.** Both levels are routed to GDS and have had a
 whole sign-off run in every mode and corner.
 The partition `xp` (fourth run, final database of commit `64ee907`,
-`--record`): SIGNOFF OPEN, 24 checks pass (DRC now among them), and setup
+`--record`): SIGNOFF OPEN, 24 checks pass (DRC among them), and setup
 (-19.9 ps at SS on one input path), static IR drop (1.18%) and slew (one
-net) stay open. The top `mesh` (first run, database of commit `fb5e940`):
-setup is met in every mode and corner (+90.7 ps at SS), and hold at FF
-(-3.4 ps on four scan inputs), 10 router markers, 24,626 V6 spacing markers
-in its grid, static IR drop, 70 unlisted crossings and the gate-level bench
-of its synthesised netlist stay open; flat timing misses hold at FF by
-13.8 ps. Every open item is in `signoff/pending` with its figure; the
+net) stay open. The top `mesh` (second layout, final database of commit
+`4c99daf`, `--record`): setup is met in every mode and corner (+115.5 ps
+at SS); hold misses at FF (-19.2 ps on agent inputs to the partitions) and
+TT (-6.3 ps), 5 router markers at grid stacks, static IR drop (VDD 4.67%,
+VSS 2.13%, limit 1.8%) and the gate-level bench of its synthesised netlist
+stay open. Every open item is in `signoff/pending` with its figure; the
 figures below come from the runs named in `runs/runs.rst` and
 `runs/mesh_route.rst`.
 
@@ -39,23 +39,23 @@ a review or a failing test, and the change and its reason go in its commit.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 32 ps uncertainty | 937.5 MHz | `xp` routed: -19.9 ps in func and bist at SS (3 endpoints, one input path; open), +82.8 ps at TT, +127.7 ps at FF; `mesh`: +90.7 ps at SS in func and bist, every corner met; flat: +40.2 ps at SS | runs/xp_route.rst, runs/mesh_route.rst |
-| Hold at SS and FF, 10 ps uncertainty | no violation | `xp` routed: +0.78 ps at FF, +4.6 ps at SS, every mode; `mesh`: -3.4 ps at FF (4 scan inputs, open), +2.8 ps at SS; flat: -13.8 ps at FF (open), +2.8 ps at SS | runs/xp_route.rst, runs/mesh_route.rst |
+| Core clock, setup at SS with 5% OCV and 32 ps uncertainty | 937.5 MHz | `xp` routed: -19.9 ps in func and bist at SS (3 endpoints, one input path; open), +82.8 ps at TT, +127.7 ps at FF; `mesh` (second layout): +115.5 ps at SS in func and bist, every corner met; flat (first layout): +40.2 ps at SS | runs/xp_route.rst, runs/mesh_route.rst |
+| Hold at SS and FF, 10 ps uncertainty | no violation | `xp` routed: +0.78 ps at FF, +4.6 ps at SS, every mode; `mesh` (second layout): -19.2 ps at FF (628 endpoints) and -6.3 ps at TT on agent inputs to the partitions (open), +4.1 ps at SS; flat (first layout): -13.8 ps at FF (open), +2.8 ps at SS | runs/xp_route.rst, runs/mesh_route.rst |
 | Stream rate, lowest class (`stream_rate_pct`) | at least 99 | 100 | bench, test=stream |
 | Narrow hop latency | at most 4 cycles | 2 cycles per crosspoint | bench, test=latency |
 | Data hop, first beat in to first beat out | at most 6 cycles | 6 cycles per crosspoint | bench, test=latency |
 | Partition outline | square, 54% | 160.92 um square, 25,895 um2; 54% placed, 58.1% routed | runs/xp_route.rst |
 | Block outline | about 2:1, channels at most 12 um | 713.718 x 343.980 um, 245,505 um2 (2.07:1), channels 11.88 um (vertical) and 11.928 um (horizontal) | doc/spec.rst, Die areas |
-| Free M7 for the chip | a third of the tracks | routed top: 33.4% reserved as blockage stripes with no wire in them, grid straps 3.8%, signal wires 0.0% (1.3 tracks), 62.9% free | make m7-share |
-| Routing layers | `xp` M1 to M6, `mesh` to M7, M8/M9 power | `xp` routed on M2 to M6; `mesh` on M2 to M7, 10 router markers left (open) | runs/xp_route.rst, runs/mesh_route.rst |
+| Free M7 for the chip | a third of the tracks | routed top (second layout): 33.4% reserved as blockage stripes with no wire in them, grid straps 4.5%, signal wires 0.0%, 62.2% free | make m7-share |
+| Routing layers | `xp` M1 to M6, `mesh` to M7, M8/M9 power | `xp` routed on M2 to M6; `mesh` on M2 to M7, 5 router markers at grid stacks in the margins (open) | runs/xp_route.rst, runs/mesh_route.rst |
 | SLVT share | at most 35% of cells | `xp` final 9.4%, `mesh` final 2.6%, whole design 8.8% | make slvt-share (final databases) |
 | Partition cells (planned 24,000; limit 48,000 x 1.5) | estimate | 39,891 synthesised, 36,864 logic cells in the final netlist, 51,926 placed with taps, clock tree, repair and hold buffers | runs/xp_route.rst |
 | Top cells of its own (planned 13,000; limit 26,000 x 1.5) | estimate | 21,763 (first synthesis) | doc/spec.rst, Levels |
-| Static IR drop per rail at 1.25 x peak power | 3% (0.6% `xp`, 1.8% `mesh`) | `xp`: VDD 1.18%, VSS 1.09% (open; 19.5% before the grid fix; estimate: SRAMs at 3 mW); `mesh`: VDD 3.72%, VSS 27.0% (open) | runs/xp_route.rst, runs/mesh_route.rst |
+| Static IR drop per rail at 1.25 x peak power | 3% (0.6% `xp`, 1.8% `mesh`) | `xp`: VDD 1.18%, VSS 1.09% (open; 19.5% before the grid fix; estimate: SRAMs at 3 mW); `mesh` (second layout): VDD 4.67%, VSS 2.13% (open; 3.72% and 27.0% on the first) | runs/xp_route.rst, runs/mesh_route.rst |
 | Power at the workload | report | `xp` 32.4 mW, 12.7 mW of it SRAMs (estimate: 4 x 3 mW and 0.74 mW on the nets they drive); `mesh` 271.8 mW in all (estimate) | runs/xp_route.rst, runs/mesh_route.rst |
 | Mutants caught | 26 of 30, 14 of 20 in control | `xp` 27 and 18, `mesh` 26 and 18 | runs/bench_mutants.rst |
 | Coverage | 90% lines and branches | `xp` 100% and 100%, `mesh` 100% and 99.6% | signoff coverage |
-| DRC, LVS, antennas | clean | `xp`: DRC passes (258 rules), LVS trace clean, no antenna rules in the kit; `mesh`: 24,626 V6.S.1-2-3 markers in the top grid (open), LVS trace clean | runs/xp_route.rst, runs/mesh_route.rst |
+| DRC, LVS, antennas | clean | `xp`: DRC passes (258 rules), LVS trace clean, no antenna rules in the kit; `mesh`: first layout 24,626 V6.S.1-2-3 markers in the top grid; second layout: DRC passes (no marker in the judged rules, 504 of 2,520 windows drawn by the tool); LVS clean | runs/xp_route.rst, runs/mesh_route.rst |
 | Scan shift through every chain | every chain passes | `xp` final netlist: 8 of 8; `mesh`: on placed netlists only | make scan-sim |
 | Four-state simulation, no unknown control output after reset | pass | passes: 1,939 cycles after reset, no unknown control output | make xsim |
 
@@ -72,7 +72,9 @@ coverage at both levels (in CI), constraints in three modes at both levels,
 the partition flow to GDS (clock tree with early SRAM clocks, chains reordered
 by clock net, global and detailed route, a flavour-swap timing ECO, grid V1
 keep-out, fill and stream-out), the top flow to GDS (own clock tree, scan
-repeaters, global and detailed route, stream-out with the partition's GDS),
+repeaters, global and detailed route, a grid trim of the rail stacks that
+the router's last markers name, stream-out with the partition's GDS), the
+top's clock and reset crossings,
 the whole sign-off run of both levels apart from the items below,
 the scan shift simulation of the partition's final netlist, the four-state
 simulation of the top's RTL, RTL freeze, and the project's own report scripts
@@ -84,18 +86,27 @@ Open (each in `signoff/pending` with its figure):
   static IR drop at the rail ends beside the SRAM halos (1.18%), and one net
   over the slew limit. The ECO swaps threshold flavours only; a buffering or
   resizing ECO needs a routing ECO.
-- `mesh`: hold -3.4 ps at FF, 10 router markers and 24,626 V6 markers, both
-  in the top grid (`flow/mesh/pdn.tcl`), static IR drop (VSS 27% in the top
-  row by the north edge), 70 crossings to list, and the gate-level bench of
-  the synthesised top (an assertion in `xp_alloc.sv` at 1 ns, cause not
-  confirmed).
-- Flat timing misses hold at FF by 13.8 ps: the top's clock tree was
-  balanced to the previous partition run's register arrival, 9 ps later than
-  the final partition's. The top's layout was built with that run's timing
-  views and the new partition's abstract (the same file line for line);
-  `make` rebuilds it with the final views.
-- Not run on the routed top: the clock report, the scan shift simulation of
-  the final top netlist and a `--record` run.
+- `mesh` (second layout): hold -19.2 ps at FF and -6.3 ps at TT on agent
+  inputs to the partition pins (the extracted register spine is faster than
+  the flow's estimate, so the port budgets' reference registers run early);
+  5 router markers at grid stacks that are the only stack of their rail
+  piece; static IR drop VDD 4.67% (an outermost rail next to a stack that
+  the grid trim took out) and VSS 2.13% (the north row of port buffers);
+  the gate-level bench of the synthesised top (an assertion in
+  `xp_alloc.sv` armed before the partition's first reset: `u_xp2`'s `rst_n`
+  comes from a reset-tree flop without reset, by design, which starts at 1
+  in seed 2).
+- `mesh` clock pin slew: 99.9 ps at 9 pins (limit 60), one leaf net that
+  runs 160 um along the east margin.
+- Flat timing (second layout): hold at FF -13.9 ps on 72 agent-port-to-
+  partition paths (the same cause as the top's hold), shift at FF -5.4 ps;
+  the clock report finds the partitions' registers clocked 31.3 ps from the
+  top's at FF (limit of the report: 10 ps). The bist sections of flat timing
+  and the scan shift simulation of the final top netlist had not finished at
+  this commit.
+- `mesh` whole run verdict FAIL: apart from the items above, only two
+  pending rows written before the run (DRC and the record), which it no
+  longer needed; both are removed.
 
 ## Tools
 
