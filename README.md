@@ -25,7 +25,8 @@ The partition `xp` (fourth run, final database of commit `64ee907`,
 net) stay open. The top `mesh` (second layout, final database of commit
 `4c99daf`, `--record`): setup is met in every mode and corner (+115.5 ps
 at SS); hold misses at FF (-19.2 ps on agent inputs to the partitions) and
-TT (-6.3 ps), 5 router markers at grid stacks, static IR drop (VDD 4.67%,
+TT (-6.3 ps), clock pin slew on one leaf net (99.9 ps), 5 router markers at
+grid stacks, static IR drop (VDD 4.67%,
 VSS 2.13%, limit 1.8%) and the gate-level bench of its synthesised netlist
 stay open. Every open item is in `signoff/pending` with its figure; the
 figures below come from the runs named in `runs/runs.rst` and
@@ -101,7 +102,7 @@ Open (each in `signoff/pending` with its figure):
 - Flat timing (second layout): hold at FF -13.9 ps on 72 agent-port-to-
   partition paths (the same cause as the top's hold), shift at FF -5.4 ps;
   the clock report finds the partitions' registers clocked 31.3 ps from the
-  top's at FF (limit of the report: 10 ps). The bist sections of flat timing
+  top's at FF (the report's bar: 10 ps). The bist sections of flat timing
   and the scan shift simulation of the final top netlist had not finished at
   this commit.
 - `mesh` whole run verdict FAIL: apart from the items above, only two
