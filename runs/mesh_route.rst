@@ -344,7 +344,12 @@ Flat timing of the second layout (``make flat-timing``, both final netlists,
 each copy's sign-off SPEF): func at SS setup +40.1 ps, hold +4.1 ps; func at
 FF setup +284.7 ps, hold -13.9 ps (TNS -210.5 ps, 72 paths, all agent ports
 to partition pins); shift at SS +212.4 / +17.3 ps; shift at FF +547.9 /
--5.4 ps (TNS -17.6 ps). The bist sections had not finished when this was
-written. ``make clock-report`` fails at FF: the partitions' registers are
+-5.4 ps (TNS -17.6 ps); bist equals func. ``make clock-report`` fails at FF: the partitions' registers are
 clocked 31.3 ps from the top's, against the report's bar of 10 ps, which is
 the hold miss above seen from the clock side.
+
+Scan shift simulation of the final netlists (``make scan-sim-mesh``, the
+top's and the partition's ``final.v``): all 20 chains pass, 18,264 shift
+cycles. It first stopped on two faults of its own script, both fixed in
+``4c99daf``: no model for the SLVT clock gate that repair had picked, and
+both netlists copied to the same file name.

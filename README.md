@@ -57,7 +57,7 @@ a review or a failing test, and the change and its reason go in its commit.
 | Mutants caught | 26 of 30, 14 of 20 in control | `xp` 27 and 18, `mesh` 26 and 18 | runs/bench_mutants.rst |
 | Coverage | 90% lines and branches | `xp` 100% and 100%, `mesh` 100% and 99.6% | signoff coverage |
 | DRC, LVS, antennas | clean | `xp`: DRC passes (258 rules), LVS trace clean, no antenna rules in the kit; `mesh`: first layout 24,626 V6.S.1-2-3 markers in the top grid; second layout: DRC passes (no marker in the judged rules, 504 of 2,520 windows drawn by the tool); LVS clean | runs/xp_route.rst, runs/mesh_route.rst |
-| Scan shift through every chain | every chain passes | `xp` final netlist: 8 of 8; `mesh`: on placed netlists only | make scan-sim |
+| Scan shift through every chain | every chain passes | `xp` final netlist: 8 of 8; `mesh` final netlists of both levels: 20 of 20, 18,264 shift cycles | make scan-sim |
 | Four-state simulation, no unknown control output after reset | pass | passes: 1,939 cycles after reset, no unknown control output | make xsim |
 
 Cell counts are about 1.66 times the planned sizes: the flops alone (12,171
@@ -77,7 +77,7 @@ repeaters, global and detailed route, a grid trim of the rail stacks that
 the router's last markers name, stream-out with the partition's GDS), the
 top's clock and reset crossings,
 the whole sign-off run of both levels apart from the items below,
-the scan shift simulation of the partition's final netlist, the four-state
+the scan shift simulation of both levels' final netlists, the four-state
 simulation of the top's RTL, RTL freeze, and the project's own report scripts
 with their planted faults.
 
@@ -102,9 +102,7 @@ Open (each in `signoff/pending` with its figure):
 - Flat timing (second layout): hold at FF -13.9 ps on 72 agent-port-to-
   partition paths (the same cause as the top's hold), shift at FF -5.4 ps;
   the clock report finds the partitions' registers clocked 31.3 ps from the
-  top's at FF (the report's bar: 10 ps). The bist sections of flat timing
-  and the scan shift simulation of the final top netlist had not finished at
-  this commit.
+  top's at FF (the report's bar: 10 ps). Bist equals func in flat timing.
 - `mesh` whole run verdict FAIL: apart from the items above, only two
   pending rows written before the run (DRC and the record), which it no
   longer needed; both are removed.
