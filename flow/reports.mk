@@ -186,6 +186,10 @@ CASE_LATENCY_RUN = python3 scripts/hop_latency.py $(REPORT_SELFTEST)/latency_dat
 CASE_FLAT_RUN = $(call FLAT_ENV,func,fast,$(REPORT_FLAT_CLOCKS)) \
   FLAT_CASE=tests/cases/reports_flat_late_partition.tcl \
   FLAT_REPORT=$(REPORT_SELFTEST)/flat_late_partition.txt $(REPORT_STA) scripts/flat_timing.tcl
+# The FLAT_MESH_SPEF after FLAT_ENV wins, so the broken copy replaces only the top's SPEF.
+CASE_FLAT_DRIVER_RUN = $(call FLAT_ENV,func,fast,$(REPORT_FLAT_CLOCKS)) \
+  FLAT_MESH_SPEF=$(REPORT_SELFTEST)/flat_unannotated_driver.spef \
+  FLAT_REPORT=$(REPORT_SELFTEST)/flat_unannotated_driver.txt $(REPORT_STA) scripts/flat_timing.tcl
 REPORT_LATENCY_LOG = $(REPORT_BENCH_OUT)/bench/run.test=latency.log
 
 # A case script that breaks its copy: case, input, output
@@ -208,4 +212,10 @@ reports-selftest: $(REPORT_NETLISTS)
 	$(call report_break,latency_data_slow,$(REPORT_LATENCY_LOG),latency_data_slow.bench.log,tclsh)
 	$(call report_case,tests/cases/reports_latency_data_slow.tcl,$(CASE_LATENCY_RUN),latency_data_slow,$(REPORT_DIR)/hop_latency.txt,hop-latency)
 	$(call report_case,tests/cases/reports_flat_late_partition.tcl,$(CASE_FLAT_RUN),flat_late_partition,$(REPORT_DIR)/flat/func_fast.txt,$(REPORT_DIR)/flat/func_fast.txt)
+ifeq ($(REPORT_SPEF),1)
+	$(call report_break,flat_unannotated_driver,$(call report_spef,$(REPORT_MESH_SPEF_DIR),fast),flat_unannotated_driver.spef,tclsh)
+	$(call report_case,tests/cases/reports_flat_unannotated_driver.tcl,$(CASE_FLAT_DRIVER_RUN),flat_unannotated_driver,$(REPORT_DIR)/flat/func_fast.txt,$(REPORT_DIR)/flat/func_fast.txt)
+else
+	@echo "flat_unannotated_driver: note: $(REPORT_INPUTS) inputs read no SPEF, so the case does not run"
+endif
 	@echo "reports-selftest ($(REPORT_INPUTS) inputs): every case failed as expected"

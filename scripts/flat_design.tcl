@@ -76,12 +76,55 @@ if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 
+# Drivers without parasitics
+# The extractor writes nothing for a net without loads, such as a tree's
+# dummy load, a tie cell or an unused input, so only drivers with a load fail.
 if {$spef_read} {
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set count ""
+  set unreadable {}
+  set loaded {}
+  set unloaded {}
+  foreach line [split [string trimright $annotation \n] \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} continue
+    if {[regexp {^Found \d+ partially unannotated drivers\.$} $line]} break
+    set pin NULL
+    if {$count ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      set pin [sta::find_pin $name]
+    }
+    if {$pin eq "NULL"} {
+      lappend unreadable $line
+      break
+    }
+    set has_load 0
+    set iterator [$pin connected_pin_iterator]
+    while {!$has_load && [$iterator has_next]} {
+      set other [$iterator next]
+      set has_load [expr {$other ne $pin && [$other is_load]}]
+    }
+    $iterator finish
+    if {$has_load} {
+      lappend loaded $name
+    } else {
+      lappend unloaded $name
+    }
+  }
+
+  set listed [expr {[llength $loaded] + [llength $unloaded]}]
+  if {[llength $unreadable]} {
+    lappend problems "report_parasitic_annotation gave a line that is neither a count nor a pin: '[lindex $unreadable 0]'"
+  } elseif {$count eq ""} {
     lappend problems "report_parasitic_annotation gave no count of unannotated drivers"
-  } elseif {$unannotated > 0} {
-    lappend problems "$unannotated drivers have no parasitics"
+  } elseif {$count != $listed} {
+    lappend problems "report_parasitic_annotation counted $count unannotated drivers and listed $listed"
+  } else {
+    if {[llength $unloaded]} {
+      say "[llength $unloaded] drivers without parasitics drive no load and are skipped, such as [join [lrange $unloaded 0 3]]"
+    }
+    if {[llength $loaded]} {
+      set more [expr {[llength $loaded] > 5 ? " ..." : ""}]
+      lappend problems "[llength $loaded] drivers with loads have no parasitics: [join [lrange $loaded 0 4]]$more"
+    }
   }
 }
 
