@@ -281,6 +281,36 @@ foreach leaf $leaves {
   }
 }
 puts "Clock: $moved stray sinks moved to a nearer leaf buffer"
+# A leaf buffer that the moves left without a register drives nothing: in
+# the third layout clkbuf_leaf_11_clk_tap_west_net was one, and only the
+# parasitics checks named it (runs/mesh_route.rst). It goes, with any dummy
+# loads that the tree builder hung on its net.
+set emptied 0
+foreach leaf $leaves {
+  set net [lindex $leaf 0]
+  set driver ""
+  set dummies {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks > 0 || $driver eq ""} continue
+  puts "Clock: [$driver getName] left without sinks, removed with [llength $dummies] dummy loads"
+  foreach inst $dummies {
+    odb::dbInst_destroy $inst
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr emptied
+}
+puts "Clock: $emptied emptied leaf buffers removed"
 sample_registers
 
 # Region balance

@@ -34,7 +34,10 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 # apart, which their global routes on M2 to M4 need.
 repair_design -max_wire_length 80
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -setup_margin 0
+# Hold at sign-off's FF read up to 16 ps worse than here in the third layout
+# (-10.7 ps against about +5 ps), on link and scan inputs to the margin
+# registers, so hold is repaired to 20 ps here (runs/mesh_route.rst).
+repair_timing -hold -hold_margin 20 -setup_margin 0
 
 global_route -start_incremental
 detailed_placement

@@ -43,7 +43,26 @@ set m7_offset 0.016
 set m7_tracks [expr {int(floor(($die_width - $m7_offset) / $m7_pitch)) + 1}]
 set band_start [expr {fmod($phase + $period / 2, $period)}]
 set bands [expr {int(ceil(($die_width - $band_start) / $period))}]
+# The last band may be cut at the die edge, so each band grows by a track
+# until the bands together hold a third of the tracks: in the third layout,
+# bands sized as a third over the band count held 33.1% (runs/mesh_route.rst).
+proc band_span {band} {
+  global band_start period m7_offset m7_pitch band_tracks m7_tracks
+  set first [expr {int(ceil(($band_start + $band * $period - $m7_offset) / $m7_pitch))}]
+  set last [expr {min($first + $band_tracks, $m7_tracks) - 1}]
+  return [list $first $last]
+}
+set reserved_tracks [expr {int(ceil($m7_tracks / 3.0))}]
 set band_tracks [expr {int(ceil($m7_tracks / 3.0 / $bands))}]
+while 1 {
+  set held 0
+  for {set band 0} {$band < $bands} {incr band} {
+    lassign [band_span $band] first last
+    incr held [expr {$last - $first + 1}]
+  }
+  if {$held >= $reserved_tracks} break
+  incr band_tracks
+}
 set band_width [expr {$band_tracks * $m7_pitch}]
 
 # Rails
@@ -54,6 +73,36 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # Straps and mesh
 add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing \
   -pitch $period -offset $strap_offset -extend_to_boundary
+# Edge pairs: one more strap pair between each die edge and the first band,
+# so that the rails of the west and east margins are fed from both ends. In
+# the third layout the west margin's rails ran 13 um from the core edge to
+# the first strap pair and read the chip's worst VDD drop (2.07% at x = 0.9
+# um), and the east margin's rail pieces had a single via stack each, which
+# the grid trim had to keep beside its router markers (runs/mesh_route.rst).
+set edge_gap 1.5
+set first_pair [expr {$core_left + $strap_offset}]
+set last_pair [expr {$first_pair + floor(($die_width - $first_pair) / $period) * $period}]
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set west_pair [expr {$core_left + $edge_gap}]
+set east_pair [expr {$die_width - $core_left - $edge_gap - $pair_width}]
+foreach {name at previous} [list west $west_pair $first_pair east $east_pair $last_pair] {
+  # clear of the neighbouring pair and of every reserved band
+  if {abs($at - $previous) < $pair_width + 2 * $strap_spacing} {
+    puts "M7 $name edge pair: none, the periodic pair at $previous um is near enough"
+    continue
+  }
+  for {set band 0} {$band < $bands} {incr band} {
+    lassign [band_span $band] first last
+    set band_left [expr {$m7_offset + $first * $m7_pitch - $m7_pitch / 2}]
+    set band_right [expr {$m7_offset + $last * $m7_pitch + $m7_pitch / 2}]
+    if {$at < $band_right && $at + $pair_width > $band_left} {
+      error "M7 $name edge pair at $at um overlaps reserved band $band ($band_left to $band_right um)"
+    }
+  }
+  puts [format "M7 %s edge pair at %.3f um" $name $at]
+  add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing \
+    -pitch $period -offset [expr {$at - $core_left}] -number_of_straps 1 -extend_to_boundary
+}
 # M8 and M9: a VDD and a VSS strap every 5 um, 1.5 um wide with 1 um
 # between them (the deck allows 2 um at most and wants 1 um beside wide
 # metal), so that each net covers 30% of both layers. The bumps stand on a
@@ -100,8 +149,7 @@ pdngen
 # Reserved M7 routing
 set blocked 0
 for {set band 0} {$band < $bands} {incr band} {
-  set first [expr {int(ceil(($band_start + $band * $period - $m7_offset) / $m7_pitch))}]
-  set last [expr {min($first + $band_tracks, $m7_tracks) - 1}]
+  lassign [band_span $band] first last
   set left [expr {$m7_offset + $first * $m7_pitch - $m7_pitch / 2}]
   set right [expr {$m7_offset + $last * $m7_pitch + $m7_pitch / 2}]
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] \
