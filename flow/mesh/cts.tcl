@@ -290,7 +290,7 @@ foreach leaf $leaves {
   set net [lindex $leaf 0]
   set driver ""
   set dummies {}
-  set sinks 0
+  set sink_count 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} {
@@ -298,10 +298,10 @@ foreach leaf $leaves {
     } elseif {[string match clkload* [$inst getName]]} {
       lappend dummies $inst
     } else {
-      incr sinks
+      incr sink_count
     }
   }
-  if {$sinks > 0 || $driver eq ""} continue
+  if {$sink_count > 0 || $driver eq ""} continue
   puts "Clock: [$driver getName] left without sinks, removed with [llength $dummies] dummy loads"
   foreach inst $dummies {
     odb::dbInst_destroy $inst
