@@ -4,9 +4,6 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build/cts.odb
 set_dont_use $dont_use
-set ::clock_tree_built 1
-read_sdc flow/mesh/flow.sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.2e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.2e-1
@@ -23,7 +20,14 @@ global_route -congestion_iterations 50 \
   -congestion_report_file $build/reports/grt_congestion.rpt -verbose
 
 # Repair on global-route parasitics
+# The SDC comes after the parasitics, as in sign-off, so that the port
+# budgets count from the register nearest the mean arrival with wires. Read
+# before them, it picked another register, and the link inputs' hold read
+# 16 ps better here than at sign-off in the third layout.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc flow/mesh/flow.sdc
+set_propagated_clock [all_clocks]
 puts "Before repair:"
 report_worst_slack -max
 report_worst_slack -min
@@ -34,10 +38,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 # apart, which their global routes on M2 to M4 need.
 repair_design -max_wire_length 80
 repair_timing -setup -setup_margin 5
-# Hold at sign-off's FF read up to 16 ps worse than here in the third layout
-# (-10.7 ps against about +5 ps), on link and scan inputs to the margin
-# registers, so hold is repaired to 20 ps here (runs/mesh_route.rst).
-repair_timing -hold -hold_margin 20 -setup_margin 0
+repair_timing -hold -hold_margin 10 -setup_margin 0
 
 global_route -start_incremental
 detailed_placement
