@@ -26,15 +26,15 @@ xp,bench_stream_rate_pct,100
 xp,bench_workload_beats_per_cycle,6.34
 xp,bench_workload_narrow_per_cycle,9.527
 xp,bench_workload_window_cycles,6000
-xp,cell_area_um2,8359.84
+xp,cell_area_um2,8237.35
 xp,core_area_um2,25204.7
 xp,die_area_um2,25895.2
 xp,excepted_endpoints,0
 xp,exceptions,3
-xp,hold_slack_ns,0.00078
+xp,hold_slack_ns,0.003098
 xp,period_ns,1.0667
-xp,power_mw,32.3608
-xp,setup_slack_ns,-0.019906
-xp,synth_cells,39891
+xp,power_mw,32.1541
+xp,setup_slack_ns,0.006978
+xp,synth_cells,40070
 xp,timed_endpoints,80382
-xp,wire_length_um,617638
+xp,wire_length_um,619684

@@ -292,3 +292,58 @@ The pending rows for the partition's IR and slew are removed on the strength
 of this partial run; the setup row stays with the new figure. The top's
 third layout still uses the fourth run's views, GDS and netlist, so its
 ``levels`` check reads the fourth run's report.
+
+Fifth run, timing ECO on the clock tree
+---------------------------------------
+
+The fifth run's setup misses were all link inputs into the FIFO heads'
+routing bits (``e_rx_req_flit[0]`` to ``head_route[3]``, -26.7 ps at SS).
+Sign-off's report of that run shows where the time went:
+
+.. code-block:: text
+
+                       0.0208    0.0012    0.3481 ^ u_port_w.u_req.g_vc[1].u_fifo.g_entry[1].value[13]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.6400    0.9881 ^ input external delay
+        1   22.6439    0.1857    0.0910    1.0791 ^ e_rx_req_flit[0] (in)
+       20   11.9508    0.0269    0.0357    1.3609 ^ clkbuf_leaf_191_clk_regs/Y (BUFx8_ASAP7_75t_L)
+                       0.0270    0.0007    1.3616 ^ u_port_e.u_req.g_vc[0].u_fifo.head_route[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+                                          -0.0267   slack (VIOLATED)
+
+The port budget counts from the register nearest the mean clock arrival,
+which sits behind a clock gate, 53 ps later than the ungated register branch
+(``clk_regs``) that captures these inputs. Every cell of the data path was
+already SLVT. The ECO (``flow/xp/eco.tcl``) now swaps clock buffers on the
+capturing branch, up to four levels above the register, to RVT. The flavours
+share one footprint, so no wire moves, and each level adds about 10 ps. A
+swap stays only if the setup shortfall below 5 ps shrinks and no hold check
+fails once the hold step has mended the paths that it broke. The hold step
+now tries every cell of a hold path, the launching flop first, and takes
+back any swap that lowers hold elsewhere (an RVT flop needs more hold time
+where it captures). The ECO reads the SDC after the parasitics, as sign-off
+does, so that both pick the same reference register.
+
+Three tries on the routed database (flow constraints, both corners loaded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Setup WNS
+     - Hold WNS
+   * - flavours only (fifth run as built)
+     - -26.7 ps
+     - +3.6 ps
+   * - clock buffers up to three levels
+     - -1.9 ps
+     - +3.4 ps
+   * - up to four levels (this run)
+     - +8.2 ps
+     - +1.6 ps
+
+Nine clock buffers went to RVT (``clkbuf_leaf_191``, ``_189``, ``_192`` and
+``_212``, ``clkbuf_5_12__f``, ``clkbuf_5_9__f``, ``clkbuf_4_6_0``,
+``clkbuf_4_4_0`` and ``clkbuf_2_1_0`` of ``clk_regs``), 358 cells in all.
+A first version of the hold step crashed OpenSTA (a second path search
+frees the first one's paths), and one that only swapped launching flops
+ended at -1.75 ps of hold, since the RVT flops it chose also captured other
+paths.
