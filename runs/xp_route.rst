@@ -347,3 +347,47 @@ A first version of the hold step crashed OpenSTA (a second path search
 frees the first one's paths), and one that only swapped launching flops
 ended at -1.75 ps of hold, since the RVT flops it chose also captured other
 paths.
+
+Whole sign-off of the fifth run
+-------------------------------
+
+``signoff run signoff/xp.toml --record -j 5`` on the final database of
+commit ``07fd6b0`` (the fifth run's routing with the ECO above), 40 minutes:
+**SIGNOFF PASS**, 27 checks pass (frozen, antenna, rebuilt, levels, goals,
+faults and record do not apply). A first start of the run was stopped after
+its slack group, which passed but failed on the stale pending row for the
+partition's setup; the row was removed and the run started again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth run (``64ee907``)
+     - Fifth run with ECO (``07fd6b0``)
+   * - Setup WNS, func and bist
+     - -19.9 ps SS, +82.8 TT, +127.7 FF
+     - +7.0 ps SS, +88.7 TT, +124.9 FF (TNS 0)
+   * - Setup WNS, shift (10 ns)
+     - met
+     - +8,940 ps SS
+   * - Hold WNS, every mode
+     - +0.78 ps (FF)
+     - +3.1 ps SS, +5.3 TT, +4.3 FF
+   * - Static IR drop (limit 0.6%)
+     - 1.18%
+     - 0.40% (2.8 mV; estimate, SRAMs at 3 mW)
+   * - Router markers, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+   * - Clock slew, clock skew, port skew
+     - pass
+     - 36.9 ps, 71.1 ps, 33.9 ps; pass
+   * - Power at TT, workload (estimate)
+     - 32.4 mW
+     - 32.2 mW, 12.8 mW of it SRAMs
+   * - Cells, area
+     - 8,359.8 µm² of cells
+     - 50,210 placed, 8,237.4 µm² of cells, 57.7%
+   * - Mutants, coverage, gate-level bench
+     - pass
+     - 90% and 90% in control; 100% lines and branches; 24 of 24

@@ -17,28 +17,18 @@ clock, the memory BIST controller and the reset tree.
 The pictures are drawn by `scripts/layout_picture.py` from the final
 databases of both levels (`make picture`).
 
-**State: not signed off.** Both levels are routed to GDS and have had a
-whole sign-off run in every mode and corner.
-The partition `xp` (fourth run, final database of commit `64ee907`,
-`--record`): SIGNOFF OPEN, 24 checks pass (DRC among them), and setup
-(-19.9 ps at SS on one input path), static IR drop (1.18%) and slew (one
-net) stay open. Commit `79d42fc` changes the partition for its next run (an
-RTL fix for the top's gate-level bench, a denser M5 grid, a fanout bound).
-Its fifth run, built from those sources, routed with no marker and has had
-the sign-off groups parasitics, IR, electrical and slack only: IR VDD 0.39%
-and VSS 0.40% and slew pass, setup misses by 26.7 ps at SS on link inputs
-to the FIFO heads (runs/xp_route.rst). The top below still uses the fourth
-run. The top `mesh` (third layout, final database of commit
-`4ba9c06` with the partition's fourth run, `--record`): SIGNOFF FAIL only on
-a pending row that nothing fails under any more (clock pin slew, now
-45.6 ps, removed); 23 checks pass, setup is met in every mode and corner
-(+126.9 ps at SS), and hold at FF (-10.7 ps, 211 endpoints) and TT
-(-4.2 ps, one endpoint), 5 router markers at grid stacks in the east
-margin, static IR drop on VDD (2.07%, limit 1.8%; VSS 1.59% passes) and the
-gate-level bench (fixed in `79d42fc`, not yet in a built partition) stay
-open. Every open item is in `signoff/pending` with its figure; the figures
-below come from the runs named in `runs/runs.rst`, `runs/mesh_route.rst`
-and `runs/xp_route.rst`.
+**State: not signed off.** The partition `xp` is signed off: its whole run
+on the final database of commit `07fd6b0` (fifth run with a clock-tree ECO,
+`signoff run signoff/xp.toml --record`) gives SIGNOFF PASS, with setup
++7.0 ps at SS and hold +3.1 ps (runs/xp_route.rst). The top `mesh` is being
+rebuilt as its fourth layout on that partition; the figures for the top
+below are from its third layout (final database of commit `4ba9c06` with
+the partition's fourth run): SIGNOFF FAIL only on a stale pending row, 23
+checks passing, setup met everywhere (+126.9 ps at SS), and hold at FF
+(-10.7 ps, 211 endpoints) and TT (-4.2 ps), 5 router markers, static IR
+drop on VDD (2.07%, limit 1.8%) open. Every open item is in
+`signoff/pending` with its figure; the figures below come from the runs
+named in `runs/runs.rst`, `runs/mesh_route.rst` and `runs/xp_route.rst`.
 
 **RTL freeze** is declared at commit `fed6c64`: the RTL of that commit is the
 one the layouts above are built from. A later RTL change needs a reason from a
