@@ -529,3 +529,33 @@ the strap period at 14.4 µm there are 50 bands and the last is cut at the
 die edge, which the sizing does not count (33.4% with 28.8 µm). Grid straps
 take 8.8%, signal wires 0.0%, and 58.1% is free. Hop latency (``make
 hop-latency``) passes: 2 cycles narrow and 6 data per crosspoint.
+
+Fourth layout of the top: edge straps, band sizing, hold reference
+------------------------------------------------------------------
+
+The third layout's sign-off and reports left five items, and this layout
+(built on the partition's fifth run with its ECO, ``07fd6b0``) carries a fix
+for each:
+
+- IR: an M7 strap pair now stands 1.5 µm inside each die edge (VSS at
+  1.44 µm and VDD at 2.99 µm in the west, VSS at 709.64 µm and VDD at
+  711.19 µm in the east), clear of the reserved bands, so that the margins'
+  rails are fed from both ends.
+- Router markers: the same east pair gives each rail piece of the east
+  margin a second via stack, so that the grid trim may take out a stack
+  that a marker names.
+- M7 reservation: each band grows by a track until the bands, the last one
+  cut at the die edge, hold a third of the tracks. The floorplan reads
+  3,743 of 11,152 tracks (33.6%) in 50 bands of 4.864 µm.
+- Hold on link and scan inputs: ``flow/mesh/grt.tcl`` read the SDC before
+  the global-route parasitics, so ``at_mean_arrival`` picked its reference
+  register from arrivals without wires, and sign-off, which reads the SDC
+  after the SPEF, picked another. The SDC is now read after the parasitics,
+  and hold is repaired to 10 ps. A first try that kept the old order and
+  raised the margin to 20 ps flagged 8,735 endpoints and was stopped.
+- A leaf clock buffer that the stray-sink step empties is removed with its
+  dummy loads (none was emptied in this layout).
+
+The partition's timing ECO changed which of its registers sits nearest the
+mean arrival, so its views were written again from its final database, one
+corner per session.
