@@ -122,7 +122,7 @@ fixes above, and were reviewed the same way.
        ``NARROW_DEPTH`` is set to come nearest them, and synthesized counts
        are reported against them.
      - synthesized cell counts in runs/
-     - measured: ``xp`` 39,895 cells at ``NARROW_DEPTH`` 4, the lowest legal depth; ``mesh`` 21,763 of its own (runs/)
+     - measured: ``xp`` 40,070 cells (fifth run's sign-off) at ``NARROW_DEPTH`` 4, the lowest legal depth; ``mesh`` 21,763 of its own (runs/)
    * - N1
      - All crosspoints share one write and read phase, so every data hop
        between crosspoints lands in the other phase and takes exactly 6
@@ -139,8 +139,9 @@ fixes above, and were reviewed the same way.
        fails.
      - partition hold sign-off at FF
      - passed: the SRAM clocks lead the register mean by 50 to 58 ps at SS,
-       and the partition's hold passes at FF in every mode (worst +0.07 ps,
-       on a flop-to-flop path, runs/xp_route.rst)
+       and the partition's hold passes at FF in every mode (+4.3 ps in the
+       whole sign-off run of its fifth run with the clock-tree ECO,
+       ``07fd6b0``, runs/xp_route.rst)
    * - N3
      - The top's 1.8% IR share depends on the M8 and M9 strap widths, which
        the plan left open.

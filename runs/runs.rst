@@ -298,6 +298,17 @@ figures of each level's last whole sign-off run and is written by
      - 0 router
      - 14,532 um2, 58%; IR VDD 0.39%, VSS 0.40%
      - xp_route.rst
+   * - xp signoff 6
+     - 07fd6b0
+     - xp
+     - fifth run with the clock-tree ECO, final, GDS, whole sign-off with --record
+     - +7.0
+     - 0
+     - +3.1 (SS), +4.3 (FF)
+     -
+     - 0 router; DRC and LVS pass
+     - 8,237.4 um2 of cells, 57.7%; IR 0.40%; 32.2 mW; SIGNOFF PASS
+     - xp_route.rst
    * - flat 1
      - fb5e940
      - both

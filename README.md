@@ -43,21 +43,21 @@ in CI, and the top's gate-level check passed with it in a separate run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 32 ps uncertainty | 937.5 MHz | `xp` fifth run: -26.7 ps in func and bist at SS (7 endpoints, link inputs; open), +91.3 ps at TT, +125.0 ps at FF (fourth run -19.9 ps at SS); `mesh` (third layout): +126.9 ps at SS in func and bist, every corner met; flat (third layout): +40.2 ps at SS | runs/xp_route.rst, runs/mesh_route.rst |
-| Hold at SS and FF, 10 ps uncertainty | no violation | `xp` fifth run: +4.4 ps at FF, every mode (fourth +0.78 ps); `mesh` (third layout): -10.7 ps at FF (211 endpoints) and -4.2 ps at TT (1) on link and scan inputs to west-margin registers (open), +1.4 ps at SS; flat (third layout): -8.1 ps at FF in func (open; -0.8 ps through partition pins), +1.4 ps at SS | runs/xp_route.rst, runs/mesh_route.rst |
+| Core clock, setup at SS with 5% OCV and 32 ps uncertainty | 937.5 MHz | `xp` fifth run with its clock-tree ECO: +7.0 ps at SS, +88.7 ps at TT, +124.9 ps at FF in func and bist (TNS 0), shift +8,940 ps at SS; `mesh` (third layout): +126.9 ps at SS in func and bist, every corner met; flat (third layout): +40.2 ps at SS | runs/xp_route.rst, runs/mesh_route.rst |
+| Hold at SS and FF, 10 ps uncertainty | no violation | `xp` fifth run with its ECO: +3.1 ps at SS, +5.3 ps at TT, +4.3 ps at FF, every mode; `mesh` (third layout): -10.7 ps at FF (211 endpoints) and -4.2 ps at TT (1) on link and scan inputs to west-margin registers (open), +1.4 ps at SS; flat (third layout): -8.1 ps at FF in func (open; -0.8 ps through partition pins), +1.4 ps at SS | runs/xp_route.rst, runs/mesh_route.rst |
 | Stream rate, lowest class (`stream_rate_pct`) | at least 99 | 100 | bench, test=stream |
 | Narrow hop latency | at most 4 cycles | 2 cycles per crosspoint | bench, test=latency |
 | Data hop, first beat in to first beat out | at most 6 cycles | 6 cycles per crosspoint | bench, test=latency |
-| Partition outline | square, 54% | 160.92 um square, 25,895 um2; 54% placed, 58.1% routed | runs/xp_route.rst |
+| Partition outline | square, 54% | 160.92 um square, 25,895 um2; 54% placed, 57.7% final (50,210 placed cells, 8,237.4 um2 of cells) | runs/xp_route.rst |
 | Block outline | about 2:1, channels at most 12 um | 713.718 x 343.980 um, 245,505 um2 (2.07:1), channels 11.88 um (vertical) and 11.928 um (horizontal) | doc/spec.rst, Die areas |
 | Free M7 for the chip | a third of the tracks | routed top (third layout): 33.1% reserved as blockage stripes with no wire in them, under a third (open: the last band is cut at the die edge), grid straps 8.8%, signal wires 0.0%, 58.1% free; 33.4% in the second layout | make m7-share |
 | Routing layers | `xp` M1 to M6, `mesh` to M7, M8/M9 power | `xp` routed on M2 to M6; `mesh` on M2 to M7, 5 router markers at VSS grid stacks in the east margin (open) | runs/xp_route.rst, runs/mesh_route.rst |
 | SLVT share | at most 35% of cells | `xp` final 9.4% (fourth run), `mesh` final 2.7% (third layout), whole design 8.8% | make slvt-share (final databases) |
-| Partition cells (planned 24,000; limit 48,000 x 1.5) | estimate | 39,891 synthesised, 36,864 logic cells in the final netlist, 51,926 placed with taps, clock tree, repair and hold buffers | runs/xp_route.rst |
+| Partition cells (planned 24,000; limit 48,000 x 1.5) | estimate | 40,070 synthesised (12,171 registers), 50,210 placed with taps, clock tree, repair and hold buffers (fifth run) | runs/xp_route.rst |
 | Top cells of its own (planned 13,000; limit 26,000 x 1.5) | estimate | 21,763 (first synthesis) | doc/spec.rst, Levels |
-| Static IR drop per rail at 1.25 x peak power | 3% (0.6% `xp`, 1.8% `mesh`) | `xp` fifth run: VDD 0.39%, VSS 0.40% (1.18% and 1.09% in the fourth, 19.5% before its grid fix; estimate: SRAMs at 3 mW); `mesh` (third layout): VDD 2.07% (open), VSS 1.59% (4.67% and 2.13% on the second layout, 3.72% and 27.0% on the first) | runs/xp_route.rst, runs/mesh_route.rst |
-| Power at the workload | report | `xp` 32.4 mW, 12.7 mW of it SRAMs (estimate: 4 x 3 mW and 0.74 mW on the nets they drive); `mesh` 271.6 mW in all (third layout, estimate) | runs/xp_route.rst, runs/mesh_route.rst |
-| Mutants caught | 26 of 30, 14 of 20 in control | `xp` 27 and 18, `mesh` 26 and 18 | runs/bench_mutants.rst |
+| Static IR drop per rail at 1.25 x peak power | 3% (0.6% `xp`, 1.8% `mesh`) | `xp` fifth run with its ECO: 0.40% (2.8 mV; 1.18% in the fourth run, 19.5% before its grid fix; estimate: SRAMs at 3 mW); `mesh` (third layout): VDD 2.07% (open), VSS 1.59% (4.67% and 2.13% on the second layout, 3.72% and 27.0% on the first) | runs/xp_route.rst, runs/mesh_route.rst |
+| Power at the workload | report | `xp` 32.2 mW, 12.8 mW of it SRAMs (estimate: 4 x 3 mW and the nets they drive); `mesh` 271.6 mW in all (third layout, estimate) | runs/xp_route.rst, runs/mesh_route.rst |
+| Mutants caught | 26 of 30, 14 of 20 in control | `xp` 27 and 18 (90% and 90%, fifth run's sign-off), `mesh` 26 and 18 | runs/bench_mutants.rst |
 | Coverage | 90% lines and branches | `xp` 100% and 100%, `mesh` 100% and 99.6% | signoff coverage |
 | DRC, LVS, antennas | clean | `xp`: DRC passes (258 rules), LVS trace clean, no antenna rules in the kit; `mesh`: first layout 24,626 V6.S.1-2-3 markers in the top grid; second and third layouts: DRC passes (no marker in the judged rules, 504 of 2,520 windows drawn by the tool); LVS clean | runs/xp_route.rst, runs/mesh_route.rst |
 | Scan shift through every chain | every chain passes | `xp` final netlist: 8 of 8; `mesh` final netlists of both levels (second layout): 20 of 20, 18,264 shift cycles; the run on the third layout's netlist had not finished at these figures | make scan-sim |
@@ -88,12 +88,6 @@ with their planted faults.
 
 Open (each in `signoff/pending` with its figure):
 
-- `xp`: setup -26.7 ps at SS (fifth run, 7 endpoints) on link inputs to
-  the FIFO heads' routing bits, whose port buffers stand next to their logic
-  so that the SDC's BUFx2 driver drives the wire from the pin; moving port
-  buffers to their pins made output paths worse and was taken back. The
-  fifth run's whole sign-off (DRC, LVS, bench, mutants and the rest) has not
-  been run; its IR (0.39%) and slew pass, where the fourth run's missed.
 - `mesh` (third layout): hold -10.7 ps at FF (211 endpoints) and -4.2 ps at
   TT (one) on link and scan inputs to west-margin registers, which the
   flow's hold repair at global route read at +5 ps; 5 router markers at VSS
