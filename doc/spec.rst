@@ -917,10 +917,15 @@ mesh, and M7 straps bring it down to the partitions' M6 supply pins and to the
 channels. M8 and M9 carry power only.
 
 A third of the M7 tracks across the whole outline is left to the chip as
-routing blockage in regular vertical stripes. The grid script places 20 bands
-of 11.9 µm, one every 34.59 µm (a fifth of the partition column pitch), so the
-bands fall at the same places over every partition. Grid straps take at most a
-fifth of the M7 tracks, and the rest are for signals. The placed top gives:
+routing blockage in regular vertical stripes. M7 strap pairs repeat every
+14.4 µm (a twelfth of the partition column pitch), and a band sits
+halfway between two pairs, so the bands fall at the same places over every
+partition. The last of the 50 bands is cut at the die edge, so the grid script
+widens every band by a track at a time until the bands, as cut, hold a third
+of the tracks: 76 tracks, 4.864 µm each. One more strap pair stands 1.5 µm
+inside each die edge, clear of the bands, so that the margins' rails are fed
+from both ends. The floorplan of the top's fourth layout gives (grid script
+log; strap tracks as the grid script counts them, a strap with its spacing):
 
 .. list-table::
    :header-rows: 1
@@ -932,14 +937,14 @@ fifth of the M7 tracks, and the rest are for signals. The placed top gives:
      - 11,152
      - 100%
    * - chip reservation
-     - 3,720
-     - 33.4%
+     - 3,743
+     - 33.6%
    * - grid straps
-     - 378
-     - 3.4%
+     - 918
+     - 8.2%
    * - left for signals
-     - 7,054
-     - 63.3%
+     - 6,491
+     - 58.2%
 
 Inside the partition, M1 rails feed M5 and M6 straps, and M6 carries the
 supply pins. Over each SRAM, M5 straps cross the macro's M4 rails.

@@ -123,7 +123,7 @@ Debian's `rumur`. No kit file is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: bench, mutants and coverage at both levels beside the partition flow through placement, the floorplan check and its planted faults, and the early sign-off of both levels (21 min 18 s from a clean checkout of `79d42fc` on this 15-core machine, beside a partition route; the aim is 20 minutes) |
+| `make test` | CI: bench, mutants and coverage at both levels beside the partition flow through placement, the floorplan check and its planted faults, and the early sign-off of both levels (16 min 17 s from a clean checkout of `0057608` on this 15-core machine, beside a partition flow; the aim is 20 minutes) |
 | `make bench` | bench runs at both levels through `signoff` |
 | `make xp-place`, `make mesh-place` | synthesis, floorplan and placement of each level, into `build/` |
 | `make xp` | the partition to `build/xp/final.gds` (about two hours, most of it detailed routing) |
