@@ -3,7 +3,9 @@
 MESH_BUILD := build/mesh
 MESH_FLOW := flow/mesh
 MESH_VIEWS := $(MESH_BUILD)/views
-MESH_THREADS ?= 4
+# Results repeat exactly only at one thread count, so the count is pinned:
+# the top's layouts from the fourth on are built at 10 threads.
+MESH_THREADS := 10
 
 FLOW_HOME ?= /opt/orfs/flow
 MESH_TIME = /usr/bin/time -f '$@: %e s, peak %M KB' -a -o $(MESH_BUILD)/run_times.txt
