@@ -391,3 +391,38 @@ partition's setup; the row was removed and the run started again.
    * - Mutants, coverage, gate-level bench
      - pass
      - 90% and 90% in control; 100% lines and branches; 24 of 24
+
+Rebuild of the fifth run from the committed files
+-------------------------------------------------
+
+On a new machine with an empty ``build/``, ``make xp`` (6 threads) rebuilt
+the partition from the sources of ``0057608``, whose partition flow equals
+that of ``07fd6b0``. Every figure that the two builds both print is the
+same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure of the rebuild
+   * - Synthesis
+     - 40,074 cells in Yosys's statistics
+   * - Global route
+     - no overflow; 2,522 hold buffers; 50,210 cells
+   * - Detailed route
+     - 28,992, 6,770, 5,716, 422, 20, 1, 1, 0 markers; 134 minutes of the
+       stage, 19.6 GB peak, beside nothing larger than the top's synthesis
+   * - Timing ECO (flow constraints)
+     - setup +8.22 ps, hold +1.55 ps
+   * - Stage times
+     - synthesis 75 s, floorplan 23 s, placement 314 s, clock tree 481 s,
+       global route 809 s, detailed route 8,054 s, fill 44 s, ECO 181 s,
+       final 106 s, GDS 11 s
+
+``signoff run signoff/xp.toml --record -j 4`` on the rebuilt final
+database: **SIGNOFF PASS**, the same 27 checks passing, in 38 minutes beside
+the top's clock tree and global route, and the 19 figures that it wrote to
+``runs/signoff.csv`` are those of the earlier record, digit for digit (the
+file is unchanged). ``make scan-sim-xp`` passes 8 of 8 chains in 4,566
+shift cycles, and ``make scan-sim-selftest`` fails chain 3 alone on the
+netlist with one link swapped, as it should.
