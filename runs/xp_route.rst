@@ -420,7 +420,7 @@ same:
        final 106 s, GDS 11 s
 
 ``signoff run signoff/xp.toml --record -j 4`` on the rebuilt final
-database: **SIGNOFF PASS**, the same 27 checks passing, in 38 minutes beside
+database: **SIGNOFF PASS**, the same 27 checks passing, in 39 minutes beside
 the top's clock tree and global route, and the 19 figures that it wrote to
 ``runs/signoff.csv`` are those of the earlier record, digit for digit (the
 file is unchanged). ``make scan-sim-xp`` passes 8 of 8 chains in 4,566
