@@ -559,3 +559,77 @@ for each:
 The partition's timing ECO changed which of its registers sits nearest the
 mean arrival, so its views were written again from its final database, one
 corner per session.
+
+Results of the fourth layout
+----------------------------
+
+Built by ``make mesh-final MESH_XP_ODB=build/xp/final.odb`` at 10 threads
+(sources of ``d6334bc``) on the rebuilt partition, with views written from its
+final database, one corner per session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Clock tree
+     - partition clock pins spread 2.2 ps at SS and 2.1 ps at FF; partition
+       insertion 266.5 ps (SS) and 163.2 ps (FF); top registers' mean
+       arrival 596.7 ps against the partitions' 603.9 ps at SS, 377.6 against
+       384.5 ps at FF; 23 stray sinks moved, no leaf buffer emptied; 7,652
+       hold buffers in the clock-tree repair, setup -9.44 ps and hold
+       +3.46 ps after it (flow constraints)
+   * - Global route
+     - no overflow, 368,481 µm; before repair setup -46.5 ps (``scan_out``
+       only, which the flow's SDC times at the functional period) and hold
+       -14.2 ps; 4,062 hold buffers, hold +4.25 ps after, 87% utilisation
+   * - Detailed route
+     - 15,976, 5,072, 4,562, 499, 191, 97, 70, 59, 59 markers; 80 minutes
+       on 10 threads, 13.7 GB peak; 326,748 µm of wire, 403,368 vias
+   * - Grid trim
+     - 58 of the 59 markers at rail via stacks, most of them at the new
+       edge straps (25 at the east VSS strap at x = 709.914 µm, 9 at the
+       west one at 1.716 µm); 406 vias taken out; 1 marker left, on M3
+       beside the east VSS strap where no VSS rail via stands
+
+The edge straps fixed the drop that they were for and brought the router
+markers: the via stacks that join every margin rail to them stand 1.5 µm
+from the die edge, where the margins' port buffers reach their pins.
+
+``signoff run signoff/mesh.toml --only parasitics,slack,ir -j 4 --out
+build/signoff/mesh.quick`` on this final database (10 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third layout (``4ba9c06``)
+     - Fourth layout
+   * - Setup, func and bist
+     - +126.9 ps SS
+     - +97.1 ps SS, +229.5 TT, +301.8 FF (``mem3_rx_dat_flit[78]`` into
+       ``u_edge3``)
+   * - Setup, shift
+     - met
+     - +282.7 ps SS, +480.2 TT, +591.8 FF
+   * - Hold, every mode
+     - -10.7 ps FF (211 endpoints), -4.2 ps TT
+     - +2.6 ps SS, +2.2 ps TT, -2.7 ps FF (10 of 24,079 endpoints, TNS
+       -9.6 ps)
+   * - Static IR drop (limit 1.8%; estimate, SRAMs at 3 mW)
+     - VDD 2.07%, VSS 1.59%
+     - VDD 1.18% (8.2 mV at ``output5551``, 94.7 µm, 1.1 µm), VSS 1.60%
+       (11.2 mV at a column clock buffer); both pass
+   * - Parasitics
+     - every loaded net
+     - 0 of 54,551 loaded nets without parasitics
+
+The ten hold misses at FF are agent inputs that pass the top through one
+input buffer (``input2201``, ``BUFx2`` in RVT, the slowest flavour) to a
+partition pin: ``agent1_rx_dat_flit[112]`` arrives 352.8 ps after the edge
+against 355.5 ps required, with the partition view's 119.4 ps of hold at
+its pin. The input delay counts from the reference register
+``u_edge2.xp_tx_dat_flit[143]``, whose clock arrives at 339.3 ps at FF
+against the top registers' mean of 377.6 ps. A flavour swap cannot add
+delay to an RVT buffer, so these need a hold buffer (a routing ECO) or a
+reference register nearer the mean at FF.
