@@ -18,17 +18,18 @@ The pictures are drawn by `scripts/layout_picture.py` from the final
 databases of both levels (`make picture`).
 
 **State: not signed off.** The partition `xp` is signed off: its whole run
-on the final database of commit `07fd6b0` (fifth run with a clock-tree ECO,
-`signoff run signoff/xp.toml --record`) gives SIGNOFF PASS, with setup
-+7.0 ps at SS and hold +3.1 ps (runs/xp_route.rst). The top `mesh` is being
-rebuilt as its fourth layout on that partition; the figures for the top
-below are from its third layout (final database of commit `4ba9c06` with
-the partition's fourth run): SIGNOFF FAIL only on a stale pending row, 23
-checks passing, setup met everywhere (+126.9 ps at SS), and hold at FF
-(-10.7 ps, 211 endpoints) and TT (-4.2 ps), 5 router markers, static IR
-drop on VDD (2.07%, limit 1.8%) open. Every open item is in
-`signoff/pending` with its figure; the figures below come from the runs
-named in `runs/runs.rst`, `runs/mesh_route.rst` and `runs/xp_route.rst`.
+on the final database of its fifth run with a clock-tree ECO gives SIGNOFF
+PASS (commit `07fd6b0`, and again on the same layout rebuilt from the
+committed files of `0057608`, with an unchanged record), setup +7.0 ps at
+SS and hold +3.1 ps (runs/xp_route.rst). The top `mesh` is in its fourth
+layout (final database of commit `d6334bc`, built on that partition): its
+sign-off of parasitics, slack and IR (`signoff run signoff/mesh.toml --only
+parasitics,slack,ir`) gives setup +97.1 ps at SS, hold +2.6 ps at SS and
++2.2 ps at TT, hold -2.7 ps at FF on 10 agent inputs (open), and IR VDD
+1.18% and VSS 1.60% (pass); its whole run is in `runs/mesh_route.rst` once
+made. Every open item is in `signoff/pending` with its figure; the figures
+below come from the runs named in `runs/runs.rst`, `runs/mesh_route.rst`
+and `runs/xp_route.rst`.
 
 **RTL freeze** is declared at commit `fed6c64`: the RTL of that commit is the
 one the layouts above are built from. A later RTL change needs a reason from a
