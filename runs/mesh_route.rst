@@ -633,3 +633,63 @@ its pin. The input delay counts from the reference register
 against the top registers' mean of 377.6 ps. A flavour swap cannot add
 delay to an RVT buffer, so these need a hold buffer (a routing ECO) or a
 reference register nearer the mean at FF.
+
+Reports of the fourth layout
+----------------------------
+
+``make flat-timing clock-report REPORT_THREADS=4
+REPORT_MESH_SPEF_DIR=build/signoff/mesh.quick/parasitics`` with the
+partition's SPEF from its whole sign-off run, and ``make m7-share
+slvt-share utilisation`` on the final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Third layout
+     - Fourth layout
+   * - Flat, func and bist at SS
+     - setup +40.2 ps, hold +1.4 ps
+     - setup +34.3 ps, hold +2.6 ps
+   * - Flat, func and bist at FF
+     - hold -8.1 ps on the top's own paths, -0.8 ps through partition pins
+     - hold -8.2 ps (TNS -292.1 ps) on 110 agent inputs into partition
+       port registers; the top's own paths, links, top-to-partition and
+       partition-to-top paths pass (partition-to-top +6.0 ps); setup
+       +295.1 ps
+   * - Flat, shift
+     - SS +243.7 / +18.7 ps, FF hold -0.8 ps
+     - SS +275.8 / +13.1 ps, FF setup +584.8 ps and hold -8.1 ps (the same
+       agent inputs)
+   * - Drivers without parasitics
+     - 297 counted as faults
+     - 294, none with a load, skipped by the corrected check
+   * - Partition clock pin spread (bar 10 ps)
+     - 6.8 ps SS, 6.2 ps FF
+     - 11.9 ps SS, 10.2 ps FF (fail): the east column's pins lead
+   * - Partitions' registers after the top's, flat (bar 10 ps)
+     - 6.4 ps SS, 3.9 ps FF
+     - 13.4 ps SS (fail), 7.5 ps FF
+   * - Clock skew: partition alone, flat
+     - 
+     - 103.0 / 56.0 ps; 115.2 / 66.4 ps (SS / FF)
+   * - M7 reservation (a third)
+     - 33.1%
+     - 33.6% (3,743 tracks), no wire in it; straps 9.1%, signal wires
+       0.1%, free 57.2%; passes
+   * - SLVT share (at most 35%)
+     - top 2.7%, design 8.8%
+     - partition 9.4%, top 2.4%, design 8.7%
+   * - Utilisation
+     - 86.9%
+     - top 87.0%, partition 57.7%; die 245,505 µm², 2.07:1, channels
+       11.880 and 11.928 µm
+
+The flat hold misses at FF are the sign-off's ten agent-input misses seen
+through the partition netlist, 5.5 ps worse than at the partition's pin.
+The clock-tree stage balances the partition pins on placement estimates
+(2.2 ps); the routed trunk puts the east column 6 to 11 ps ahead, which
+also moves the partitions' mean register arrival away from the top's.
+Both call for a scripted ECO on the routed top: delay on the ten agent
+inputs, and threshold swaps on the column trunk buffers measured on the
+routed parasitics.
