@@ -44,25 +44,25 @@ in CI, and the top's gate-level check passed with it in a separate run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 32 ps uncertainty | 937.5 MHz | `xp` fifth run with its clock-tree ECO: +7.0 ps at SS, +88.7 ps at TT, +124.9 ps at FF in func and bist (TNS 0), shift +8,940 ps at SS; `mesh` (third layout): +126.9 ps at SS in func and bist, every corner met; flat (third layout): +40.2 ps at SS | runs/xp_route.rst, runs/mesh_route.rst |
-| Hold at SS and FF, 10 ps uncertainty | no violation | `xp` fifth run with its ECO: +3.1 ps at SS, +5.3 ps at TT, +4.3 ps at FF, every mode; `mesh` (third layout): -10.7 ps at FF (211 endpoints) and -4.2 ps at TT (1) on link and scan inputs to west-margin registers (open), +1.4 ps at SS; flat (third layout): -8.1 ps at FF in func (open; -0.8 ps through partition pins), +1.4 ps at SS | runs/xp_route.rst, runs/mesh_route.rst |
+| Core clock, setup at SS with 5% OCV and 32 ps uncertainty | 937.5 MHz | `xp` fifth run with its clock-tree ECO: +7.0 ps at SS, +88.7 ps at TT, +124.9 ps at FF in func and bist (TNS 0), shift +8,940 ps at SS; `mesh` (fourth layout): +97.1 ps at SS, +229.5 ps at TT, +301.8 ps at FF in func and bist, shift +282.7 ps at SS; flat (fourth layout): +34.3 ps at SS | runs/xp_route.rst, runs/mesh_route.rst |
+| Hold at SS and FF, 10 ps uncertainty | no violation | `xp` fifth run with its ECO: +3.1 ps at SS, +5.3 ps at TT, +4.3 ps at FF, every mode; `mesh` (fourth layout): +2.6 ps at SS, +2.2 ps at TT, -2.7 ps at FF in every mode (10 agent inputs through an input buffer to a partition pin, TNS -9.6 ps; open); flat (fourth layout): +2.6 ps at SS, -8.2 ps at FF on 110 agent inputs into partition port registers (open), every other kind of path passes | runs/xp_route.rst, runs/mesh_route.rst |
 | Stream rate, lowest class (`stream_rate_pct`) | at least 99 | 100 | bench, test=stream |
 | Narrow hop latency | at most 4 cycles | 2 cycles per crosspoint | bench, test=latency |
 | Data hop, first beat in to first beat out | at most 6 cycles | 6 cycles per crosspoint | bench, test=latency |
 | Partition outline | square, 54% | 160.92 um square, 25,895 um2; 54% placed, 57.7% final (50,210 placed cells, 8,237.4 um2 of cells) | runs/xp_route.rst |
 | Block outline | about 2:1, channels at most 12 um | 713.718 x 343.980 um, 245,505 um2 (2.07:1), channels 11.88 um (vertical) and 11.928 um (horizontal) | doc/spec.rst, Die areas |
-| Free M7 for the chip | a third of the tracks | routed top (third layout): 33.1% reserved as blockage stripes with no wire in them, under a third (open: the last band is cut at the die edge), grid straps 8.8%, signal wires 0.0%, 58.1% free; 33.4% in the second layout | make m7-share |
-| Routing layers | `xp` M1 to M6, `mesh` to M7, M8/M9 power | `xp` routed on M2 to M6; `mesh` on M2 to M7, 5 router markers at VSS grid stacks in the east margin (open) | runs/xp_route.rst, runs/mesh_route.rst |
-| SLVT share | at most 35% of cells | `xp` final 9.4% (fourth run), `mesh` final 2.7% (third layout), whole design 8.8% | make slvt-share (final databases) |
+| Free M7 for the chip | a third of the tracks | routed top (fourth layout): 33.6% reserved as blockage stripes (3,743 of 11,152 tracks) with no wire in them, grid straps 9.1%, signal wires 0.1%, 57.2% free | make m7-share |
+| Routing layers | `xp` M1 to M6, `mesh` to M7, M8/M9 power | `xp` routed on M2 to M6; `mesh` on M2 to M7 (fourth layout: the router left 59 markers, 58 at rail via stacks that the grid trim took out, 1 left on M3 at the east edge strap; the sign-off's routing check passes) | runs/xp_route.rst, runs/mesh_route.rst |
+| SLVT share | at most 35% of cells | `xp` final 9.4%, `mesh` final 2.4% (fourth layout), whole design 8.7% | make slvt-share (final databases) |
 | Partition cells (planned 24,000; limit 48,000 x 1.5) | estimate | 40,070 synthesised (12,171 registers), 50,210 placed with taps, clock tree, repair and hold buffers (fifth run) | runs/xp_route.rst |
 | Top cells of its own (planned 13,000; limit 26,000 x 1.5) | estimate | 21,763 (first synthesis) | doc/spec.rst, Levels |
-| Static IR drop per rail at 1.25 x peak power | 3% (0.6% `xp`, 1.8% `mesh`) | `xp` fifth run with its ECO: 0.40% (2.8 mV; 1.18% in the fourth run, 19.5% before its grid fix; estimate: SRAMs at 3 mW); `mesh` (third layout): VDD 2.07% (open), VSS 1.59% (4.67% and 2.13% on the second layout, 3.72% and 27.0% on the first) | runs/xp_route.rst, runs/mesh_route.rst |
+| Static IR drop per rail at 1.25 x peak power | 3% (0.6% `xp`, 1.8% `mesh`) | `xp` fifth run with its ECO: 0.40% (2.8 mV; 1.18% in the fourth run, 19.5% before its grid fix; estimate: SRAMs at 3 mW); `mesh` (fourth layout): VDD 1.18% (8.2 mV), VSS 1.60% (11.2 mV), both pass (estimate; 2.07% and 1.59% in the third layout) | runs/xp_route.rst, runs/mesh_route.rst |
 | Power at the workload | report | `xp` 32.2 mW, 12.8 mW of it SRAMs (estimate: 4 x 3 mW and the nets they drive); `mesh` 271.6 mW in all (third layout, estimate) | runs/xp_route.rst, runs/mesh_route.rst |
 | Mutants caught | 26 of 30, 14 of 20 in control | `xp` 27 and 18 (90% and 90%, fifth run's sign-off), `mesh` 26 and 18 | runs/bench_mutants.rst |
 | Coverage | 90% lines and branches | `xp` 100% and 100%, `mesh` 100% and 99.6% | signoff coverage |
 | DRC, LVS, antennas | clean | `xp`: DRC passes (258 rules), LVS trace clean, no antenna rules in the kit; `mesh`: first layout 24,626 V6.S.1-2-3 markers in the top grid; second and third layouts: DRC passes (no marker in the judged rules, 504 of 2,520 windows drawn by the tool); LVS clean | runs/xp_route.rst, runs/mesh_route.rst |
-| Scan shift through every chain | every chain passes | `xp` final netlist: 8 of 8; `mesh` final netlists of both levels (second layout): 20 of 20, 18,264 shift cycles; the run on the third layout's netlist had not finished at these figures | make scan-sim |
-| Four-state simulation, no unknown control output after reset | pass | passes: 1,939 cycles after reset, no unknown control output | make xsim |
+| Scan shift through every chain | every chain passes | `xp` final netlist (fifth run): 8 of 8, 4,566 shift cycles; `mesh` final netlists of both levels (fourth layout): 20 of 20, 18,264 shift cycles; a swapped link fails its chain alone | make scan-sim |
+| Four-state simulation, no unknown control output after reset | pass | passes: 1,939 cycles after reset, no unknown control output; each planted missing reset fails it | make xsim |
 
 Cell counts are about 1.66 times the planned sizes: the flops alone (12,171
 per partition, mostly narrow FIFOs and line headers) are half the planned
@@ -75,42 +75,37 @@ Closed: the specification and interface (doc/), the review table
 levels, the self-checking bench with 12 runs at both levels, mutants and
 coverage at both levels (in CI), constraints in three modes at both levels,
 the partition flow to GDS (clock tree with early SRAM clocks, chains reordered
-by clock net, global and detailed route, a flavour-swap timing ECO, grid V1
-keep-out, fill and stream-out), the top flow to GDS (own clock tree, scan
-repeaters, global and detailed route, a grid trim of the rail stacks that
-the router's last markers name, stream-out with the partition's GDS), the
-top's clock and reset crossings, the top's clock checks (clock pin slew,
-port register skew) and its balance against the partitions (pin spread
-6.2 ps, registers 3.9 ps apart at FF, flat),
-the whole sign-off run of both levels apart from the items below,
-the scan shift simulation of both levels' final netlists, the four-state
-simulation of the top's RTL, RTL freeze, and the project's own report scripts
-with their planted faults.
+by clock net, global and detailed route, a timing ECO of threshold swaps on
+logic and clock buffers, grid V1 keep-out, fill and stream-out) and its
+whole sign-off (SIGNOFF PASS), the top flow to GDS (own clock tree, scan
+repeaters, M7 edge strap pairs, global and detailed route, a grid trim of
+the rail stacks that the router's last markers name, stream-out with the
+partition's GDS), the top's clock and reset crossings, its static IR drop
+(VDD 1.18%, VSS 1.60%), its M7 reservation (33.6%), setup at every level
+and corner, flat timing of every path kind but agent inputs, the scan
+shift simulation of both levels' final netlists, the four-state
+simulation of the top's RTL, RTL freeze, and the project's own report
+scripts with their planted faults.
 
 Open (each in `signoff/pending` with its figure):
 
-- `mesh` (third layout): hold -10.7 ps at FF (211 endpoints) and -4.2 ps at
-  TT (one) on link and scan inputs to west-margin registers, which the
-  flow's hold repair at global route read at +5 ps; 5 router markers at VSS
-  rail via stacks in the east margin, each the only stack on its rail piece;
-  static IR drop on VDD 2.07% at the west die edge, where the rails run
-  13.7 um past the last M7 strap (VSS 1.59% passes); the gate-level bench of
-  the top, whose fix (`79d42fc`) needs the partition's next build.
-- Routing ECO: run on the routed top with the wires of 5 nets taken out,
-  the detailed router re-ran track assignment for every net and was stopped
-  (its command has no incremental option); an earlier try on the partition
-  jumped to a million markers. So the last router markers and hold misses
-  have no inserting ECO yet; the partition's ECO swaps threshold flavours
-  only.
-- Flat timing and the clock report (third layout): hold at FF -8.1 ps on
-  the top's own paths and -0.8 ps on two partition-to-edge paths; both
-  reports also fail their own check on 297 drivers without parasitics, all
-  without loads (clock-tree dummy loads, an emptied leaf buffer, unused APB
-  inputs, tie cells), which the check should not count.
-- M7 reservation (third layout): 33.1% of the tracks, under a third, since
-  the strap period went to 14.4 um and the last of 50 equal bands is cut
-  at the die edge; the band width has to come from the clipped total.
-- Levels: the top's run counts the partition's OPEN run against it.
+- `mesh` hold at FF, fourth layout: -2.7 ps on 10 agent inputs that pass
+  the top through one RVT input buffer to a partition pin (every mode; SS
+  and TT pass), -8.2 ps on 110 such inputs in flat timing. A threshold swap
+  cannot slow an RVT buffer, so the fix is a delay cell on those inputs by a
+  routing ECO, which the top does not have yet.
+- `mesh` clock balance after routing: the partition clock pins spread
+  11.9 ps at SS and 10.2 ps at FF (bar 10 ps) where the clock-tree stage
+  read 2.2 ps on placement estimates, and the partitions' registers are
+  clocked 13.4 ps after the top's at SS (bar 10 ps). The east column's pins
+  lead; threshold swaps on its trunk buffers, measured on the routed
+  parasitics, are the planned ECO.
+- Routing ECO: an earlier try on the routed top with the wires of 5 nets
+  taken out re-ran track assignment for every net and was stopped; one on
+  the partition jumped to a million markers.
+- The router's own last report on the top names one M3 spacing marker
+  beside the east VSS edge strap, where no rail via stands for the grid
+  trim to take out; the sign-off's routing check passes.
 
 ## Tools
 
