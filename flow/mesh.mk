@@ -118,9 +118,14 @@ $(MESH_BUILD)/route_trim.odb: $(MESH_BUILD)/route.odb $(MESH_FLOW)/grid_trim.tcl
 	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/grid_trim.tcl > $(MESH_BUILD)/logs/grid_trim.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/grid_trim.log; exit 1)
 
+# Threshold swaps on the clock trunk, read off the routed parasitics
+$(MESH_BUILD)/route_eco.odb: $(MESH_BUILD)/route_trim.odb $(MESH_FLOW)/eco.tcl
+	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/eco.tcl > $(MESH_BUILD)/logs/eco.log 2>&1 || \
+	  (tail -20 $(MESH_BUILD)/logs/eco.log; exit 1)
+
 # Hand-off database, DEF and netlist. The use of the M7 tracks is measured
 # by scripts/m7_share.tcl (make m7-share).
-$(MESH_BUILD)/final.odb $(MESH_BUILD)/final.def $(MESH_BUILD)/final.v &: $(MESH_BUILD)/route_trim.odb \
+$(MESH_BUILD)/final.odb $(MESH_BUILD)/final.def $(MESH_BUILD)/final.v &: $(MESH_BUILD)/route_eco.odb \
                              $(MESH_FLOW)/final.tcl
 	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/final.tcl > $(MESH_BUILD)/logs/final.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/final.log; exit 1)
