@@ -634,6 +634,50 @@ against the top registers' mean of 377.6 ps. A flavour swap cannot add
 delay to an RVT buffer, so these need a hold buffer (a routing ECO) or a
 reference register nearer the mean at FF.
 
+Whole sign-off of the fourth layout
+-----------------------------------
+
+``signoff run signoff/mesh.toml --record -j 8`` on the final database of
+``d6334bc`` (before the trunk ECO below), 55 minutes: **SIGNOFF OPEN**, 28
+checks pass and only ``slack`` is open, on the pending row for hold at FF.
+A first start at ``-j 10`` beside four flat-timing sessions was killed by
+the kernel's out-of-memory killer (a DRC worker at 11 GB) after 3 minutes
+and was started again alone. A start before it was stopped on purpose
+after its first groups, because the partial run had shown the pending
+rows for routing and IR to be stale (both checks pass); the rows were
+removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third layout (``4ba9c06``)
+     - Fourth layout (``d6334bc``)
+   * - Verdict
+     - SIGNOFF FAIL (a stale pending row), 23 checks passing
+     - SIGNOFF OPEN, 28 checks passing, slack open
+   * - Setup WNS / hold WNS
+     - +126.9 ps SS / -10.7 ps FF
+     - +97.1 ps SS / -2.7 ps FF (10 endpoints; SS +2.6, TT +2.2)
+   * - Routing, DRC, LVS
+     - 5 router markers; DRC and LVS pass
+     - routing passes; DRC passes (504 of 2,520 windows drawn by the
+       tool, 545,163 markers in 19 rules that stock blocks break too, not
+       judged); LVS passes (metal and vias traced to the cells' pins)
+   * - Static IR drop (estimate)
+     - VDD 2.07%, VSS 1.59%
+     - passes, VDD 1.18%, VSS 1.60%
+   * - Power at TT, workload (estimate)
+     - 271.6 mW
+     - 270.4 mW, each partition at its own run's 32.15 mW
+   * - Cell area, wire
+     - 5,307.8 µm², 309,213 µm
+     - 5,557.4 µm², 326,749 µm
+   * - Bench, mutants, coverage, gate-level bench, equivalence, levels
+     - pass (levels failed on the partition's OPEN run)
+     - pass
+
+
 Reports of the fourth layout
 ----------------------------
 
@@ -693,3 +737,39 @@ also moves the partitions' mean register arrival away from the top's.
 Both call for a scripted ECO on the routed top: delay on the ten agent
 inputs, and threshold swaps on the column trunk buffers measured on the
 routed parasitics.
+
+Clock trunk ECO on the routed fourth layout
+-------------------------------------------
+
+The routed trunk left the west columns late and the east column early
+(pin arrivals at SS, u_xp0 to u_xp7: 337.3, 339.8, 334.3, 328.8, 335.7,
+338.8, 333.6, 327.8 ps). Three swaps were read in OpenSTA on the final
+database with the sign-off's SPEF, the partition views and the functional
+SDC, one corner a session, before ``flow/mesh/eco.tcl`` was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffers from LVT
+     - Pin spread SS / FF
+     - Worst hold of the top, SS / FF
+   * - none
+     - 12.0 / 10.3 ps
+     - +2.61 / -2.67 ps
+   * - column 3 to RVT, column 1 to SLVT
+     - 8.7 / 3.3 ps
+     - +2.61 / -0.23 ps
+   * - columns 0, 1 and 2 to SLVT
+     - 5.9 / 7.6 ps
+     - +2.61 / -0.05 ps
+   * - columns 0, 1, 2 and the west trunk buffer to SLVT
+     - 6.9 / 5.3 ps
+     - +2.61 / +2.08 ps
+
+Setup did not move (+97.12 ps at SS). The last set is the stage
+(``5e9f6c5``, between the grid trim and the final database). A swap keeps
+the footprint and the pins, so the routing and the SPEF stay valid. On the
+ECO's final database with the same SPEF, ``scripts/clock_level.tcl``
+reads a partition pin spread of 6.9 ps at SS and 5.4 ps at FF, both
+passing. The sign-off of the ECO's database has not been run yet: the
+whole run above is of the database before it.

@@ -309,6 +309,50 @@ figures of each level's last whole sign-off run and is written by
      - 0 router; DRC and LVS pass
      - 8,237.4 um2 of cells, 57.7%; IR 0.40%; 32.2 mW; SIGNOFF PASS
      - xp_route.rst
+   * - xp rebuild
+     - 0057608
+     - xp
+     - fifth run and ECO rebuilt from committed files on a new machine, whole sign-off with --record
+     - +7.0
+     - 0
+     - +3.1 (SS), +4.3 (FF)
+     - 0 (global route)
+     - 0 router; DRC and LVS pass
+     - same 19 recorded figures; SIGNOFF PASS
+     - xp_route.rst
+   * - mesh route 7
+     - d6334bc
+     - mesh
+     - fourth layout: clock tree, global and detailed route, grid trim, final, GDS; sign-off of parasitics, slack and IR
+     - +97.1
+     - 0
+     - -2.7 (FF, 10 endpoints), +2.2 (TT), +2.6 (SS)
+     - 0 (global route)
+     - 59 router, 58 trimmed, 1 left
+     - IR VDD 1.18%, VSS 1.60%; 87.0%
+     - mesh_route.rst
+   * - flat 2
+     - d6334bc
+     - both
+     - flat timing in three modes at SS and FF, clock report
+     - +34.3 (SS)
+     - 0
+     - -8.2 (FF, 110 agent inputs)
+     -
+     -
+     - pin spread 11.9 ps (SS)
+     - mesh_route.rst
+   * - mesh eco 1
+     - 5e9f6c5
+     - mesh
+     - four clock trunk buffers to SLVT on the routed fourth layout; clock report and timing read on the same SPEF
+     - +97.1
+     - 0
+     - +2.1 (FF)
+     -
+     -
+     - pin spread 6.9 ps (SS), 5.4 ps (FF)
+     - mesh_route.rst
    * - flat 1
      - fb5e940
      - both

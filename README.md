@@ -23,11 +23,13 @@ PASS (commit `07fd6b0`, and again on the same layout rebuilt from the
 committed files of `0057608`, with an unchanged record), setup +7.0 ps at
 SS and hold +3.1 ps (runs/xp_route.rst). The top `mesh` is in its fourth
 layout (final database of commit `d6334bc`, built on that partition): its
-sign-off of parasitics, slack and IR (`signoff run signoff/mesh.toml --only
-parasitics,slack,ir`) gives setup +97.1 ps at SS, hold +2.6 ps at SS and
-+2.2 ps at TT, hold -2.7 ps at FF on 10 agent inputs (open), and IR VDD
-1.18% and VSS 1.60% (pass); its whole run is in `runs/mesh_route.rst` once
-made. Every open item is in `signoff/pending` with its figure; the figures
+whole run (`signoff run signoff/mesh.toml --record`) gives SIGNOFF OPEN,
+28 checks passing and only slack open, with setup +97.1 ps at SS, hold
++2.6 ps at SS and +2.2 ps at TT, hold -2.7 ps at FF on 10 agent inputs,
+static IR drop VDD 1.18% and VSS 1.60%, DRC and LVS passing and 270.4 mW
+(runs/mesh_route.rst). A clock-trunk ECO (`5e9f6c5`, four trunk buffers to
+SLVT) reads hold +2.1 ps at FF and a pin spread of 6.9 ps on the same
+parasitics; its sign-off is the next run. Every open item is in `signoff/pending` with its figure; the figures
 below come from the runs named in `runs/runs.rst`, `runs/mesh_route.rst`
 and `runs/xp_route.rst`.
 
