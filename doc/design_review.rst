@@ -74,13 +74,13 @@ fixes above, and were reviewed the same way.
        with their branches delayed by the partition's insertion delay from its
        timing view. The port budgets count from that common arrival.
      - flat timing at SS and FF, top hold sign-off
-     - partly: in the third layout of the top (``4ba9c06``) the partitions'
-       registers are clocked 6.4 ps (SS) and 3.9 ps (FF) after the top's in
-       flat timing (31.3 ps at FF before), the agent-input hold misses are
-       gone from the top's sign-off, and flat timing through partition pins
-       meets setup at SS (+40.2 ps) and misses hold at FF by 0.8 ps on two
-       partition-to-edge paths; the top's own hold at FF misses by 10.7 ps
-       on link and scan inputs to margin registers (runs/mesh_route.rst)
+     - partly: in the fourth layout of the top (``d6334bc``) the top's own
+       hold passes in flat timing and in its sign-off, which fails hold at
+       FF only on 10 agent inputs (-2.7 ps) that reach partition pins
+       through an input buffer (-8.2 ps on 110 of them flat); routed, the
+       partitions' registers were clocked 13.4 ps (SS) after the top's, and
+       4.6 ps after the clock-trunk ECO of ``5e9f6c5`` (flat clock report on
+       the same SPEF; the ECO is not yet signed off) (runs/mesh_route.rst)
    * - R5
      - The south row is placed MX, which keeps ``x``, so ``v_tx_req_flit[0]``
        of node 4 faces ``v_tx_req_flit[0]`` of node 0. All 570 vertical wires
@@ -93,9 +93,8 @@ fixes above, and were reviewed the same way.
      - floorplan check (pin pairing), top global route without overflow in
        the horizontal channel
      - passed: the floorplan check passes (pairs one track apart), and the
-       top's global route has no overflow and its detailed route leaves no
-       marker in the horizontal channel (the 10 left are at the die edges,
-       runs/mesh_route.rst)
+       top's global route has no overflow, and the sign-off's routing check
+       passes on the fourth layout (runs/mesh_route.rst)
    * - R6
      - The SRAM Liberty gives 2 x 1.345 pJ x 937.5 MHz = 2.5 mW of clock
        power, and 3.3 to 4.2 mW with leakage and data under the workload, so
@@ -105,14 +104,11 @@ fixes above, and were reviewed the same way.
        tables, made by the flow outside the repository, and adds exactly 3 mW
        per macro.
      - power report at each level (IR sign-off) listing 3 mW per SRAM
-     - partly: the partition's run gives 12.74 mW for its four SRAMs. Its
-       instance table (power/instances.tsv of that run, final database of
-       26b20e5) gives each SRAM 0 internal and 0 leakage power, so its own
-       share is the 3 mW added, and 0.135 to 0.278 mW of switching power, 0.742
-       mW in all: the power of the nets that the SRAM outputs drive, which
-       the report books to their driver. The top's power check counts each
-       partition at its own run's 32.36 mW, SRAMs included: 271.6 mW at TT in
-       the third layout (estimate, runs/mesh_route.rst)
+     - partly: the partition's sign-off (fifth run) gives 12.8 mW for its
+       four SRAMs, each the 3 mW added and the switching power of the nets
+       that its outputs drive, which the report books to their driver; the
+       top's power check counts each partition at its own run's 32.15 mW:
+       270.4 mW at TT in the fourth layout (estimate, runs/mesh_route.rst)
    * - R7
      - The cell ceilings in the sign-off limits (48,000 for ``xp``, 26,000
        for ``mesh``) are twice the planned sizes.
@@ -148,10 +144,10 @@ fixes above, and were reviewed the same way.
      - note
      - The grid script sets the strap widths against that share.
      - top IR sign-off
-     - partly: with M8 and M9 straps 1.5 µm wide every 5 µm (30% of each
-       layer per net), the third layout reads VSS 1.59% (passes) and VDD
-       2.07% at the west die edge, where the rails reach 13.7 µm past the
-       last M7 strap (runs/mesh_route.rst)
+     - passed: with M8 and M9 straps 1.5 µm wide every 5 µm and an M7
+       strap pair 1.5 µm inside each die edge, the fourth layout's sign-off
+       reads VDD 1.18% and VSS 1.60% against the 1.8% share (estimate,
+       SRAMs at 3 mW; runs/mesh_route.rst)
    * - L1
      - A pause between two beats of a line makes the crosspoint write and
        forward stale data from its pair register.

@@ -59,10 +59,10 @@ in CI, and the top's gate-level check passed with it in a separate run.
 | Partition cells (planned 24,000; limit 48,000 x 1.5) | estimate | 40,070 synthesised (12,171 registers), 50,210 placed with taps, clock tree, repair and hold buffers (fifth run) | runs/xp_route.rst |
 | Top cells of its own (planned 13,000; limit 26,000 x 1.5) | estimate | 21,763 (first synthesis) | doc/spec.rst, Levels |
 | Static IR drop per rail at 1.25 x peak power | 3% (0.6% `xp`, 1.8% `mesh`) | `xp` fifth run with its ECO: 0.40% (2.8 mV; 1.18% in the fourth run, 19.5% before its grid fix; estimate: SRAMs at 3 mW); `mesh` (fourth layout): VDD 1.18% (8.2 mV), VSS 1.60% (11.2 mV), both pass (estimate; 2.07% and 1.59% in the third layout) | runs/xp_route.rst, runs/mesh_route.rst |
-| Power at the workload | report | `xp` 32.2 mW, 12.8 mW of it SRAMs (estimate: 4 x 3 mW and the nets they drive); `mesh` 271.6 mW in all (third layout, estimate) | runs/xp_route.rst, runs/mesh_route.rst |
+| Power at the workload | report | `xp` 32.2 mW, 12.8 mW of it SRAMs (estimate: 4 x 3 mW and the nets they drive); `mesh` 270.4 mW in all, each partition at its own run's 32.15 mW (fourth layout, estimate) | runs/xp_route.rst, runs/mesh_route.rst |
 | Mutants caught | 26 of 30, 14 of 20 in control | `xp` 27 and 18 (90% and 90%, fifth run's sign-off), `mesh` 26 and 18 | runs/bench_mutants.rst |
 | Coverage | 90% lines and branches | `xp` 100% and 100%, `mesh` 100% and 99.6% | signoff coverage |
-| DRC, LVS, antennas | clean | `xp`: DRC passes (258 rules), LVS trace clean, no antenna rules in the kit; `mesh`: first layout 24,626 V6.S.1-2-3 markers in the top grid; second and third layouts: DRC passes (no marker in the judged rules, 504 of 2,520 windows drawn by the tool); LVS clean | runs/xp_route.rst, runs/mesh_route.rst |
+| DRC, LVS, antennas | clean | `xp`: DRC passes, LVS trace clean, no antenna rules in the kit; `mesh` (fourth layout): DRC passes (504 of 2,520 windows drawn by the tool; 545,163 markers in 19 rules that stock blocks break too are not judged), LVS passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | runs/xp_route.rst, runs/mesh_route.rst |
 | Scan shift through every chain | every chain passes | `xp` final netlist (fifth run): 8 of 8, 4,566 shift cycles; `mesh` final netlists of both levels (fourth layout): 20 of 20, 18,264 shift cycles; a swapped link fails its chain alone | make scan-sim |
 | Four-state simulation, no unknown control output after reset | pass | passes: 1,939 cycles after reset, no unknown control output; each planted missing reset fails it | make xsim |
 
