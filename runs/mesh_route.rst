@@ -771,5 +771,15 @@ Setup did not move (+97.12 ps at SS). The last set is the stage
 the footprint and the pins, so the routing and the SPEF stay valid. On the
 ECO's final database with the same SPEF, ``scripts/clock_level.tcl``
 reads a partition pin spread of 6.9 ps at SS and 5.4 ps at FF, both
-passing. The sign-off of the ECO's database has not been run yet: the
-whole run above is of the database before it.
+passing, and the flat clock report at SS clocks the partitions' registers
+4.6 ps after the top's (13.4 ps before).
+
+``make mesh-final`` then rebuilt the final database, netlist and GDS
+through the new stage (the netlist is the same as the scratch one), and
+``signoff run signoff/mesh.toml --only parasitics,slack -j 6 --out
+build/signoff/mesh.eco`` passed every slack item: setup +97.1 ps at SS,
+hold +2.08 ps at FF, the worst over every mode and corner. It failed only
+on the pending row for hold, which was then removed. Flat timing of func
+at FF on that SPEF: hold -5.8 ps (TNS -134.3 ps) on 66 agent inputs into
+partition port registers (-8.2 ps on 110 before), partition-to-top
++2.1 ps (+6.0 before), links +48.3 ps, setup +297.9 ps.

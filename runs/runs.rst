@@ -345,10 +345,10 @@ figures of each level's last whole sign-off run and is written by
    * - mesh eco 1
      - 5e9f6c5
      - mesh
-     - four clock trunk buffers to SLVT on the routed fourth layout; clock report and timing read on the same SPEF
+     - four clock trunk buffers to SLVT on the routed fourth layout; final, GDS, sign-off of parasitics and slack
      - +97.1
      - 0
-     - +2.1 (FF)
+     - +2.08 (FF), every slack item passes; flat -5.8 (FF)
      -
      -
      - pin spread 6.9 ps (SS), 5.4 ps (FF)
