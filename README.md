@@ -91,17 +91,20 @@ scripts with their planted faults.
 
 Open (each in `signoff/pending` with its figure):
 
-- `mesh` hold at FF, fourth layout: -2.7 ps on 10 agent inputs that pass
-  the top through one RVT input buffer to a partition pin (every mode; SS
-  and TT pass), -8.2 ps on 110 such inputs in flat timing. A threshold swap
-  cannot slow an RVT buffer, so the fix is a delay cell on those inputs by a
-  routing ECO, which the top does not have yet.
-- `mesh` clock balance after routing: the partition clock pins spread
-  11.9 ps at SS and 10.2 ps at FF (bar 10 ps) where the clock-tree stage
-  read 2.2 ps on placement estimates, and the partitions' registers are
-  clocked 13.4 ps after the top's at SS (bar 10 ps). The east column's pins
-  lead; threshold swaps on its trunk buffers, measured on the routed
-  parasitics, are the planned ECO.
+- `mesh` whole sign-off of the trunk ECO's database (`5e9f6c5`): its
+  parasitics and slack pass (setup +97.1 ps at SS, hold +2.08 ps at FF,
+  every mode and corner), and the whole run of the database before the ECO
+  gave SIGNOFF OPEN with only slack open (hold -2.7 ps at FF). The whole
+  run of the ECO's database is the figure that closes the top.
+- Flat timing at FF after the ECO: hold -5.8 ps on 66 agent inputs into
+  partition port registers (-8.2 ps on 110 before it); the rest of the
+  flat paths pass. The partition's own hold is 4 to 6 ps worse flat than
+  at its pin, so these inputs need that much more delay at the top than the
+  top's sign-off asks for: a delay cell on each by a routing ECO.
+- Clock report: after the ECO the partition pins spread 6.9 ps (SS) and
+  5.4 ps (FF) and the partitions' registers sit 4.6 ps after the top's at
+  SS, within the 10 ps bars; its flat section at FF is still to be run on
+  the ECO's database.
 - Routing ECO: an earlier try on the routed top with the wires of 5 nets
   taken out re-ran track assignment for every net and was stopped; one on
   the partition jumped to a million markers.
