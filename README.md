@@ -28,8 +28,9 @@ whole run (`signoff run signoff/mesh.toml --record`) gives SIGNOFF OPEN,
 +2.6 ps at SS and +2.2 ps at TT, hold -2.7 ps at FF on 10 agent inputs,
 static IR drop VDD 1.18% and VSS 1.60%, DRC and LVS passing and 270.4 mW
 (runs/mesh_route.rst). A clock-trunk ECO (`5e9f6c5`, four trunk buffers to
-SLVT) reads hold +2.1 ps at FF and a pin spread of 6.9 ps on the same
-parasitics; its sign-off is the next run. Every open item is in `signoff/pending` with its figure; the figures
+SLVT) is now part of the flow; on its database the sign-off's parasitics
+and slack groups pass every item (hold +2.08 ps at FF) and the partition
+pins spread 6.9 ps; its whole run is open. Every open item is in `signoff/pending` with its figure; the figures
 below come from the runs named in `runs/runs.rst`, `runs/mesh_route.rst`
 and `runs/xp_route.rst`.
 
