@@ -128,7 +128,8 @@ Debian's `rumur`. No kit file is copied into the repository.
 | `make test` | CI: bench, mutants and coverage at both levels beside the partition flow through placement, the floorplan check and its planted faults, and the early sign-off of both levels (16 min 17 s from a clean checkout of `0057608` on this 15-core machine, beside a partition flow; the aim is 20 minutes) |
 | `make bench` | bench runs at both levels through `signoff` |
 | `make xp-place`, `make mesh-place` | synthesis, floorplan and placement of each level, into `build/` |
-| `make xp` | the partition to `build/xp/final.gds` (about two hours, most of it detailed routing) |
+| `make xp` | the partition to `build/xp/final.gds` (3 h 5 min on 6 threads from an empty `build/`, 2 h 14 min of it detailed routing) |
+| `make mesh-final MESH_XP_ODB=build/xp/final.odb` | the top to `build/mesh/final.gds` on the routed partition (2 h 5 min on 10 threads, 80 min of it detailed routing) |
 | `make scan-sim`, `make xsim` | scan shift through every chain of the final netlists; four-state RTL simulation of the top |
 | `make reports` | flat timing, clock arrival, SLVT share, utilisation, hop latency and M7 share, on the final data |
 | `make model` | the Murphi checks (outside CI, about six minutes) |
