@@ -783,3 +783,10 @@ on the pending row for hold, which was then removed. Flat timing of func
 at FF on that SPEF: hold -5.8 ps (TNS -134.3 ps) on 66 agent inputs into
 partition port registers (-8.2 ps on 110 before), partition-to-top
 +2.1 ps (+6.0 before), links +48.3 ps, setup +297.9 ps.
+
+The clock report's sessions on the ECO's database (the partition's two
+unchanged, collected with ``scripts/collect_reports.py``) all pass: pin
+spread 6.9 ps (SS) and 5.4 ps (FF), the partitions' registers 4.6 ps after
+the top's at both corners, flat skew 109.8 ps (SS) and 61.7 ps (FF). Flat
+timing of shift at FF: hold -5.7 ps (TNS -126.1 ps) on 64 agent inputs,
+setup +587.5 ps.
