@@ -790,3 +790,16 @@ spread 6.9 ps (SS) and 5.4 ps (FF), the partitions' registers 4.6 ps after
 the top's at both corners, flat skew 109.8 ps (SS) and 61.7 ps (FF). Flat
 timing of shift at FF: hold -5.7 ps (TNS -126.1 ps) on 64 agent inputs,
 setup +587.5 ps.
+
+Whole sign-off of the trunk ECO's database
+------------------------------------------
+
+``signoff run signoff/mesh.toml --record -j 10`` on the final database of
+``5e9f6c5`` (the fourth layout with its clock-trunk ECO), 50 minutes, with
+the continuous-integration run beside it at lower priority:
+**SIGNOFF PASS**, 29 checks pass (frozen, antenna, rebuilt, faults and
+record do not apply). Setup +97.1 ps at SS, +229.5 ps at TT and +301.8 ps
+at FF in func and bist; hold +2.6 ps at SS, +2.2 ps at TT and +2.08 ps at
+FF in every mode; routing, DRC (504 of 2,520 windows drawn by the tool) and
+LVS pass; IR and power as for the database before the ECO, whose wires and
+cells are the same but for four clock buffers' threshold flavour.

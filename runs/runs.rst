@@ -353,6 +353,17 @@ figures of each level's last whole sign-off run and is written by
      -
      - pin spread 6.9 ps (SS), 5.4 ps (FF)
      - mesh_route.rst
+   * - mesh signoff 4
+     - 5e9f6c5
+     - mesh
+     - fourth layout with the trunk ECO, whole sign-off with --record
+     - +97.1
+     - 0
+     - +2.6 (SS), +2.2 (TT), +2.08 (FF)
+     - 0 (global route)
+     - routing, DRC and LVS pass
+     - IR VDD 1.18%, VSS 1.60%; SIGNOFF PASS
+     - mesh_route.rst
    * - flat 1
      - fb5e940
      - both

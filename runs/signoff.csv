@@ -11,10 +11,10 @@ mesh,core_area_um2,244971
 mesh,die_area_um2,245505
 mesh,excepted_endpoints,608
 mesh,exceptions,16
-mesh,hold_slack_ns,-0.002669
+mesh,hold_slack_ns,0.002079
 mesh,max_delays_ns,1.0667
 mesh,period_ns,1.0667
-mesh,power_mw,270.399
+mesh,power_mw,270.407
 mesh,setup_slack_ns,0.097121
 mesh,synth_cells,21809
 mesh,timed_endpoints,82838

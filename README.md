@@ -17,20 +17,17 @@ clock, the memory BIST controller and the reset tree.
 The pictures are drawn by `scripts/layout_picture.py` from the final
 databases of both levels (`make picture`).
 
-**State: not signed off.** The partition `xp` is signed off: its whole run
-on the final database of its fifth run with a clock-tree ECO gives SIGNOFF
-PASS (commit `07fd6b0`, and again on the same layout rebuilt from the
-committed files of `0057608`, with an unchanged record), setup +7.0 ps at
-SS and hold +3.1 ps (runs/xp_route.rst). The top `mesh` is in its fourth
-layout (final database of commit `d6334bc`, built on that partition): its
-whole run (`signoff run signoff/mesh.toml --record`) gives SIGNOFF OPEN,
-28 checks passing and only slack open, with setup +97.1 ps at SS, hold
-+2.6 ps at SS and +2.2 ps at TT, hold -2.7 ps at FF on 10 agent inputs,
-static IR drop VDD 1.18% and VSS 1.60%, DRC and LVS passing and 270.4 mW
-(runs/mesh_route.rst). A clock-trunk ECO (`5e9f6c5`, four trunk buffers to
-SLVT) is now part of the flow; on its database the sign-off's parasitics
-and slack groups pass every item (hold +2.08 ps at FF) and the partition
-pins spread 6.9 ps; its whole run is open. Every open item is in `signoff/pending` with its figure; the figures
+**State: both levels signed off; flat hold at FF open.** The partition
+`xp` passes its whole run (SIGNOFF PASS, fifth run with its clock-tree ECO,
+commit `07fd6b0`, rebuilt from the committed files of `0057608` with an
+unchanged record): setup +7.0 ps at SS, hold +3.1 ps (runs/xp_route.rst).
+The top `mesh` passes its whole run (SIGNOFF PASS, 29 checks) on the final
+database of commit `5e9f6c5`, its fourth layout with a clock-trunk ECO:
+setup +97.1 ps at SS, hold +2.6 ps at SS, +2.2 ps at TT and +2.08 ps at FF
+in every mode, static IR drop VDD 1.18% and VSS 1.60%, DRC and LVS
+passing, 270.4 mW (runs/mesh_route.rst). The project's own flat timing
+across the hierarchy still misses hold at FF by 5.8 ps on 66 agent inputs.
+Every open item is in `signoff/pending` with its figure; the figures
 below come from the runs named in `runs/runs.rst`, `runs/mesh_route.rst`
 and `runs/xp_route.rst`.
 
@@ -94,11 +91,6 @@ scripts with their planted faults.
 
 Open (each in `signoff/pending` with its figure):
 
-- `mesh` whole sign-off of the trunk ECO's database (`5e9f6c5`): its
-  parasitics and slack pass (setup +97.1 ps at SS, hold +2.08 ps at FF,
-  every mode and corner), and the whole run of the database before the ECO
-  gave SIGNOFF OPEN with only slack open (hold -2.7 ps at FF). The whole
-  run of the ECO's database is the figure that closes the top.
 - Flat timing at FF after the ECO: hold -5.8 ps on 66 agent inputs into
   partition port registers in func and -5.7 ps on 64 in shift (-8.2 ps on
   110 before it); the rest of the
