@@ -80,7 +80,8 @@ fixes above, and were reviewed the same way.
        through an input buffer (-8.2 ps on 110 of them flat); routed, the
        partitions' registers were clocked 13.4 ps (SS) after the top's, and
        4.6 ps after the clock-trunk ECO of ``5e9f6c5`` (flat clock report on
-       the same SPEF; the ECO is not yet signed off) (runs/mesh_route.rst)
+       the same SPEF), and the top's whole sign-off of the ECO's database
+       passes with hold +2.08 ps at FF (runs/mesh_route.rst)
    * - R5
      - The south row is placed MX, which keeps ``x``, so ``v_tx_req_flit[0]``
        of node 4 faces ``v_tx_req_flit[0]`` of node 0. All 570 vertical wires
