@@ -123,9 +123,21 @@ $(MESH_BUILD)/route_eco.odb: $(MESH_BUILD)/route_trim.odb $(MESH_FLOW)/eco.tcl
 	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/eco.tcl > $(MESH_BUILD)/logs/eco.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/eco.log; exit 1)
 
+# Delay buffers on the agent inputs with the least hold at FF; the top is
+# routed again from its guides, and the grid trim runs on the new markers.
+$(MESH_BUILD)/route_hold.odb: $(MESH_BUILD)/route_eco.odb $(MESH_FLOW)/setup.tcl $(MESH_FLOW)/hold_eco.tcl \
+                              $(MESH_SDC) $(MESH_XP_VIEWS)
+	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/hold_eco.tcl > $(MESH_BUILD)/logs/hold_eco.log 2>&1 || \
+	  (tail -20 $(MESH_BUILD)/logs/hold_eco.log; exit 1)
+
+$(MESH_BUILD)/route_hold_trim.odb: $(MESH_BUILD)/route_hold.odb $(MESH_FLOW)/grid_trim.tcl
+	TRIM_INPUT=route_hold.odb TRIM_REPORT=hold_eco_drc.rpt TRIM_OUTPUT=route_hold_trim.odb \
+	  $(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/grid_trim.tcl > $(MESH_BUILD)/logs/grid_trim_hold.log 2>&1 || \
+	  (tail -20 $(MESH_BUILD)/logs/grid_trim_hold.log; exit 1)
+
 # Hand-off database, DEF and netlist. The use of the M7 tracks is measured
 # by scripts/m7_share.tcl (make m7-share).
-$(MESH_BUILD)/final.odb $(MESH_BUILD)/final.def $(MESH_BUILD)/final.v &: $(MESH_BUILD)/route_eco.odb \
+$(MESH_BUILD)/final.odb $(MESH_BUILD)/final.def $(MESH_BUILD)/final.v &: $(MESH_BUILD)/route_hold_trim.odb \
                              $(MESH_FLOW)/final.tcl
 	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/final.tcl > $(MESH_BUILD)/logs/final.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/final.log; exit 1)

@@ -7,7 +7,7 @@ if {[info exists ::env(MESH_BUILD)]} {
 }
 set_thread_count [expr {[info exists ::env(MESH_THREADS)] ? $::env(MESH_THREADS) : 4}]
 
-read_db $build/route_eco.odb
+read_db $build/route_hold_trim.odb
 
 # Supplies of every cell, fill and decap included. global_connect skips
 # dont_touch instances, which the scan repeaters are until here, so they

@@ -15,12 +15,23 @@ if {[info exists ::env(MESH_BUILD)]} {
   set build $::env(MESH_BUILD)
 }
 
-read_db $build/route.odb
+# The stage runs after the route stage and again after the hold ECO's
+# route, on that stage's database and router report.
+set input route.odb
+set report_name route_drc.rpt
+set output route_trim.odb
+if {[info exists ::env(TRIM_INPUT)]} {
+  set input $::env(TRIM_INPUT)
+  set report_name $::env(TRIM_REPORT)
+  set output $::env(TRIM_OUTPUT)
+}
+
+read_db $build/$input
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # The router's last report
-set report_file $build/reports/route_drc.rpt
+set report_file $build/reports/$report_name
 if {![file exists $report_file]} {
   error "no router report $report_file"
 }
@@ -181,4 +192,4 @@ foreach marker $markers {
 }
 
 puts "Grid trim: $trimmed_markers markers at rail via stacks, $removed vias removed, $left_markers markers left"
-write_db $build/route_trim.odb
+write_db $build/$output
