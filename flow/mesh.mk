@@ -123,10 +123,31 @@ $(MESH_BUILD)/route_eco.odb: $(MESH_BUILD)/route_trim.odb $(MESH_FLOW)/eco.tcl
 	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/eco.tcl > $(MESH_BUILD)/logs/eco.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/eco.log; exit 1)
 
-# Delay buffers on the agent inputs with the least hold at FF; the top is
-# routed again from its guides, and the grid trim runs on the new markers.
-$(MESH_BUILD)/route_hold.odb: $(MESH_BUILD)/route_eco.odb $(MESH_FLOW)/setup.tcl $(MESH_FLOW)/hold_eco.tcl \
-                              $(MESH_SDC) $(MESH_XP_VIEWS)
+# Delay buffers on the agent inputs whose flat hold at FF is short: the
+# routed top's extraction and netlist, flat hold of each agent input in
+# func, shift and bist at FF (one session each, beside one another), then
+# the buffers and a route of the top from its guides. The grid trim then
+# runs on the new markers.
+MESH_XP_NETLIST ?= build/xp/final.v
+MESH_HOLD_FLAT = FLAT_CORNER=fast FLAT_MODE=$(1) FLAT_CLOCKS=propagated \
+  FLAT_MESH_NETLIST=$(MESH_BUILD)/hold_eco.v FLAT_XP_NETLIST=$(MESH_XP_NETLIST) \
+  FLAT_MESH_SPEF=$(MESH_BUILD)/hold_eco.spef FLAT_XP_SPEF=$(MESH_XP_VIEWS_DIR)/xp_fast.spef \
+  FLAT_REQUIRE_SPEF=1 FLAT_REPORT=$(MESH_BUILD)/reports/hold_flat_$(1).txt \
+  FLAT_PORTS=$(MESH_BUILD)/reports/hold_flat_$(1)_ports.txt \
+  sta -no_splash -exit scripts/flat_ports.tcl > $(MESH_BUILD)/logs/hold_flat_$(1).log 2>&1
+$(MESH_BUILD)/route_hold.odb: $(MESH_BUILD)/route_eco.odb $(MESH_FLOW)/setup.tcl $(MESH_FLOW)/hold_eco_prep.tcl \
+                              $(MESH_FLOW)/hold_eco.tcl scripts/flat_ports.tcl scripts/flat_design.tcl \
+                              $(MESH_SDC) $(MESH_FLOW)/func.sdc $(MESH_FLOW)/shift.sdc $(MESH_FLOW)/bist.sdc \
+                              $(MESH_XP_VIEWS) $(MESH_XP_NETLIST)
+	mkdir -p $(MESH_BUILD)/reports
+	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/hold_eco_prep.tcl > $(MESH_BUILD)/logs/hold_eco_prep.log 2>&1 || \
+	  (tail -20 $(MESH_BUILD)/logs/hold_eco_prep.log; exit 1)
+	rm -f $(MESH_BUILD)/reports/hold_flat_*
+	($(call MESH_HOLD_FLAT,func)) & ($(call MESH_HOLD_FLAT,shift)) & ($(call MESH_HOLD_FLAT,bist)) & wait
+	@for mode in func shift bist; do \
+	  tail -1 $(MESH_BUILD)/reports/hold_flat_$$mode.txt | grep -qx PASS || \
+	    { echo "flat hold list of $$mode failed:"; tail -5 $(MESH_BUILD)/logs/hold_flat_$$mode.log; exit 1; }; \
+	done
 	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/hold_eco.tcl > $(MESH_BUILD)/logs/hold_eco.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/hold_eco.log; exit 1)
 
@@ -137,9 +158,14 @@ $(MESH_BUILD)/route_hold_trim.odb: $(MESH_BUILD)/route_hold.odb $(MESH_FLOW)/gri
 
 # Hand-off database, DEF and netlist. The use of the M7 tracks is measured
 # by scripts/m7_share.tcl (make m7-share).
-$(MESH_BUILD)/final.odb $(MESH_BUILD)/final.def $(MESH_BUILD)/final.v &: $(MESH_BUILD)/route_hold_trim.odb \
+# The hold ECO's database becomes the final one only with MESH_HOLD_ECO=1,
+# until a whole sign-off of its result passes; by default the final
+# database is the trunk ECO's, which the recorded sign-off passed.
+MESH_HOLD_ECO ?= 0
+MESH_FINAL_INPUT := $(if $(filter 1,$(MESH_HOLD_ECO)),route_hold_trim.odb,route_eco.odb)
+$(MESH_BUILD)/final.odb $(MESH_BUILD)/final.def $(MESH_BUILD)/final.v &: $(MESH_BUILD)/$(MESH_FINAL_INPUT) \
                              $(MESH_FLOW)/final.tcl
-	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/final.tcl > $(MESH_BUILD)/logs/final.log 2>&1 || \
+	MESH_FINAL_INPUT=$(MESH_FINAL_INPUT) $(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/final.tcl > $(MESH_BUILD)/logs/final.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/final.log; exit 1)
 
 # Stream-out with the kit's cells and the partition's own GDS. The SRAM has

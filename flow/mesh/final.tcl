@@ -7,7 +7,11 @@ if {[info exists ::env(MESH_BUILD)]} {
 }
 set_thread_count [expr {[info exists ::env(MESH_THREADS)] ? $::env(MESH_THREADS) : 4}]
 
-read_db $build/route_hold_trim.odb
+set input route_eco.odb
+if {[info exists ::env(MESH_FINAL_INPUT)]} {
+  set input $::env(MESH_FINAL_INPUT)
+}
+read_db $build/$input
 
 # Supplies of every cell, fill and decap included. global_connect skips
 # dont_touch instances, which the scan repeaters are until here, so they
