@@ -803,3 +803,81 @@ at FF in func and bist; hold +2.6 ps at SS, +2.2 ps at TT and +2.08 ps at
 FF in every mode; routing, DRC (504 of 2,520 windows drawn by the tool) and
 LVS pass; IR and power as for the database before the ECO, whose wires and
 cells are the same but for four clock buffers' threshold flavour.
+
+Hold ECO on the agent inputs, first form: chosen at the partition pin
+---------------------------------------------------------------------
+
+The flat misses at FF are agent inputs into partition port registers; the
+top's own timing passes them at the partition pin. ``flow/mesh/hold_eco.tcl``
+in its first form (``e82dc56``) read the trunk ECO's routed database,
+extracted it, timed it with the flow's SDC and the partition views at both
+corners, and put one ``BUFx2`` (RVT) between the driver and the partition
+pin of each agent input under 14 ps of hold at FF at the pin: 298 inputs,
+the worst at +1.47 ps. Setup at SS through those pins was 221.1 ps or more.
+Legalisation moved the new buffers at most 0.8 µm; the fill came out and
+went back.
+
+Incremental detailed routing did not work on this database. A fresh
+router session on it, after the fill had been taken out and put back,
+counted 210,314 markers a tenth of the way into its first pass, both with
+every net's guides and with only the 596 split and new nets' guides, and
+was stopped. On the final database with the fill left alone and two nets'
+wires taken out, the count was 81 a tenth in and 154 halfway (stopped).
+The stage then took every signal wire out and routed the top again from
+its guides with the route stage's settings (10 threads, 8 iterations):
+15,684, 4,956, 4,318, 384, 94, 63, 58 and 55 markers; the whole stage took
+1 h 31 min and 17.4 GB. The second grid trim took out 343 vias at 49
+markers and left 6: four on M2 between the signal nets ``_15640_`` and
+``net1859`` at the west edge (x = 3.55 µm, y = 83.81 µm; end-of-line
+spacing), one between VSS and ``_02527_`` on M3 at the east edge strap,
+where the stack is the only one on its rail piece, and one between VDD and
+``net9601`` on M3 with no rail via there.
+
+``signoff run signoff/mesh.toml --only routing,parasitics,slack -j 6 --out
+build/signoff/mesh.hold`` on that final database: slack passes (54 of 54
+items; setup +97.9 ps at SS, hold +2.05 ps, the worst over every mode and
+corner), routing **fails**: ``rules/Lef58EolKeepOut/M2`` (3) and
+``rules/Lef58SpacingEndOfLine/M2`` (1) between ``_15640_`` and ``net1859``,
+and ``shorts`` (VSS to ``_02527_`` on M3 at 710.073, 62.910 µm).
+
+Flat timing of func at FF on that SPEF: hold -2.7 ps on 3 agent inputs
+(``agent1``, ``agent5`` and ``agent2_rx_dat_flit[146]``), partition-to-top
++0.6 ps. Over 2,007 agent inputs the flat reading lay 8.1 to 19.5 ps below
+the pin reading (median 9.7 ps). The worst path read shows where: its input
+delay counts from the register nearest the mean of all 104,779 registers,
+a gated register in ``u_xp6`` whose clock arrives at 341.5 ps on the early
+side, and the capturing register ``u_xp1/u_port_a.beat[146]`` is clocked at
+399.6 ps on the late side, behind a leaf buffer of 32.3 ps. Both arrivals
+run through a partition's own tree, whose late and early sides the view at
+the pin does not carry bit by bit. ``agent1_rx_dat_flit[146]`` held +14.5
+ps at the pin and was not chosen: the pin reading cannot choose the
+inputs.
+
+A repair stage that took out the wires of the 50 signal nets named by the
+router's markers and routed them alone (other nets' guides cleared)
+counted 498 markers at 70% of its first pass and stopped on DRT-1231 (no
+access point for ``u_edge2.u_relay_rsp...stored[25]$_DFF_P_/SE``, a pin of
+an untouched net). It was not kept.
+
+The final chain went back to the trunk ECO's database: ``make
+build/mesh/final.gds`` rebuilt a final database whose SHA-256 equals the
+one in the recorded whole sign-off's inputs.
+
+Hold ECO on the agent inputs, second form: chosen by flat timing
+----------------------------------------------------------------
+
+``flow/mesh/hold_eco.tcl`` in its second form (``7ec7030``) is preceded by
+``flow/mesh/hold_eco_prep.tcl`` (extraction and netlist of the trunk ECO's
+database) and by ``scripts/flat_ports.tcl`` in func, shift and bist at FF,
+one session each beside one another (about 7 minutes, 7.5 GB each), which
+write each agent input's worst flat hold. On the stage's own extraction the
+flat reading equals the sign-off SPEF's (func at FF -5.8 ps, 66 inputs
+failing). ``scripts/flat_ports.tcl`` given a missing top SPEF fails with
+``FAIL top SPEF missing`` and writes no list.
+
+Every agent input under +5 ps of flat hold (289) gets a chain of ``BUFx2``
+(RVT), one for each 10 ps or part of it that it lacks: 292 buffers, two on
+each of the three worst (-5.8, -5.3 and -5.1 ps). Setup at SS through
+those pins was 221.1 ps or more. The route from the guides runs 12
+iterations. The database is built only with ``MESH_HOLD_ECO=1`` until a
+whole sign-off of it passes.
