@@ -23,10 +23,9 @@
 #
 # Only the new buffers move; fill is taken out for them and put back. The
 # global route follows the edits incrementally, and the detailed router then
-# routes the top again from the guides, as the route stage does, with four
-# more iterations. The grid trim runs again on its markers (make's
-# route_hold_trim.odb), and the flat timing and the sign-off judge the
-# result.
+# routes the top again from the guides, as the route stage does. The grid
+# trim runs again on its markers (make's route_hold_trim.odb), and the flat
+# timing and the sign-off judge the result.
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -231,11 +230,12 @@ if {$missing} {
 }
 write_db $build/hold_eco_placed.odb
 
-# Twelve iterations: the route stage's eight left a signal-to-signal M2
-# end-of-line marker once (the first ECO's route), which its later
-# iterations had no time to clear.
+# Eight iterations, as in the route stage. With twelve, the router's
+# memory rose from 18 to 49 GB in the first "stubborn tiles" iteration (the
+# ninth) and the kernel killed it; its seventh had left 62 markers, 71 at
+# the sixth of which only four (one net alone) named no supply net.
 detailed_route \
-  -droute_end_iter 12 \
+  -droute_end_iter 8 \
   -output_drc $build/reports/hold_eco_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
