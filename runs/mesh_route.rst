@@ -881,3 +881,14 @@ each of the three worst (-5.8, -5.3 and -5.1 ps). Setup at SS through
 those pins was 221.1 ps or more. The route from the guides runs 12
 iterations. The database is built only with ``MESH_HOLD_ECO=1`` until a
 whole sign-off of it passes.
+
+Its first build (10 threads, with 12 router iterations, in a scratch build
+folder) placed the 292 buffers (at most 0.8 µm from their drivers) and
+routed the top: 15,928, 4,962, 4,424, 370, 98, 71, 62 and 62 markers in the
+first eight iterations. In the ninth, the router's first "stubborn tiles"
+iteration, its memory rose from 18 to 49 GB within eight minutes and the
+kernel killed it (1 h 23 min in). The router's report after the sixth
+iteration held 71 markers, of which four, on ``net593`` alone, named no
+supply net. The stage now routes with 8 iterations, as the route stage
+does (``d1dc15e``), and its second build was started from the same
+inputs.

@@ -364,6 +364,28 @@ figures of each level's last whole sign-off run and is written by
      - routing, DRC and LVS pass
      - IR VDD 1.18%, VSS 1.60%; SIGNOFF PASS
      - mesh_route.rst
+   * - mesh hold eco 1
+     - e82dc56
+     - mesh
+     - a BUFx2 on 298 agent inputs chosen at the partition pin (under 14 ps at FF), route from the guides, grid trim, final; sign-off of routing, parasitics and slack
+     - +97.9
+     - 0
+     - +2.05 (FF); flat -2.7 (FF, 3 agent inputs)
+     - 0 (global route)
+     - router 55, 6 after the trim; sign-off routing fails (M2 end-of-line between two signal nets, an M3 short to VSS)
+     - not kept: the final database stays the trunk ECO's
+     - mesh_route.rst
+   * - mesh hold eco 2
+     - 7ec7030
+     - mesh
+     - 292 BUFx2 on 289 agent inputs chosen by flat timing (under +5 ps at FF in any mode); route from the guides with 12 iterations
+     -
+     -
+     - flat before: -5.8 (FF, 66 inputs)
+     -
+     - 62 markers after 8 iterations; killed in the ninth for memory (49 GB)
+     - rebuilt with 8 iterations (d1dc15e)
+     - mesh_route.rst
    * - flat 1
      - fb5e940
      - both

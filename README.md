@@ -26,7 +26,8 @@ database of commit `5e9f6c5`, its fourth layout with a clock-trunk ECO:
 setup +97.1 ps at SS, hold +2.6 ps at SS, +2.2 ps at TT and +2.08 ps at FF
 in every mode, static IR drop VDD 1.18% and VSS 1.60%, DRC and LVS
 passing, 270.4 mW (runs/mesh_route.rst). The project's own flat timing
-across the hierarchy still misses hold at FF by 5.8 ps on 66 agent inputs.
+across the hierarchy still misses hold at FF by 5.8 ps on 66 agent inputs;
+a hold ECO stage that delays them is in the flow but not yet signed off.
 Every open item is in `signoff/pending` with its figure; the figures
 below come from the runs named in `runs/runs.rst`, `runs/mesh_route.rst`
 and `runs/xp_route.rst`.
@@ -91,15 +92,24 @@ scripts with their planted faults.
 
 Open (each in `signoff/pending` with its figure):
 
-- Flat timing at FF after the ECO: hold -5.8 ps on 66 agent inputs into
-  partition port registers in func and -5.7 ps on 64 in shift (-8.2 ps on
-  110 before it); the rest of the
-  flat paths pass. The partition's own hold is 4 to 6 ps worse flat than
-  at its pin, so these inputs need that much more delay at the top than the
-  top's sign-off asks for: a delay cell on each by a routing ECO.
-- Routing ECO: an earlier try on the routed top with the wires of 5 nets
-  taken out re-ran track assignment for every net and was stopped; one on
-  the partition jumped to a million markers.
+- Flat timing at FF on the final database (trunk ECO): hold -5.8 ps on 66
+  agent inputs into partition port registers in func and -5.7 ps on 64 in
+  shift (-8.2 ps on 110 before the trunk ECO); the rest of the flat paths
+  pass. An agent input reads 8 to 20 ps worse flat than in the partition's
+  view at its pin, where the top's sign-off passes it. Two hold ECOs on
+  the routed top (`flow/mesh/hold_eco.tcl`) put delay buffers on these
+  inputs. The first chose 298 inputs at the pin: flat hold rose to -2.7 ps
+  (3 inputs that it had not chosen), and its route failed the sign-off's
+  routing check. The second chooses by flat timing (289 inputs, 292
+  buffers) and is built with `make mesh-final MESH_HOLD_ECO=1`; it has no
+  whole sign-off yet, and the final database stays the trunk ECO's.
+- Routing ECO: incremental detailed routing does not work on the routed
+  top. A fresh router session counted 210,000 markers a tenth into its
+  first pass once the fill had been taken out and put back, and on the
+  final database with the fill left alone it stopped on a pin without an
+  access point (DRT-1231) on an untouched net. The hold ECO therefore
+  routes the whole top again from its guides (about 1 h 30 min, 17 GB);
+  with 12 router iterations in place of 8 the router ran out of memory.
 - The router's own last report on the top names one M3 spacing marker
   beside the east VSS edge strap, where no rail via stands for the grid
   trim to take out; the sign-off's routing check passes.
@@ -121,6 +131,7 @@ Debian's `rumur`. No kit file is copied into the repository.
 | `make xp-place`, `make mesh-place` | synthesis, floorplan and placement of each level, into `build/` |
 | `make xp` | the partition to `build/xp/final.gds` (3 h 5 min on 6 threads from an empty `build/`, 2 h 14 min of it detailed routing) |
 | `make mesh-final MESH_XP_ODB=build/xp/final.odb` | the top to `build/mesh/final.gds` on the routed partition (2 h 5 min on 10 threads, 80 min of it detailed routing) |
+| `make mesh-final MESH_XP_ODB=build/xp/final.odb MESH_HOLD_ECO=1` | the same with the hold ECO on the agent inputs before the final database (about 1 h 40 min more; remove `build/mesh/final.odb` when switching) |
 | `make scan-sim`, `make xsim` | scan shift through every chain of the final netlists; four-state RTL simulation of the top |
 | `make reports` | flat timing, clock arrival, SLVT share, utilisation, hop latency and M7 share, on the final data |
 | `make model` | the Murphi checks (outside CI, about six minutes) |
