@@ -81,7 +81,12 @@ fixes above, and were reviewed the same way.
        partitions' registers were clocked 13.4 ps (SS) after the top's, and
        4.6 ps after the clock-trunk ECO of ``5e9f6c5`` (flat clock report on
        the same SPEF), and the top's whole sign-off of the ECO's database
-       passes with hold +2.08 ps at FF (runs/mesh_route.rst)
+       passes with hold +2.08 ps at FF; flat timing of that database in
+       every mode passes at SS and misses hold at FF only on agent inputs
+       into partition port registers (-5.8 ps on 66), and a hold ECO that
+       delays them, chosen by flat timing, is in the flow
+       (``MESH_HOLD_ECO=1``) without a whole sign-off yet
+       (runs/mesh_route.rst)
    * - R5
      - The south row is placed MX, which keeps ``x``, so ``v_tx_req_flit[0]``
        of node 4 faces ``v_tx_req_flit[0]`` of node 0. All 570 vertical wires

@@ -892,3 +892,36 @@ iteration held 71 markers, of which four, on ``net593`` alone, named no
 supply net. The stage now routes with 8 iterations, as the route stage
 does (``d1dc15e``), and its second build was started from the same
 inputs.
+
+Flat timing of the trunk ECO's database in every mode
+-----------------------------------------------------
+
+``make flat-timing REPORT_MESH_SPEF_DIR=build/signoff/mesh.eco/parasitics
+REPORT_THREADS=2`` on the final database of ``5e9f6c5`` (the sign-off's
+SPEF of both levels, six sessions, about 45 minutes beside the hold ECO's
+route): FAIL, only on hold at FF on agent inputs into partition port
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup / hold (ps)
+     - FF setup / hold (ps)
+     - FF hold fails
+   * - func
+     - +34.4 / +2.6
+     - +297.9 / -5.8
+     - 66 (port_to_xp)
+   * - shift
+     - +284.0 / +14.7
+     - +587.5 / -5.7
+     - 64 (port_to_xp)
+   * - bist
+     - +34.4 / +2.6
+     - +297.9 / -5.8
+     - 66 (port_to_xp)
+
+At FF in bist the other kinds of path pass: links +48.3 ps, top to
+partition +27.4 ps, partition to top +2.1 ps, partition to port +55.2 ps,
+inside each partition +6.0 ps.

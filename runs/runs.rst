@@ -364,6 +364,17 @@ figures of each level's last whole sign-off run and is written by
      - routing, DRC and LVS pass
      - IR VDD 1.18%, VSS 1.60%; SIGNOFF PASS
      - mesh_route.rst
+   * - flat 3
+     - 5e9f6c5
+     - both
+     - flat timing in three modes at SS and FF on the trunk ECO's database
+     - +34.4 (SS)
+     - 0
+     - -5.8 (FF, 66 agent inputs in func and bist; -5.7 on 64 in shift)
+     -
+     -
+     - every other kind of path passes
+     - mesh_route.rst
    * - mesh hold eco 1
      - e82dc56
      - mesh

@@ -45,8 +45,8 @@ in CI, and the top's gate-level check passed with it in a separate run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 32 ps uncertainty | 937.5 MHz | `xp` fifth run with its clock-tree ECO: +7.0 ps at SS, +88.7 ps at TT, +124.9 ps at FF in func and bist (TNS 0), shift +8,940 ps at SS; `mesh` (fourth layout): +97.1 ps at SS, +229.5 ps at TT, +301.8 ps at FF in func and bist, shift +282.7 ps at SS; flat (fourth layout): +34.3 ps at SS | runs/xp_route.rst, runs/mesh_route.rst |
-| Hold at SS and FF, 10 ps uncertainty | no violation | `xp` fifth run with its ECO: +3.1 ps at SS, +5.3 ps at TT, +4.3 ps at FF, every mode; `mesh` fourth layout with its trunk ECO (sign-off of parasitics and slack): +2.6 ps at SS, +2.2 ps at TT, +2.08 ps at FF, every mode (-2.7 ps at FF before the ECO); flat: -5.8 ps at FF in func on 66 agent inputs into partition port registers (open), every other kind of path passes | runs/xp_route.rst, runs/mesh_route.rst |
+| Core clock, setup at SS with 5% OCV and 32 ps uncertainty | 937.5 MHz | `xp` fifth run with its clock-tree ECO: +7.0 ps at SS, +88.7 ps at TT, +124.9 ps at FF in func and bist (TNS 0), shift +8,940 ps at SS; `mesh` (fourth layout): +97.1 ps at SS, +229.5 ps at TT, +301.8 ps at FF in func and bist, shift +282.7 ps at SS; flat (fourth layout with its trunk ECO): +34.4 ps at SS in func and bist, +284.0 ps in shift | runs/xp_route.rst, runs/mesh_route.rst |
+| Hold at SS and FF, 10 ps uncertainty | no violation | `xp` fifth run with its ECO: +3.1 ps at SS, +5.3 ps at TT, +4.3 ps at FF, every mode; `mesh` fourth layout with its trunk ECO (sign-off of parasitics and slack): +2.6 ps at SS, +2.2 ps at TT, +2.08 ps at FF, every mode (-2.7 ps at FF before the ECO); flat: -5.8 ps at FF in func and bist on 66 agent inputs into partition port registers and -5.7 ps in shift on 64 (open), +2.6 ps at SS, every other kind of path passes | runs/xp_route.rst, runs/mesh_route.rst |
 | Stream rate, lowest class (`stream_rate_pct`) | at least 99 | 100 | bench, test=stream |
 | Narrow hop latency | at most 4 cycles | 2 cycles per crosspoint | bench, test=latency |
 | Data hop, first beat in to first beat out | at most 6 cycles | 6 cycles per crosspoint | bench, test=latency |
