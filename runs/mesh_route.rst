@@ -889,9 +889,18 @@ first eight iterations. In the ninth, the router's first "stubborn tiles"
 iteration, its memory rose from 18 to 49 GB within eight minutes and the
 kernel killed it (1 h 23 min in). The router's report after the sixth
 iteration held 71 markers, of which four, on ``net593`` alone, named no
-supply net. The stage now routes with 8 iterations, as the route stage
-does (``d1dc15e``), and its second build was started from the same
-inputs.
+supply net.
+
+The second build (``d1dc15e``, ``-droute_end_iter 8`` as in the route
+stage) gave the same counts, 15,928 to 62 markers in its first eight
+iterations, and then ran the ninth: ``-droute_end_iter 8`` counts from 0,
+so the route stage also runs nine (its ninth left 59 markers at 10.5 GB).
+On this database the ninth, a "stubborn tiles" iteration, again took the
+router from 18 GB to 38 GB within nine minutes, and the build was stopped
+at 42 of 47 GB in use. The stage now stops after eight iterations
+(``-droute_end_iter 7``), and a third build was started from the same
+inputs; its result, the grid trim, the routing and slack checks and the
+flat timing are not in this record.
 
 Flat timing of the trunk ECO's database in every mode
 -----------------------------------------------------

@@ -395,7 +395,7 @@ figures of each level's last whole sign-off run and is written by
      - flat before: -5.8 (FF, 66 inputs)
      -
      - 62 markers after 8 iterations; killed in the ninth for memory (49 GB)
-     - rebuilt with 8 iterations (d1dc15e)
+     - built again with -droute_end_iter 8 (d1dc15e): the same, stopped in the ninth at 38 GB; the stage now ends after the eighth
      - mesh_route.rst
    * - flat 1
      - fb5e940

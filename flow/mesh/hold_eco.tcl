@@ -230,12 +230,14 @@ if {$missing} {
 }
 write_db $build/hold_eco_placed.odb
 
-# Eight iterations, as in the route stage. With twelve, the router's
-# memory rose from 18 to 49 GB in the first "stubborn tiles" iteration (the
-# ninth) and the kernel killed it; its seventh had left 62 markers, 71 at
-# the sixth of which only four (one net alone) named no supply net.
+# Eight iterations (numbered 0 to 7). The router's ninth, its first
+# "stubborn tiles" iteration, which the route stage's -droute_end_iter 8
+# includes, took its memory from 18 GB to past 38 GB within nine minutes on
+# this database, twice (with 12 iterations the kernel killed it at 49 GB);
+# the eighth had left 62 markers, and the report after the sixth held 71,
+# of which four (one net alone) named no supply net.
 detailed_route \
-  -droute_end_iter 8 \
+  -droute_end_iter 7 \
   -output_drc $build/reports/hold_eco_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1

@@ -108,8 +108,11 @@ Open (each in `signoff/pending` with its figure):
   first pass once the fill had been taken out and put back, and on the
   final database with the fill left alone it stopped on a pin without an
   access point (DRT-1231) on an untouched net. The hold ECO therefore
-  routes the whole top again from its guides (about 1 h 30 min, 17 GB);
-  with 12 router iterations in place of 8 the router ran out of memory.
+  routes the whole top again from its guides (about 1 h 30 min, 17 GB in
+  the first ECO). On the second ECO's database the router's ninth
+  iteration (its first "stubborn tiles" pass, which the route stage's
+  `-droute_end_iter 8` includes) took it past 38 GB twice and was stopped,
+  so the stage now ends after the eighth; that build has not finished.
 - The router's own last report on the top names one M3 spacing marker
   beside the east VSS edge strap, where no rail via stands for the grid
   trim to take out; the sign-off's routing check passes.
