@@ -101,13 +101,15 @@ Open (each in `signoff/pending` with its figure):
   inputs. The first chose 298 inputs at the pin: flat hold rose to -2.7 ps
   (3 inputs that it had not chosen), and its route failed the sign-off's
   routing check. The second chooses by flat timing (289 inputs, 292
-  buffers) and is built with `make mesh-final MESH_HOLD_ECO=1`; it has no
-  whole sign-off yet, and the final database stays the trunk ECO's.
+  buffers) and is built with `make mesh-final MESH_HOLD_ECO=1`; no build of
+  it has finished its route yet (below), and the final database stays the
+  trunk ECO's.
 - Routing ECO: incremental detailed routing does not work on the routed
   top. A fresh router session counted 210,000 markers a tenth into its
-  first pass once the fill had been taken out and put back, and on the
-  final database with the fill left alone it stopped on a pin without an
-  access point (DRT-1231) on an untouched net. The hold ECO therefore
+  first pass once the fill had been taken out and put back, and a repair
+  of 50 nets on the first hold ECO's routed database, with the fill left
+  alone, stopped on a pin without an access point (DRT-1231) on an
+  untouched net. The hold ECO therefore
   routes the whole top again from its guides (about 1 h 30 min, 17 GB in
   the first ECO). On the second ECO's database the router's ninth
   iteration (its first "stubborn tiles" pass, which the route stage's
