@@ -129,6 +129,25 @@ $(MESH_BUILD)/route_eco.odb: $(MESH_BUILD)/route_trim.odb $(MESH_FLOW)/eco.tcl
 # the buffers and a route of the top from its guides. The grid trim then
 # runs on the new markers.
 MESH_XP_NETLIST ?= build/xp/final.v
+# Incremental detailed route of the nets without wires (flow/mesh/route_incremental.tcl):
+# input, output, router report, log name, more settings. A stop on a pin
+# without an access point (DRT-1231) adds that pin's net and runs it again,
+# at most four times in all.
+define MESH_ROUTE_INCREMENTAL
+rm -f $(MESH_BUILD)/$(2) $(MESH_BUILD)/reports/$(4)_pins.txt
+touch $(MESH_BUILD)/reports/$(4)_pins.txt
+@for round in 1 2 3 4; do \
+  log=$(MESH_BUILD)/logs/$(4)_$$round.log; \
+  REPAIR_INPUT=$(1) REPAIR_OUTPUT=$(2) REPAIR_REPORT=$(3) $(5) \
+    REPAIR_PINS_FILE=$(MESH_BUILD)/reports/$(4)_pins.txt \
+    $(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/route_incremental.tcl > $$log 2>&1 && break; \
+  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*$$/\1/p' $$log | head -1); \
+  if [ -z "$$pin" ]; then tail -20 $$log; exit 1; fi; \
+  echo "$(4): round $$round stopped on DRT-1231 at $$pin"; \
+  printf '%s\n' "$$pin" >> $(MESH_BUILD)/reports/$(4)_pins.txt; \
+done; \
+test -f $(MESH_BUILD)/$(2) || { echo "$(4): no database after four rounds"; exit 1; }
+endef
 MESH_HOLD_FLAT = FLAT_CORNER=fast FLAT_MODE=$(1) FLAT_CLOCKS=propagated \
   FLAT_MESH_NETLIST=$(MESH_BUILD)/hold_eco.v FLAT_XP_NETLIST=$(MESH_XP_NETLIST) \
   FLAT_MESH_SPEF=$(MESH_BUILD)/hold_eco.spef FLAT_XP_SPEF=$(MESH_XP_VIEWS_DIR)/xp_fast.spef \
@@ -150,11 +169,17 @@ $(MESH_BUILD)/route_hold.odb: $(MESH_BUILD)/route_eco.odb $(MESH_FLOW)/setup.tcl
 	done
 	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/hold_eco.tcl > $(MESH_BUILD)/logs/hold_eco.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/hold_eco.log; exit 1)
+	$(call MESH_ROUTE_INCREMENTAL,hold_eco_placed.odb,route_hold.odb,hold_eco_drc.rpt,route_hold,)
 
 $(MESH_BUILD)/route_hold_trim.odb: $(MESH_BUILD)/route_hold.odb $(MESH_FLOW)/grid_trim.tcl
 	TRIM_INPUT=route_hold.odb TRIM_REPORT=hold_eco_drc.rpt TRIM_OUTPUT=route_hold_trim.odb \
 	  $(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/grid_trim.tcl > $(MESH_BUILD)/logs/grid_trim_hold.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/grid_trim_hold.log; exit 1)
+
+# The signal nets that the second grid trim's last markers name are routed
+# again with every other wire in place.
+$(MESH_BUILD)/route_hold_repair.odb: $(MESH_BUILD)/route_hold_trim.odb $(MESH_FLOW)/route_incremental.tcl
+	$(call MESH_ROUTE_INCREMENTAL,route_hold_trim.odb,route_hold_repair.odb,route_repair_drc.rpt,route_repair,REPAIR_TRIM_LOG=$(MESH_BUILD)/logs/grid_trim_hold.log)
 
 # Hand-off database, DEF and netlist. The use of the M7 tracks is measured
 # by scripts/m7_share.tcl (make m7-share).
@@ -162,7 +187,7 @@ $(MESH_BUILD)/route_hold_trim.odb: $(MESH_BUILD)/route_hold.odb $(MESH_FLOW)/gri
 # until a whole sign-off of its result passes; by default the final
 # database is the trunk ECO's, which the recorded sign-off passed.
 MESH_HOLD_ECO ?= 0
-MESH_FINAL_INPUT := $(if $(filter 1,$(MESH_HOLD_ECO)),route_hold_trim.odb,route_eco.odb)
+MESH_FINAL_INPUT := $(if $(filter 1,$(MESH_HOLD_ECO)),route_hold_repair.odb,route_eco.odb)
 $(MESH_BUILD)/final.odb $(MESH_BUILD)/final.def $(MESH_BUILD)/final.v &: $(MESH_BUILD)/$(MESH_FINAL_INPUT) \
                              $(MESH_FLOW)/final.tcl
 	MESH_FINAL_INPUT=$(MESH_FINAL_INPUT) $(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/final.tcl > $(MESH_BUILD)/logs/final.log 2>&1 || \

@@ -21,11 +21,20 @@
 # lacks. An input whose setup at SS through the pin is under 60 ps in the
 # top's own timing is refused, since each buffer costs about 30 ps there.
 #
-# Only the new buffers move; fill is taken out for them and put back. The
-# global route follows the edits incrementally, and the detailed router then
-# routes the top again from the guides, as the route stage does. The grid
-# trim runs again on its markers (make's route_hold_trim.odb), and the flat
-# timing and the sign-off judge the result.
+# Only the new buffers are placed, each in a run of fill cells near its
+# driver: those fill cells go, every other cell and fill cell stays where it
+# was, and the gap left beside a buffer gets fill without decap. The global
+# route follows the edits incrementally, the wires of the nets that the
+# buffers split are taken out, and flow/mesh/route_incremental.tcl routes the
+# nets without wires with every other wire in place (make's route_hold.odb).
+# The grid trim runs again on its markers, and the flat timing and the
+# sign-off judge the result.
+#
+# The second form took all fill out, legalised the buffers, placed fill
+# again and routed the whole top from its guides (1 h 31 min on 10 threads,
+# 55 to 62 markers left). Fill placed again lands elsewhere, and decaps carry
+# M1 shapes, so an incremental route of that database met new markers and
+# pins without access points everywhere (runs/mesh_route.rst).
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -125,8 +134,65 @@ if {![dict size $chosen]} {
   error "hold_eco: no agent input under $flat_target ps of flat hold at FF"
 }
 
-# Fill comes out first, and the global router then follows every edit.
-remove_fillers
+# Fill cells of the routed top, row by row: each row's cells in x order, as
+# {xmin xmax instance is_fill}
+set site_width 0
+set rows {}
+foreach row [$block getRows] {
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] rx ry
+  dict set rows $ry [list $rx [$row getOrient] [$row getBBox]]
+}
+set row_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set box [$inst getBBox]
+  set name [$master getName]
+  set is_fill [expr {[string match FILLER* $name] || [string match DECAP* $name]}]
+  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst $is_fill]
+}
+foreach y [dict keys $row_cells] {
+  dict set row_cells $y [lsort -integer -index 0 [dict get $row_cells $y]]
+}
+
+# The free place nearest to (tx, ty) for a cell of the given width: a span
+# of abutting fill cells in a row within reach rows of ty, on the site grid.
+# Returns {x y cost first last} (indices into the row's list) or {}.
+proc fill_span {tx ty width reach} {
+  global row_cells rows site_width
+  set best {}
+  dict for {y cells} $row_cells {
+    if {abs($y - $ty) > $reach} continue
+    if {![dict exists $rows $y]} continue
+    set rx [lindex [dict get $rows $y] 0]
+    set count [llength $cells]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $cells $i] x0 x1 inst fill
+      if {!$fill} continue
+      # Earliest site in this fill cell
+      set start [expr {$rx + int(ceil(double($x0 - $rx) / $site_width)) * $site_width}]
+      # Grow the run of abutting fill cells until it holds the width
+      set end $x1
+      set j $i
+      while {$end < $start + $width && $j + 1 < $count} {
+        lassign [lindex $cells [expr {$j + 1}]] nx0 nx1 ninst nfill
+        if {!$nfill || $nx0 != $end} break
+        incr j
+        set end $nx1
+      }
+      if {$end < $start + $width} continue
+      set cost [expr {abs($start - $tx) + abs($y - $ty)}]
+      if {![llength $best] || $cost < [lindex $best 2]} {
+        set best [list $start $y $cost $i $j]
+      }
+    }
+  }
+  return $best
+}
+
+# The global router follows every edit.
 global_route -start_incremental
 
 set list_file [open $build/reports/hold_eco.txt w]
@@ -135,6 +201,9 @@ set refused 0
 set index 0
 set buffers 0
 set touched {}
+set moved_max 0
+set buffer_width [[$db findMaster $buffer_cell] getWidth]
+set reach [expr {20 * $dbu}]
 dict for {pin entry} $chosen {
   lassign $entry port slack count
   set setup_paths [find_timing_paths -through [get_pins $pin] -path_delay max -corner slow -group_path_count 1]
@@ -153,19 +222,55 @@ dict for {pin entry} $chosen {
   if {$iterm eq "NULL"} {
     error "hold_eco: no pin $pin"
   }
-  # Each buffer goes in just ahead of the pin, so that a chain forms, placed
-  # at the driver of the pin's net, which legalisation moves to the nearest
-  # free site.
+  # Each buffer goes in just ahead of the pin, so that a chain forms, in the
+  # fill nearest the pin's driver.
   for {set k 0} {$k < $count} {incr k} {
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       error "hold_eco: net [$net getName] has no driving cell"
     }
-    lassign [[$driver getInst] getLocation] x y
+    set dbox [[$driver getInst] getBBox]
+    set tx [$dbox xMin]
+    set ty [$dbox yMin]
+    set span [fill_span $tx $ty $buffer_width $reach]
+    if {![llength $span]} {
+      error "hold_eco: no fill within [expr {$reach / $dbu}] um of rows of [[$driver getInst] getName]"
+    }
+    lassign $span x y cost first last
+    if {$cost > $moved_max} {
+      set moved_max $cost
+    }
+    # The fill cells under the buffer go, and the row's list follows.
+    set cells [dict get $row_cells $y]
+    set kept {}
+    for {set i 0} {$i < [llength $cells]} {incr i} {
+      set cell [lindex $cells $i]
+      lassign $cell x0 x1 inst fill
+      if {$i >= $first && $i <= $last && $x1 > $x && $x0 < $x + $buffer_width} {
+        odb::dbInst_destroy $inst
+        continue
+      }
+      lappend kept $cell
+    }
     insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name hold_eco_${index}_$k -net_name hold_eco_net_${index}_$k
+    # The buffer now drives the pin's net (the tool may add a number to the
+    # name that it is given).
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match hold_eco_${index}_$k* [$buffer getName]] || [[$buffer getMaster] getName] ne $buffer_cell} {
+      error "hold_eco: $pin is driven by [$buffer getName], not by a new buffer"
+    }
+    $buffer setOrient [lindex [dict get $rows $y] 1]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set box [$buffer getBBox]
+    if {[$box xMin] != $x || [$box yMin] != $y} {
+      error "hold_eco: [$buffer getName] at ([$box xMin], [$box yMin]), not ($x, $y)"
+    }
+    lappend kept [list $x [expr {$x + $buffer_width}] $buffer 0]
+    dict set row_cells $y [lsort -integer -index 0 $kept]
     lappend touched [$net getName]
     incr buffers
   }
@@ -175,83 +280,32 @@ close $list_file
 if {$refused} {
   error "hold_eco: $refused inputs refused for their setup (list in $build/reports/hold_eco.txt)"
 }
-puts "Hold ECO: $index agent inputs, $buffers buffers"
+puts "Hold ECO: $index agent inputs, $buffers buffers, at most [format %.2f [expr {double($moved_max) / $dbu}]] um (x plus y) from their drivers"
 
-# Legalisation of the new buffers alone: every other cell is locked, and
-# the fill goes back after.
-set unlocked {}
-foreach inst [$block getInsts] {
-  if {[string match hold_eco_* [$inst getName]]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unlocked $inst
+# The gaps beside the buffers get fill without decap, so that no new M1
+# shape stands where wires run.
+set gap_fill {}
+foreach vt {L R SL} {
+  foreach cell {FILLER FILLERxp5} {
+    lappend gap_fill ${cell}_ASAP7_75t_$vt
   }
 }
-detailed_placement
-foreach inst $unlocked {
-  $inst setPlacementStatus PLACED
-}
+filler_placement $gap_fill
+global_connect
 check_placement
 
 global_route -end_incremental -congestion_report_file $build/reports/hold_eco_congestion.rpt
 
-set fill_cells {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement
-
-# A fresh session of the detailed router on the routed database, with the
-# fill taken out and put back, counted 210,000 markers a tenth into its
-# first pass, with every net's guides and with only the split and new
-# nets' guides alike; on the final database with the fill left alone it
-# counted about 500 and then stopped on a pin without an access point
-# (DRT-1231) on an untouched net. So the incremental route is not used:
-# every signal wire goes, the global route's guides stay (the incremental
-# global route has given the split and new nets theirs), and the detailed
-# router routes the whole top again.
-set missing 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+# The nets that the buffers split keep the wires that ran to the old pins:
+# those go. New nets have none yet.
+set split 0
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-    incr missing
+    incr split
   }
 }
-if {$missing} {
-  error "hold_eco: $missing nets with pins have no global route"
-}
+puts "Hold ECO: wires of $split split nets taken out"
 write_db $build/hold_eco_placed.odb
-
-# Eight iterations (numbered 0 to 7). The router's ninth, its first
-# "stubborn tiles" iteration, which the route stage's -droute_end_iter 8
-# includes, took its memory from 18 GB to past 38 GB within nine minutes on
-# this database, twice (with 12 iterations the kernel killed it at 49 GB);
-# the eighth had left 62 markers, and the report after the sixth held 71,
-# of which four (one net alone) named no supply net.
-detailed_route \
-  -droute_end_iter 7 \
-  -output_drc $build/reports/hold_eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
-
-set violations 0
-if {[file exists $build/reports/hold_eco_drc.rpt]} {
-  set report [open $build/reports/hold_eco_drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $report
-}
-puts "Router violations after the hold ECO: $violations"
-
-write_db $build/route_hold.odb
