@@ -74,19 +74,15 @@ fixes above, and were reviewed the same way.
        with their branches delayed by the partition's insertion delay from its
        timing view. The port budgets count from that common arrival.
      - flat timing at SS and FF, top hold sign-off
-     - partly: in the fourth layout of the top (``d6334bc``) the top's own
-       hold passes in flat timing and in its sign-off, which fails hold at
-       FF only on 10 agent inputs (-2.7 ps) that reach partition pins
-       through an input buffer (-8.2 ps on 110 of them flat); routed, the
+     - passed: in the fourth layout of the top (``d6334bc``) the
        partitions' registers were clocked 13.4 ps (SS) after the top's, and
        4.6 ps after the clock-trunk ECO of ``5e9f6c5`` (flat clock report on
-       the same SPEF), and the top's whole sign-off of the ECO's database
-       passes with hold +2.08 ps at FF; flat timing of that database in
-       every mode passes at SS and misses hold at FF only on agent inputs
-       into partition port registers (-5.8 ps on 66), and a hold ECO that
-       delays them, chosen by flat timing, is in the flow
-       (``MESH_HOLD_ECO=1``) without a whole sign-off yet
-       (runs/mesh_route.rst)
+       the same SPEF); flat timing of that database missed hold at FF only
+       on agent inputs into partition port registers (-5.8 ps on 66). The
+       hold ECO of ``3acc675`` delays the 289 agent inputs under +5 ps of
+       flat hold; on its database flat timing passes in every mode at SS
+       and FF (hold +1.9 ps at FF, agent inputs +3.9 ps) and the top's whole
+       sign-off passes with hold +1.97 ps at FF (runs/mesh_route.rst)
    * - R5
      - The south row is placed MX, which keeps ``x``, so ``v_tx_req_flit[0]``
        of node 4 faces ``v_tx_req_flit[0]`` of node 0. All 570 vertical wires

@@ -11,6 +11,11 @@ FLOW_HOME ?= /opt/orfs/flow
 MESH_TIME = /usr/bin/time -f '$@: %e s, peak %M KB' -a -o $(MESH_BUILD)/run_times.txt
 MESH_OPENROAD = env MESH_THREADS=$(MESH_THREADS) MESH_VIEWS=$(MESH_XP_VIEWS_DIR) \
                 openroad -no_init -no_splash -threads $(MESH_THREADS) -exit
+# The hold ECO and its incremental routes ran at 4 threads (beside another
+# route), and are pinned there.
+MESH_ECO_THREADS := 4
+MESH_ECO_OPENROAD = env MESH_THREADS=$(MESH_ECO_THREADS) MESH_VIEWS=$(MESH_XP_VIEWS_DIR) \
+                    openroad -no_init -no_splash -threads $(MESH_ECO_THREADS) -exit
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on ORFS's command
 # line. DFFHQx4 is barred because it has no scan twin.
@@ -140,7 +145,7 @@ touch $(MESH_BUILD)/reports/$(4)_pins.txt
   log=$(MESH_BUILD)/logs/$(4)_$$round.log; \
   REPAIR_INPUT=$(1) REPAIR_OUTPUT=$(2) REPAIR_REPORT=$(3) $(5) \
     REPAIR_PINS_FILE=$(MESH_BUILD)/reports/$(4)_pins.txt \
-    $(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/route_incremental.tcl > $$log 2>&1 && break; \
+    $(MESH_TIME) $(MESH_ECO_OPENROAD) $(MESH_FLOW)/route_incremental.tcl > $$log 2>&1 && break; \
   pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*$$/\1/p' $$log | head -1); \
   if [ -z "$$pin" ]; then tail -20 $$log; exit 1; fi; \
   echo "$(4): round $$round stopped on DRT-1231 at $$pin"; \
@@ -167,7 +172,7 @@ $(MESH_BUILD)/route_hold.odb: $(MESH_BUILD)/route_eco.odb $(MESH_FLOW)/setup.tcl
 	  tail -1 $(MESH_BUILD)/reports/hold_flat_$$mode.txt | grep -qx PASS || \
 	    { echo "flat hold list of $$mode failed:"; tail -5 $(MESH_BUILD)/logs/hold_flat_$$mode.log; exit 1; }; \
 	done
-	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/hold_eco.tcl > $(MESH_BUILD)/logs/hold_eco.log 2>&1 || \
+	$(MESH_TIME) $(MESH_ECO_OPENROAD) $(MESH_FLOW)/hold_eco.tcl > $(MESH_BUILD)/logs/hold_eco.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/hold_eco.log; exit 1)
 	$(call MESH_ROUTE_INCREMENTAL,hold_eco_placed.odb,route_hold.odb,hold_eco_drc.rpt,route_hold,)
 
@@ -183,10 +188,11 @@ $(MESH_BUILD)/route_hold_repair.odb: $(MESH_BUILD)/route_hold_trim.odb $(MESH_FL
 
 # Hand-off database, DEF and netlist. The use of the M7 tracks is measured
 # by scripts/m7_share.tcl (make m7-share).
-# The hold ECO's database becomes the final one only with MESH_HOLD_ECO=1,
-# until a whole sign-off of its result passes; by default the final
-# database is the trunk ECO's, which the recorded sign-off passed.
-MESH_HOLD_ECO ?= 0
+# The final database is the hold ECO's, whose whole sign-off passed
+# (runs/mesh_route.rst); MESH_HOLD_ECO=0 builds it from the trunk ECO's
+# database, which an earlier whole sign-off passed and which misses flat
+# hold at FF on agent inputs.
+MESH_HOLD_ECO ?= 1
 MESH_FINAL_INPUT := $(if $(filter 1,$(MESH_HOLD_ECO)),route_hold_repair.odb,route_eco.odb)
 $(MESH_BUILD)/final.odb $(MESH_BUILD)/final.def $(MESH_BUILD)/final.v &: $(MESH_BUILD)/$(MESH_FINAL_INPUT) \
                              $(MESH_FLOW)/final.tcl

@@ -397,6 +397,50 @@ figures of each level's last whole sign-off run and is written by
      - 62 markers after 8 iterations; killed in the ninth for memory (49 GB)
      - built again with -droute_end_iter 8 (d1dc15e): the same, stopped in the ninth at 38 GB; the stage now ends after the eighth
      - mesh_route.rst
+   * - mesh hold eco 2, third build
+     - f811217
+     - mesh
+     - the same ECO, route from the guides with 8 iterations; grid trim; incremental route of the 3 nets left (3acc675)
+     -
+     -
+     -
+     -
+     - 62 router, 6 after the trim, 0 after the incremental route
+     - not carried on (the stage changed to the third form)
+     - mesh_route.rst
+   * - mesh hold eco 3
+     - 3acc675
+     - mesh
+     - the same 292 BUFx2 put into fill near their drivers, other fill kept; incremental route (4 threads); final, GDS; sign-off of routing, parasitics and slack
+     - +97.3
+     - 0
+     - +2.87 (SS), +2.46 (TT), +1.97 (FF)
+     - 0 (global route)
+     - 387, 370, 366, 0 router; sign-off routing passes
+     - ECO 93 s; route 1 h 35 min, 12.0 GB
+     - mesh_route.rst
+   * - flat 4
+     - 3acc675
+     - both
+     - flat timing in three modes at SS and FF on the hold ECO's database
+     - +34.4 (SS)
+     - 0
+     - +1.9 (FF, partition to top); agent inputs +3.9 (FF)
+     -
+     -
+     - PASS in every mode and corner
+     - mesh_route.rst
+   * - mesh signoff 5
+     - 3acc675
+     - mesh
+     - fourth layout with the trunk ECO and the hold ECO (third form), whole sign-off with --record
+     - +97.3
+     - 0
+     - +2.87 (SS), +2.46 (TT), +1.97 (FF)
+     - 0 (global route)
+     - routing, DRC and LVS pass
+     - IR VDD 1.18%, VSS 1.60%; 270.4 mW; SIGNOFF PASS
+     - mesh_route.rst
    * - flat 1
      - fb5e940
      - both

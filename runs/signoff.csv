@@ -6,19 +6,19 @@ mesh,bench_stream_rate_pct,100
 mesh,bench_workload_beats_per_cycle,6.34
 mesh,bench_workload_narrow_per_cycle,9.527
 mesh,bench_workload_window_cycles,6000
-mesh,cell_area_um2,5557.43
+mesh,cell_area_um2,5578.72
 mesh,core_area_um2,244971
 mesh,die_area_um2,245505
 mesh,excepted_endpoints,608
 mesh,exceptions,16
-mesh,hold_slack_ns,0.002079
+mesh,hold_slack_ns,0.001972
 mesh,max_delays_ns,1.0667
 mesh,period_ns,1.0667
-mesh,power_mw,270.407
-mesh,setup_slack_ns,0.097121
+mesh,power_mw,270.445
+mesh,setup_slack_ns,0.09731
 mesh,synth_cells,21809
 mesh,timed_endpoints,82838
-mesh,wire_length_um,326749
+mesh,wire_length_um,326886
 xp,bench_cycles,6968
 xp,bench_latency_data_per_xp,6
 xp,bench_latency_narrow_per_xp,2

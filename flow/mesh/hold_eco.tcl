@@ -30,9 +30,9 @@
 # The grid trim runs again on its markers, and the flat timing and the
 # sign-off judge the result.
 #
-# The second form took all fill out, legalised the buffers, placed fill
-# again and routed the whole top from its guides (1 h 31 min on 10 threads,
-# 55 to 62 markers left). Fill placed again lands elsewhere, and decaps carry
+# The first two forms took all fill out, legalised the buffers, placed fill
+# again and routed the whole top from its guides (1 h 14 min to 1 h 31 min
+# on 10 threads, 55 to 62 markers left). Fill placed again lands elsewhere, and decaps carry
 # M1 shapes, so an incremental route of that database met new markers and
 # pins without access points everywhere (runs/mesh_route.rst).
 
