@@ -62,7 +62,7 @@ in CI, and the top's gate-level check passed with it in a separate run.
 | Mutants caught | 26 of 30, 14 of 20 in control | `xp` 27 and 18 (90% and 90%, fifth run's sign-off), `mesh` 26 and 18 | runs/bench_mutants.rst |
 | Coverage | 90% lines and branches | `xp` 100% and 100%, `mesh` 100% and 99.6% | signoff coverage |
 | DRC, LVS, antennas | clean | `xp`: DRC passes, LVS trace clean, no antenna rules in the kit; `mesh` (fourth layout with the hold ECO): DRC passes (504 of 2,520 windows drawn by the tool; 544,696 markers in 19 rules that stock blocks break too are not judged), LVS passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | runs/xp_route.rst, runs/mesh_route.rst |
-| Scan shift through every chain | every chain passes | `xp` final netlist (fifth run): 8 of 8, 4,566 shift cycles; `mesh` final netlists of both levels (fourth layout): 20 of 20, 18,264 shift cycles; a swapped link fails its chain alone | make scan-sim |
+| Scan shift through every chain | every chain passes | `xp` final netlist (fifth run): 8 of 8, 4,566 shift cycles; `mesh` final netlists of both levels (fourth layout with the hold ECO): 20 of 20, 18,264 shift cycles; a swapped link fails its chain alone | make scan-sim |
 | Four-state simulation, no unknown control output after reset | pass | passes: 1,939 cycles after reset, no unknown control output; each planted missing reset fails it | make xsim |
 
 Cell counts are about 1.66 times the planned sizes: the flops alone (12,171
@@ -82,8 +82,8 @@ whole sign-off (SIGNOFF PASS), the top flow to GDS (own clock tree, scan
 repeaters, M7 edge strap pairs, global and detailed route, a grid trim of
 the rail stacks that the router's last markers name, stream-out with the
 partition's GDS), the top's clock and reset crossings, its static IR drop
-(VDD 1.18%, VSS 1.60%), its M7 reservation (33.6%), its clock balance after the trunk ECO
-(partition pins 6.9 ps apart at SS, registers 4.6 ps after the top's),
+(VDD 1.18%, VSS 1.60%), its M7 reservation (33.6%), its clock balance after the trunk and hold ECOs
+(partition pins 6.9 ps apart at SS, registers 4.5 ps after the top's),
 setup at every level
 and corner, the hold ECO on agent inputs (292 delay buffers put into the
 fill near their drivers, routed incrementally with the rest of the fill and
@@ -115,7 +115,7 @@ Debian's `rumur`. No kit file is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: bench, mutants and coverage at both levels beside the partition flow through placement, the floorplan check and its planted faults, and the early sign-off of both levels (16 min 17 s from a clean checkout of `0057608` on this 15-core machine beside a partition flow, 25 min 0 s from one of `6fcda86` at lower priority beside the top's whole sign-off run, and 21 min 1 s from one of `7ec7030` at lower priority beside the top's hold ECO route; the aim is 20 minutes) |
+| `make test` | CI: bench, mutants and coverage at both levels beside the partition flow through placement, the floorplan check and its planted faults, and the early sign-off of both levels (16 min 17 s from a clean checkout of `0057608` on this 15-core machine beside a partition flow, 25 min 0 s from one of `6fcda86` at lower priority beside the top's whole sign-off run, 21 min 1 s from one of `7ec7030` at lower priority beside the top's hold ECO route, and 14 min 56 s from one of `4d264f1` at lower priority beside an incremental route and the top's scan simulation; the aim is 20 minutes) |
 | `make bench` | bench runs at both levels through `signoff` |
 | `make xp-place`, `make mesh-place` | synthesis, floorplan and placement of each level, into `build/` |
 | `make xp` | the partition to `build/xp/final.gds` (3 h 5 min on 6 threads from an empty `build/`, 2 h 14 min of it detailed routing) |
