@@ -119,7 +119,7 @@ Debian's `rumur`. No kit file is copied into the repository.
 | `make bench` | bench runs at both levels through `signoff` |
 | `make xp-place`, `make mesh-place` | synthesis, floorplan and placement of each level, into `build/` |
 | `make xp` | the partition to `build/xp/final.gds` (3 h 5 min on 6 threads from an empty `build/`, 2 h 14 min of it detailed routing) |
-| `make mesh-final MESH_XP_ODB=build/xp/final.odb` | the top to `build/mesh/final.gds` on the routed partition: 2 h 5 min on 10 threads to the trunk ECO (80 min of it detailed routing), then the hold ECO on the agent inputs (flat lists about 10 min, the ECO 93 s and its incremental route 1 h 35 min on 4 threads) |
+| `make mesh-final MESH_XP_ODB=build/xp/final.odb` | the top to `build/mesh/final.gds` on the routed partition: 2 h 5 min on 10 threads to the trunk ECO (80 min of it detailed routing), then the hold ECO on the agent inputs (extraction and flat lists about 5 min, the ECO under 2 min and its incremental route 1 h 35 min on 4 threads) |
 | `make mesh-final MESH_XP_ODB=build/xp/final.odb MESH_HOLD_ECO=0` | the same without the hold ECO (the trunk ECO's database, which misses flat hold at FF; remove `build/mesh/final.odb` when switching) |
 | `make scan-sim`, `make xsim` | scan shift through every chain of the final netlists; four-state RTL simulation of the top |
 | `make reports` | flat timing, clock arrival, SLVT share, utilisation, hop latency and M7 share, on the final data |
