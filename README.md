@@ -115,7 +115,7 @@ Debian's `rumur`. No kit file is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: bench, mutants and coverage at both levels beside the partition flow through placement, the floorplan check and its planted faults, and the early sign-off of both levels (16 min 17 s from a clean checkout of `0057608` on this 15-core machine beside a partition flow, 25 min 0 s from one of `6fcda86` at lower priority beside the top's whole sign-off run, 21 min 1 s from one of `7ec7030` at lower priority beside the top's hold ECO route, and 14 min 56 s from one of `4d264f1` at lower priority beside an incremental route and the top's scan simulation; the aim is 20 minutes) |
+| `make test` | CI: bench, mutants and coverage at both levels beside the partition flow through placement, the floorplan check and its planted faults, and the early sign-off of both levels (16 min 17 s from a clean checkout of `0057608` on this 15-core machine beside a partition flow, 25 min 0 s from one of `6fcda86` at lower priority beside the top's whole sign-off run, 21 min 1 s from one of `7ec7030` at lower priority beside the top's hold ECO route, 14 min 56 s from one of `4d264f1` at lower priority beside an incremental route and the top's scan simulation, and 16 min 0 s from one of `75e3282` beside nothing else; the aim is 20 minutes) |
 | `make bench` | bench runs at both levels through `signoff` |
 | `make xp-place`, `make mesh-place` | synthesis, floorplan and placement of each level, into `build/` |
 | `make xp` | the partition to `build/xp/final.gds` (3 h 5 min on 6 threads from an empty `build/`, 2 h 14 min of it detailed routing) |
