@@ -57,3 +57,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_stream_rate_pct"
 min = 99
+
+[[goal]]
+figure = "die_area_um2"
+max = 245510

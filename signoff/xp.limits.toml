@@ -20,3 +20,7 @@ uncertainty_ns = [0.010, 0.032]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"
+max = 25900
