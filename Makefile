@@ -16,6 +16,7 @@ include flow/xp.mk
 include flow/mesh.mk
 include flow/sim.mk
 include flow/reports.mk
+include flow/ir_maps.mk
 
 # CI: the function checks and the flow run side by side
 test:
@@ -50,21 +51,76 @@ picture:
 	openroad -python -exit scripts/layout_picture.py $(BUILD)/mesh/final.odb doc/images/mesh_routed.png 640
 
 # Both levels to GDS, the whole sign-off of each, then the project's own
-# scripts. Every step runs even when an earlier one fails, and the target
-# fails if any of them did.
+# scripts, from an empty build/. Steps that don't need each other run side
+# by side: the partition's sign-off beside the top's flow, and the top's
+# flat timing, simulations and views beside its sign-off. A step that fails
+# stops only the steps that need its results (make -k), and the target
+# fails if any step did. Each step's time goes to build/signoff/steps.txt,
+# and the memory in use, sampled every 30 s, to build/signoff/memory.txt.
+SIGNOFF_XP_JOBS   := 4
+SIGNOFF_MESH_JOBS := 8
+SIGNOFF_STEPS_JOBS := 8
+SIGNOFF_LOG  := $(BUILD)/signoff
+SIGNOFF_STEP = mkdir -p $(SIGNOFF_LOG); start=$$(date +%s); status=0; $(1) || status=$$?; \
+  echo "$@ $$(( $$(date +%s) - start )) s, exit $$status" >> $(SIGNOFF_LOG)/steps.txt; exit $$status
+STEP_MAKE := $(MAKE) --no-print-directory MESH_XP_ODB=build/xp/final.odb
+
+SIGNOFF_STEPS := step-signoff-xp step-signoff-mesh step-reports step-reports-selftest \
+                 step-scan-sim step-scan-sim-selftest step-xsim step-xsim-selftest
+
+.PHONY: signoff $(SIGNOFF_STEPS) step-xp step-mesh-synth step-mesh step-mesh-spef
+
 signoff:
-	$(MAKE) xp sram-lib
-	@status=0; \
-	$(SIGNOFF) run signoff/xp.toml -j $(JOBS) || status=1; \
-	$(MAKE) mesh-final MESH_XP_ODB=build/xp/final.odb || status=1; \
-	$(SIGNOFF) run signoff/mesh.toml -j $(JOBS) || status=1; \
-	$(MAKE) scan-sim || status=1; \
-	$(MAKE) scan-sim-selftest || status=1; \
-	$(MAKE) xsim || status=1; \
-	$(MAKE) xsim-selftest || status=1; \
-	$(MAKE) reports || status=1; \
-	$(MAKE) reports-selftest || status=1; \
+	mkdir -p $(SIGNOFF_LOG)
+	rm -f $(SIGNOFF_LOG)/steps.txt $(SIGNOFF_LOG)/memory.txt
+	@python3 scripts/memory_log.py $(SIGNOFF_LOG)/memory.txt 30 & sampler=$$!; \
+	start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_STEPS_JOBS) $(SIGNOFF_STEPS) || status=$$?; \
+	kill $$sampler; \
+	echo "signoff $$(( $$(date +%s) - start )) s, exit $$status" >> $(SIGNOFF_LOG)/steps.txt; \
+	cat $(SIGNOFF_LOG)/steps.txt; python3 scripts/memory_log.py --summary $(SIGNOFF_LOG)/memory.txt; \
 	exit $$status
+
+# Layout of both levels
+step-xp:
+	$(call SIGNOFF_STEP,$(STEP_MAKE) xp sram-lib)
+
+step-mesh-synth:
+	$(call SIGNOFF_STEP,$(STEP_MAKE) mesh-synth)
+
+step-mesh: step-xp step-mesh-synth
+	$(call SIGNOFF_STEP,$(STEP_MAKE) mesh-final)
+
+# The top's SPEF, by signoff, for flat timing ahead of the whole run
+step-mesh-spef: step-mesh
+	$(call SIGNOFF_STEP,$(SIGNOFF) run signoff/mesh.toml --only parasitics -j 2 --out $(BUILD)/signoff/mesh.spef)
+
+# Whole sign-off of each level
+step-signoff-xp: step-xp
+	$(call SIGNOFF_STEP,$(SIGNOFF) run signoff/xp.toml -j $(SIGNOFF_XP_JOBS))
+
+# The top's check of levels reads the partition's finished run.
+step-signoff-mesh: step-mesh step-signoff-xp
+	$(call SIGNOFF_STEP,$(SIGNOFF) run signoff/mesh.toml -j $(SIGNOFF_MESH_JOBS))
+
+# Own scripts
+step-reports: step-mesh-spef step-signoff-xp
+	$(call SIGNOFF_STEP,$(STEP_MAKE) reports REPORT_MESH_SPEF_DIR=$(BUILD)/signoff/mesh.spef/parasitics)
+
+step-reports-selftest: step-mesh-spef step-signoff-xp
+	$(call SIGNOFF_STEP,$(STEP_MAKE) reports-selftest REPORT_MESH_SPEF_DIR=$(BUILD)/signoff/mesh.spef/parasitics)
+
+step-scan-sim: step-mesh
+	$(call SIGNOFF_STEP,$(STEP_MAKE) scan-sim)
+
+step-scan-sim-selftest: step-xp
+	$(call SIGNOFF_STEP,$(STEP_MAKE) scan-sim-selftest)
+
+step-xsim:
+	$(call SIGNOFF_STEP,$(STEP_MAKE) xsim)
+
+step-xsim-selftest:
+	$(call SIGNOFF_STEP,$(STEP_MAKE) xsim-selftest)
 
 clean:
 	rm -rf $(BUILD)/xp $(BUILD)/mesh $(BUILD)/signoff $(BUILD)/model

@@ -14,6 +14,10 @@ MESH_OPENROAD = env MESH_THREADS=$(MESH_THREADS) MESH_VIEWS=$(MESH_XP_VIEWS_DIR)
 # The hold ECO and its incremental routes ran at 4 threads (beside another
 # route), and are pinned there.
 MESH_ECO_THREADS := 4
+# Detailed routing runs at 14 threads, beside the partition's sign-off.
+MESH_ROUTE_THREADS := 14
+MESH_ROUTE_OPENROAD = env MESH_THREADS=$(MESH_ROUTE_THREADS) MESH_VIEWS=$(MESH_XP_VIEWS_DIR) \
+                      openroad -no_init -no_splash -threads $(MESH_ROUTE_THREADS) -exit
 MESH_ECO_OPENROAD = env MESH_THREADS=$(MESH_ECO_THREADS) MESH_VIEWS=$(MESH_XP_VIEWS_DIR) \
                     openroad -no_init -no_splash -threads $(MESH_ECO_THREADS) -exit
 
@@ -114,8 +118,43 @@ $(MESH_BUILD)/grt.odb: $(MESH_BUILD)/cts.odb $(MESH_FLOW)/grt.tcl
 	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/grt.tcl > $(MESH_BUILD)/logs/grt.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/grt.log; exit 1)
 
-$(MESH_BUILD)/route.odb: $(MESH_BUILD)/grt.odb $(MESH_FLOW)/route.tcl
-	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/route.tcl > $(MESH_BUILD)/logs/route.log 2>&1 || \
+# Delay buffers on the agent inputs whose flat hold at FF, read on the
+# global-route estimates, is short (flow/mesh/hold_eco.tcl, HOLD_STAGE=grt):
+# the top's netlist and estimated parasitics, flat hold of each agent input
+# in func, shift and bist at FF (one session each, beside one another),
+# then the buffers in the fill nearest their drivers.
+MESH_XP_NETLIST ?= build/xp/final.v
+MESH_HOLD_FLAT = FLAT_CORNER=fast FLAT_MODE=$(2) FLAT_CLOCKS=propagated \
+  FLAT_MESH_NETLIST=$(MESH_BUILD)/$(1).v FLAT_XP_NETLIST=$(MESH_XP_NETLIST) \
+  FLAT_MESH_SPEF=$(MESH_BUILD)/$(3) FLAT_XP_SPEF=$(MESH_XP_VIEWS_DIR)/xp_fast.spef \
+  FLAT_REQUIRE_SPEF=1 FLAT_REPORT=$(MESH_BUILD)/reports/$(1)_flat_$(2).txt \
+  FLAT_PORTS=$(MESH_BUILD)/reports/$(1)_flat_$(2)_ports.txt \
+  sta -no_splash -exit scripts/flat_ports.tcl > $(MESH_BUILD)/logs/$(1)_flat_$(2).log 2>&1
+define MESH_HOLD_LISTS
+rm -f $(MESH_BUILD)/reports/$(1)_flat_*
+($(call MESH_HOLD_FLAT,$(1),func,$(2))) & ($(call MESH_HOLD_FLAT,$(1),shift,$(2))) & \
+  ($(call MESH_HOLD_FLAT,$(1),bist,$(2))) & wait
+@for mode in func shift bist; do \
+  tail -1 $(MESH_BUILD)/reports/$(1)_flat_$$mode.txt | grep -qx PASS || \
+    { echo "flat hold list of $$mode failed:"; tail -5 $(MESH_BUILD)/logs/$(1)_flat_$$mode.log; exit 1; }; \
+done
+endef
+MESH_HOLD_INPUTS := $(MESH_FLOW)/setup.tcl $(MESH_FLOW)/hold_eco_prep.tcl $(MESH_FLOW)/hold_eco.tcl \
+                    scripts/flat_ports.tcl scripts/flat_design.tcl \
+                    $(MESH_SDC) $(MESH_FLOW)/func.sdc $(MESH_FLOW)/shift.sdc $(MESH_FLOW)/bist.sdc \
+                    $(MESH_XP_VIEWS) $(MESH_XP_NETLIST)
+
+$(MESH_BUILD)/grt_hold.odb: $(MESH_BUILD)/grt.odb $(MESH_HOLD_INPUTS)
+	mkdir -p $(MESH_BUILD)/reports
+	HOLD_STAGE=grt $(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/hold_eco_prep.tcl > $(MESH_BUILD)/logs/grt_hold_prep.log 2>&1 || \
+	  (tail -20 $(MESH_BUILD)/logs/grt_hold_prep.log; exit 1)
+	$(call MESH_HOLD_LISTS,grt_hold,grt_hold_fast.spef)
+	HOLD_STAGE=grt $(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/hold_eco.tcl > $(MESH_BUILD)/logs/grt_hold.log 2>&1 || \
+	  (tail -20 $(MESH_BUILD)/logs/grt_hold.log; exit 1)
+	grep '^Hold repair' $(MESH_BUILD)/logs/grt_hold.log
+
+$(MESH_BUILD)/route.odb: $(MESH_BUILD)/grt_hold.odb $(MESH_FLOW)/route.tcl
+	$(MESH_TIME) $(MESH_ROUTE_OPENROAD) $(MESH_FLOW)/route.tcl > $(MESH_BUILD)/logs/route.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/route.log; exit 1)
 
 # Rail via stacks that the router's last markers name come out of the grid
@@ -128,12 +167,10 @@ $(MESH_BUILD)/route_eco.odb: $(MESH_BUILD)/route_trim.odb $(MESH_FLOW)/eco.tcl
 	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/eco.tcl > $(MESH_BUILD)/logs/eco.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/eco.log; exit 1)
 
-# Delay buffers on the agent inputs whose flat hold at FF is short: the
-# routed top's extraction and netlist, flat hold of each agent input in
-# func, shift and bist at FF (one session each, beside one another), then
-# the buffers and a route of the top from its guides. The grid trim then
-# runs on the new markers.
-MESH_XP_NETLIST ?= build/xp/final.v
+# The same repair on the routed top's extraction, for what the first pass
+# left: buffers, an incremental route of the split and new nets, and the
+# grid trim on its markers. With no input under its target, the routed
+# database goes on unchanged.
 # Incremental detailed route of the nets without wires (flow/mesh/route_incremental.tcl):
 # input, output, router report, log name, more settings. A stop on a pin
 # without an access point (DRT-1231) adds that pin's net and runs it again,
@@ -153,27 +190,23 @@ touch $(MESH_BUILD)/reports/$(4)_pins.txt
 done; \
 test -f $(MESH_BUILD)/$(2) || { echo "$(4): no database after four rounds"; exit 1; }
 endef
-MESH_HOLD_FLAT = FLAT_CORNER=fast FLAT_MODE=$(1) FLAT_CLOCKS=propagated \
-  FLAT_MESH_NETLIST=$(MESH_BUILD)/hold_eco.v FLAT_XP_NETLIST=$(MESH_XP_NETLIST) \
-  FLAT_MESH_SPEF=$(MESH_BUILD)/hold_eco.spef FLAT_XP_SPEF=$(MESH_XP_VIEWS_DIR)/xp_fast.spef \
-  FLAT_REQUIRE_SPEF=1 FLAT_REPORT=$(MESH_BUILD)/reports/hold_flat_$(1).txt \
-  FLAT_PORTS=$(MESH_BUILD)/reports/hold_flat_$(1)_ports.txt \
-  sta -no_splash -exit scripts/flat_ports.tcl > $(MESH_BUILD)/logs/hold_flat_$(1).log 2>&1
-$(MESH_BUILD)/route_hold.odb: $(MESH_BUILD)/route_eco.odb $(MESH_FLOW)/setup.tcl $(MESH_FLOW)/hold_eco_prep.tcl \
-                              $(MESH_FLOW)/hold_eco.tcl scripts/flat_ports.tcl scripts/flat_design.tcl \
-                              $(MESH_SDC) $(MESH_FLOW)/func.sdc $(MESH_FLOW)/shift.sdc $(MESH_FLOW)/bist.sdc \
-                              $(MESH_XP_VIEWS) $(MESH_XP_NETLIST)
+$(MESH_BUILD)/route_hold.odb: $(MESH_BUILD)/route_eco.odb $(MESH_HOLD_INPUTS)
 	mkdir -p $(MESH_BUILD)/reports
-	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/hold_eco_prep.tcl > $(MESH_BUILD)/logs/hold_eco_prep.log 2>&1 || \
+	HOLD_STAGE=route $(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/hold_eco_prep.tcl > $(MESH_BUILD)/logs/hold_eco_prep.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/hold_eco_prep.log; exit 1)
-	rm -f $(MESH_BUILD)/reports/hold_flat_*
-	($(call MESH_HOLD_FLAT,func)) & ($(call MESH_HOLD_FLAT,shift)) & ($(call MESH_HOLD_FLAT,bist)) & wait
-	@for mode in func shift bist; do \
-	  tail -1 $(MESH_BUILD)/reports/hold_flat_$$mode.txt | grep -qx PASS || \
-	    { echo "flat hold list of $$mode failed:"; tail -5 $(MESH_BUILD)/logs/hold_flat_$$mode.log; exit 1; }; \
-	done
-	$(MESH_TIME) $(MESH_ECO_OPENROAD) $(MESH_FLOW)/hold_eco.tcl > $(MESH_BUILD)/logs/hold_eco.log 2>&1 || \
+	$(call MESH_HOLD_LISTS,hold_eco,hold_eco.spef)
+	HOLD_STAGE=route $(MESH_TIME) $(MESH_ECO_OPENROAD) $(MESH_FLOW)/hold_eco.tcl > $(MESH_BUILD)/logs/hold_eco.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/hold_eco.log; exit 1)
+	grep '^Hold repair' $(MESH_BUILD)/logs/hold_eco.log
+	@if [ "$$(cat $(MESH_BUILD)/reports/hold_eco_count.txt)" = 0 ]; then \
+	  cp $(MESH_BUILD)/route_eco.odb $@; : > $(MESH_BUILD)/reports/hold_eco_drc.rpt; \
+	  echo "route_hold.odb: no input to repair, the routed database goes on"; \
+	else \
+	  $(MAKE) --no-print-directory mesh-hold-route; \
+	fi
+
+.PHONY: mesh-hold-route
+mesh-hold-route:
 	$(call MESH_ROUTE_INCREMENTAL,hold_eco_placed.odb,route_hold.odb,hold_eco_drc.rpt,route_hold,)
 
 $(MESH_BUILD)/route_hold_trim.odb: $(MESH_BUILD)/route_hold.odb $(MESH_FLOW)/grid_trim.tcl

@@ -4,6 +4,10 @@ XP_BUILD    := $(or $(BUILD),build)/xp
 XP_ORFS     := $(XP_BUILD)/orfs
 XP_RESULTS  := $(XP_ORFS)/results/asap7/xp/base
 XP_THREADS  := 6
+# Detailed routing is most of the partition's run and scales with threads:
+# 8 threads took 2 h 11 min (runs/xp_route.rst), so it runs at 12. Results
+# repeat exactly only at one count, so each count is pinned.
+XP_ROUTE_THREADS := 12
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
 # whole list goes on make's command line.
@@ -14,7 +18,7 @@ XP_SDC      := flow/xp/flow.sdc flow/xp/common.sdc
 XP_LAYOUT   := flow/common/platform.tcl flow/common/tracks.tcl flow/common/scan.tcl flow/xp/settings.tcl
 
 XP_TIME      = /usr/bin/time -f '$@: %e s, peak %M KB' -a -o $(XP_BUILD)/run_times.txt
-XP_OPENROAD  = $(XP_TIME) openroad -threads $(XP_THREADS) -exit
+XP_OPENROAD  = XP_BUILD_DIR=$(XP_BUILD) $(XP_TIME) openroad -threads $(XP_THREADS) -exit
 
 .PHONY: xp-synth xp-floorplan xp-place xp-gpl xp-cts xp-grt xp-route xp-fill xp-eco xp-final xp-gds xp check-floorplan check-floorplan-selftest
 
@@ -60,7 +64,7 @@ $(XP_BUILD)/5_1_grt.odb: $(XP_BUILD)/4_cts.odb flow/xp/grt.tcl $(XP_LAYOUT) $(XP
 	  || { tail -20 $(XP_BUILD)/5_1_grt.log; exit 1; }
 
 $(XP_BUILD)/5_2_route.odb: $(XP_BUILD)/5_1_grt.odb flow/xp/route.tcl $(XP_LAYOUT)
-	$(XP_OPENROAD) flow/xp/route.tcl > $(XP_BUILD)/5_2_route.log 2>&1 \
+	XP_BUILD_DIR=$(XP_BUILD) XP_ROUTE_THREADS=$(XP_ROUTE_THREADS) $(XP_TIME) openroad -threads $(XP_ROUTE_THREADS) -exit flow/xp/route.tcl > $(XP_BUILD)/5_2_route.log 2>&1 \
 	  || { tail -20 $(XP_BUILD)/5_2_route.log; exit 1; }
 
 $(XP_BUILD)/5_3_fill.odb: $(XP_BUILD)/5_2_route.odb flow/xp/fill.tcl $(XP_LAYOUT)

@@ -1,5 +1,6 @@
-# mesh hold ECO on the routed top: delay buffers on the agent inputs whose
-# flat hold at FF is short
+# mesh hold repair of the agent inputs whose flat hold at FF is short: delay
+# buffers before detailed routing (HOLD_STAGE=grt, make's grt_hold.odb), and
+# again on the routed top for what the first pass left (HOLD_STAGE=route)
 #
 # The top's flow and sign-off time each partition through its timing view.
 # Flat timing across the hierarchy (both netlists, each copy's SPEF) reads
@@ -11,8 +12,8 @@
 # pin, still read -2.7 ps flat (runs/mesh_route.rst). The view cannot choose
 # the inputs, so the flat timing does.
 #
-# Before this stage, flow/mesh/hold_eco_prep.tcl extracts the routed top and
-# writes its netlist, and scripts/flat_ports.tcl times the flat design at
+# Before this stage, flow/mesh/hold_eco_prep.tcl writes the top's netlist
+# and parasitics (global-route estimates, or the routed extraction), and scripts/flat_ports.tcl times the flat design at
 # FF in func, shift and bist, one mode a session, writing each agent input's
 # worst hold (reports/hold_flat_MODE_ports.txt). Here every agent input
 # whose worst flat hold is under the target gets a chain of BUFx2 (RVT,
@@ -36,9 +37,36 @@
 # M1 shapes, so an incremental route of that database met new markers and
 # pins without access points everywhere (runs/mesh_route.rst).
 
+# Before detailed routing, the global-route estimates read every agent
+# input's flat hold 4.8 to 9.9 ps worse than the routed extraction did
+# (mean 7.1 ps over 2,272 inputs of the fourth layout, runs/mesh_route.rst),
+# so the target there is 1 ps: an input left at 1 ps reads about 5.8 ps or
+# more once routed, above the routed stage's target of 5 ps. The routed
+# stage then finds nothing to do unless the layout's drift differs, and its
+# database is the routed one unchanged.
+
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/route_eco.odb
+set stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "route"}]
+if {$stage eq "grt"} {
+  set input grt.odb
+  set prefix grt_hold
+  set spef(slow) $build/grt_hold_slow.spef
+  set spef(fast) $build/grt_hold_fast.spef
+  set output grt_hold.odb
+  set flat_target 1.0
+} elseif {$stage eq "route"} {
+  set input route_eco.odb
+  set prefix hold_eco
+  set spef(slow) $build/hold_eco.spef
+  set spef(fast) $build/hold_eco.spef
+  set output hold_eco_placed.odb
+  set flat_target 5.0
+} else {
+  error "hold_eco: HOLD_STAGE is $stage, not grt or route"
+}
+
+read_db $build/$input
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,7 +76,6 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.2e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.2e-1
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-set flat_target 5.0
 set buffer_step 10.0
 set setup_floor 60.0
 set buffer_cell BUFx2_ASAP7_75t_R
@@ -57,7 +84,7 @@ set buffer_cell BUFx2_ASAP7_75t_R
 set flat {}
 set flat_where {}
 foreach mode {func shift bist} {
-  set path $build/reports/hold_flat_${mode}_ports.txt
+  set path $build/reports/${prefix}_flat_${mode}_ports.txt
   if {![file readable $path]} {
     error "hold_eco: no flat hold list $path"
   }
@@ -82,8 +109,8 @@ foreach mode {func shift bist} {
 }
 
 # The top's own timing on the prepared extraction, for the setup check
-read_spef -corner slow $build/hold_eco.spef
-read_spef -corner fast $build/hold_eco.spef
+read_spef -corner slow $spef(slow)
+read_spef -corner fast $spef(fast)
 set ::clock_tree_built 1
 read_sdc flow/mesh/flow.sdc
 set_propagated_clock [all_clocks]
@@ -130,8 +157,14 @@ dict for {port slack} $flat {
   set count [expr {int(ceil(($flat_target - $slack) / $buffer_step))}]
   dict set chosen [lindex $pins 0] [list $port $slack $count]
 }
+set count_file [open $build/reports/${prefix}_count.txt w]
+puts $count_file [dict size $chosen]
+close $count_file
 if {![dict size $chosen]} {
-  error "hold_eco: no agent input under $flat_target ps of flat hold at FF"
+  puts "Hold repair: no agent input under $flat_target ps of flat hold at FF"
+  close [open $build/reports/${prefix}.txt w]
+  write_db $build/$output
+  exit
 }
 
 # Fill cells of the routed top, row by row: each row's cells in x order, as
@@ -195,7 +228,7 @@ proc fill_span {tx ty width reach} {
 # The global router follows every edit.
 global_route -start_incremental
 
-set list_file [open $build/reports/hold_eco.txt w]
+set list_file [open $build/reports/${prefix}.txt w]
 puts $list_file "# agent inputs given $buffer_cell: port, partition pin, flat hold at FF before (ps), mode and endpoint, buffers, setup at SS through the pin before (ps)"
 set refused 0
 set index 0
@@ -255,11 +288,11 @@ dict for {pin entry} $chosen {
     }
     insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name hold_eco_${index}_$k -net_name hold_eco_net_${index}_$k
+      -buffer_name ${prefix}_${index}_$k -net_name ${prefix}_net_${index}_$k
     # The buffer now drives the pin's net (the tool may add a number to the
     # name that it is given).
     set buffer [[[$iterm getNet] getFirstOutput] getInst]
-    if {![string match hold_eco_${index}_$k* [$buffer getName]] || [[$buffer getMaster] getName] ne $buffer_cell} {
+    if {![string match ${prefix}_${index}_$k* [$buffer getName]] || [[$buffer getMaster] getName] ne $buffer_cell} {
       error "hold_eco: $pin is driven by [$buffer getName], not by a new buffer"
     }
     $buffer setOrient [lindex [dict get $rows $y] 1]
@@ -278,9 +311,9 @@ dict for {pin entry} $chosen {
 }
 close $list_file
 if {$refused} {
-  error "hold_eco: $refused inputs refused for their setup (list in $build/reports/hold_eco.txt)"
+  error "hold_eco: $refused inputs refused for their setup (list in $build/reports/${prefix}.txt)"
 }
-puts "Hold ECO: $index agent inputs, $buffers buffers, at most [format %.2f [expr {double($moved_max) / $dbu}]] um (x plus y) from their drivers"
+puts "Hold repair ($stage): $index agent inputs, $buffers buffers, at most [format %.2f [expr {double($moved_max) / $dbu}]] um (x plus y) from their drivers"
 
 # The gaps beside the buffers get fill without decap, so that no new M1
 # shape stands where wires run.
@@ -294,7 +327,7 @@ filler_placement $gap_fill
 global_connect
 check_placement
 
-global_route -end_incremental -congestion_report_file $build/reports/hold_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${prefix}_congestion.rpt
 
 # The nets that the buffers split keep the wires that ran to the old pins:
 # those go. New nets have none yet.
@@ -307,5 +340,5 @@ foreach name [lsort -unique $touched] {
     incr split
   }
 }
-puts "Hold ECO: wires of $split split nets taken out"
-write_db $build/hold_eco_placed.odb
+puts "Hold repair ($stage): wires of $split split nets taken out"
+write_db $build/$output

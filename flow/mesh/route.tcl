@@ -7,7 +7,7 @@ if {[info exists ::env(MESH_BUILD)]} {
 }
 set_thread_count [expr {[info exists ::env(MESH_THREADS)] ? $::env(MESH_THREADS) : 4}]
 
-read_db $build/grt.odb
+read_db $build/grt_hold.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 file mkdir $build/reports

@@ -5,7 +5,12 @@ set build_dir [expr {[info exists ::env(XP_BUILD_DIR)] ? $::env(XP_BUILD_DIR) : 
 read_db $build_dir/5_1_grt.odb
 source flow/common/platform.tcl
 source flow/xp/settings.tcl
-set_thread_count $routing_threads
+# The thread count comes from make (XP_ROUTE_THREADS in flow/xp.mk), where
+# it is pinned: the router's result repeats exactly only at one count.
+if {![info exists ::env(XP_ROUTE_THREADS)]} {
+  error "route: XP_ROUTE_THREADS is not set (flow/xp.mk pins it)"
+}
+set_thread_count $::env(XP_ROUTE_THREADS)
 
 # Detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \

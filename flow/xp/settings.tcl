@@ -46,8 +46,7 @@ set slew_margin 20
 set cap_margin 20
 set hold_buffer_percent 40
 
-# Routing
-set routing_threads 8
+# Fill
 set fill_cells {}
 foreach flavour {L R SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
