@@ -954,14 +954,93 @@ peak workload power, which is 2.4% at the measured power. We give 0.6% to the
 partition and 1.8% to the top, because with alternating bumps each rail is fed
 at half the bump density and most of the drop is in the top's mesh. The top's
 share depends on the M8 and M9 strap widths, which the grid script sets. Peak
-power comes from the workload run on the final netlist, which has not been run
-yet.
+power comes from the workload run on the final netlist. Sign-off gives 32.2 mW
+for the partition and 270.4 mW for the top, which counts each partition at its
+own run's power.
 
 Each SRAM counts as exactly 3 mW. The kit's SRAM Liberty alone gives about
 2.5 mW of clock power (2 x 1.345 pJ x 937.5 MHz), so sign-off reads a run-time
 copy of that Liberty without power tables, made by the flow outside the
 repository, and adds 3 mW per macro (96 mW for the 32 macros). Every IR figure
 that rests on this is an estimate.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The maps below are drawn by ``make ir-maps`` (scripts/ir_map.py) from the
+voltage tables of the last whole sign-off of each level. For the partition this
+is the run ``xp rebuild`` and for the top ``mesh signoff 5``, on the hold ECO's
+database (runs/runs.rst). The tables hold one row for each cell supply pin, and
+each coloured square shows the worst pin inside it. The straps come from the
+current tables of the same runs. The partition is fed over the whole length of
+its M6 supply pins, and the top at the 378 feed points per rail under the bumps
+(signoff/mesh.power.toml). VDD and VSS of one level share a colour scale.
+
+The partition's own run holds its M6 pins at exactly 0.7 V and 0 V, so the two
+levels are shown apart and their drops are not added. The top's table also has
+one row for each partition, which the boxes on the top's maps give (5.4 to
+7.1 mV on VDD, 6.0 to 7.7 mV on VSS). We have not checked at which of the
+partition's nodes the solver reports that row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and rail
+     - Worst drop
+     - Worst pin at (µm)
+     - Mean over the pins
+     - Limit
+   * - ``xp`` VDD
+     - 2.76 mV (0.39%)
+     - (124.4, 159.6)
+     - 0.17 mV
+     - 0.6%
+   * - ``xp`` VSS
+     - 2.81 mV (0.40%)
+     - (124.3, 159.8)
+     - 0.18 mV
+     - 0.6%
+   * - ``mesh`` VDD
+     - 8.26 mV (1.18%)
+     - (95.1, 1.1)
+     - 1.81 mV
+     - 1.8%
+   * - ``mesh`` VSS
+     - 11.22 mV (1.60%)
+     - (89.6, 173.1)
+     - 1.71 mV
+     - 1.8%
+
+The worst figures are the ones sign-off reports. In the partition, the worst
+pins are a few cells in the top row beside the north-east SRAM, and 99.9% of
+the pins see less than 1.3 mV. In the top, VDD drops most along the bottom
+margin, the 4.9 µm below the lower row of partitions, whose nearest VDD feed
+points are about 40 µm away. The VSS worst is a short run of cells in the
+horizontal channel near x = 90 µm.
+
+.. figure:: images/ir_xp_vdd.png
+
+   Static drop on VDD in the partition, drawn by ``make ir-maps``
+   (scripts/ir_map.py) from sign-off run ``xp rebuild``. An estimate, with each
+   SRAM counted at 3 mW with a typical-only model.
+
+.. figure:: images/ir_xp_vss.png
+
+   Static drop on VSS in the partition, drawn by ``make ir-maps``
+   (scripts/ir_map.py) from sign-off run ``xp rebuild``. An estimate, with each
+   SRAM counted at 3 mW with a typical-only model.
+
+.. figure:: images/ir_mesh_vdd.png
+
+   Static drop on VDD in the top, drawn by ``make ir-maps`` (scripts/ir_map.py)
+   from sign-off run ``mesh signoff 5``. An estimate, with each SRAM counted at
+   3 mW with a typical-only model.
+
+.. figure:: images/ir_mesh_vss.png
+
+   Static drop on VSS in the top, drawn by ``make ir-maps`` (scripts/ir_map.py)
+   from sign-off run ``mesh signoff 5``. An estimate, with each SRAM counted at
+   3 mW with a typical-only model.
 
 
 Verification plan
