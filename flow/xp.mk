@@ -40,7 +40,7 @@ $(XP_BUILD)/1_synth.odb: $(XP_RTL) flow/xp/config.mk flow/xp/flow.sdc
 	mkdir -p $(XP_BUILD)
 	$(XP_TIME) $(MAKE) -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/xp/config.mk \
-	  WORK_HOME=$(CURDIR)/$(XP_ORFS) \
+	  WORK_HOME=$(abspath $(XP_ORFS)) \
 	  NUM_CORES=$(XP_THREADS) \
 	  DONT_USE_CELLS='$(XP_DONT_USE)' \
 	  synth
@@ -86,7 +86,7 @@ $(XP_BUILD)/final.gds: $(XP_BUILD)/final.odb
 	cp $(XP_BUILD)/final.def $(XP_RESULTS)/6_final.def
 	$(XP_TIME) $(MAKE) -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/xp/config.mk \
-	  WORK_HOME=$(CURDIR)/$(XP_ORFS) \
+	  WORK_HOME=$(abspath $(XP_ORFS)) \
 	  GDS_ALLOW_EMPTY='fakeram.*' \
 	  do-gds > $(XP_BUILD)/6_gds.log 2>&1 \
 	  || { tail -20 $(XP_BUILD)/6_gds.log; exit 1; }
