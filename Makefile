@@ -15,6 +15,7 @@ all: xp-place mesh-place
 include flow/xp.mk
 include flow/mesh.mk
 include flow/sim.mk
+include flow/bist_sim.mk
 include flow/reports.mk
 include flow/ir_maps.mk
 
@@ -66,7 +67,8 @@ SIGNOFF_STEP = mkdir -p $(SIGNOFF_LOG); start=$$(date +%s); status=0; $(1) || st
 STEP_MAKE := $(MAKE) --no-print-directory MESH_XP_ODB=build/xp/final.odb
 
 SIGNOFF_STEPS := step-signoff-xp step-signoff-mesh step-reports step-reports-selftest \
-                 step-scan-sim step-scan-sim-selftest step-xsim step-xsim-selftest
+                 step-scan-sim step-scan-sim-selftest step-xsim step-xsim-selftest \
+                 step-ir-maps step-ir-maps-selftest step-bist-sim step-bist-sim-selftest
 
 .PHONY: signoff $(SIGNOFF_STEPS) step-xp step-mesh-synth step-mesh step-mesh-spef
 
@@ -115,6 +117,18 @@ step-scan-sim: step-mesh
 
 step-scan-sim-selftest: step-xp
 	$(call SIGNOFF_STEP,$(STEP_MAKE) scan-sim-selftest)
+
+step-ir-maps: step-signoff-xp step-signoff-mesh
+	$(call SIGNOFF_STEP,$(STEP_MAKE) ir-maps)
+
+step-ir-maps-selftest: step-signoff-xp
+	$(call SIGNOFF_STEP,$(STEP_MAKE) ir-maps-selftest)
+
+step-bist-sim: step-mesh
+	$(call SIGNOFF_STEP,$(STEP_MAKE) bist-sim)
+
+step-bist-sim-selftest: step-mesh
+	$(call SIGNOFF_STEP,$(STEP_MAKE) bist-sim-selftest)
 
 step-xsim:
 	$(call SIGNOFF_STEP,$(STEP_MAKE) xsim)
