@@ -53,7 +53,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_xp0",
+    "instance": "dut.u_xp6",
     "plusargs": [
       "+test=workload",
       "+test=stream",

@@ -487,7 +487,8 @@ Top ports
      - in
      - 1
      - static
-     - test mode, bypasses the reset synchronisers
+     - test mode, bypasses the reset synchronisers and opens every clock
+       gate (as does ``scan_en``)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 20 each

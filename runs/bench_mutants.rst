@@ -75,3 +75,189 @@ and not proved:
 * One outstanding-count mutant on node 0's west input (behind the memory
   relay) showed in no check, and we could not explain why. It stays listed as a
   weakness of the bench.
+
+Third run
+---------
+
+The survivors of the second run were taken one by one. To confirm that a new
+test catches a survivor, we copied the RTL to a scratch folder, planted that
+survivor's change there behind a plusarg (``+hand_mutant=N``, limited to the
+instance the survivor names), built the bench over the copy with Verilator and
+ran the test with and without the change. The sign-off draw did not move,
+because only bench files changed.
+
+*Clock gate test enable* (xp 6, mesh 22). The ``route_errors`` run now ends
+with a test-mode check. From a fresh reset, agent 0 takes one flit and one
+line per VC and holds its credits while mem0 sends it 10 VC0 requests and 5
+VC1 lines, which fills every entry of edge 0's request relay, node 0's west
+request FIFO and header slots 1 to 4 of VC1 at node 0's west input. mem0's
+idle pins then carry a different flit and header, and ``test_mode`` is raised
+with ``scan_en`` low. The 8 held requests must leave as the pin flit, and the 4
+held lines with their own data and the pin header. In test mode, a write to
+the read-only ID with some value must also show in SCRATCH, because its gate
+is open and it follows ``apb_pwdata``. With the slot 3 gate's test enable at 0
+the line in that slot kept its own header; without ``test_mode`` in the top's
+``scan_en | test_mode`` SCRATCH kept its value and the relay flits left as
+sent::
+
+   test mode: held line 2 beat 0 is d77406bb...96e4, expected data 6bb0...96e4 with header b5700
+   APB SCRATCH in test mode after a write to ID at 0x018 reads 0x600d5eed, expected 0xea86ed0d
+   test mode: held request 0 left as b72feae26d210, the idle pins carried 89c4e36383c60
+
+The specification says that ``test_mode`` opens the clock gates of ``xp``. For
+the top it names only the reset synchroniser bypass, so the SCRATCH and relay
+checks rest on the RTL's ``scan_en | test_mode`` and need that sentence in
+interface.rst.
+
+*Outstanding count on node 0's west input* (mesh 7). The stuck bit only
+over-counts credits that node 0 believes outstanding after a flit arrives
+while fewer than four are out. That state needs a full input, and as long as
+flits are popped every pop returns its credit by itself, so nothing changed on
+a link. It does change the dropped-flit path: with the inflated count, the
+room check of a dropped flit fails and that credit is never returned. The
+``partner_reset`` run now lets mem0 send VC0 flits to a slowly draining agent
+0, half of them with code 15, and then measures a VC0-only stream from
+mem0 to agent 7. The planted change gave::
+
+   VC0 stream mem0 to agent7 rsp: 25.0%
+   ERROR cycle 3923: VC0 rsp stream from mem0 at 25.0%, credits lost after dropped flits
+
+The ``stream`` run also measures VC0 and VC1 alone from mem0 and agent 0 after
+a slow-drain phase (``FIGURE stream_vc_rate_pct``, 100).
+
+*Data head valid of the west input, VC0* (xp 90). Read as the register loading 1 in
+write slots, the stuck head is seen only in read slots, where it blocks
+requests to the agent output if the agent has no line credit. The ``latency``
+run now ends with agent 0 out of line credits on both VCs and eight requests
+from agent 1, each within the latency limit. The planted change failed it
+with a 9-cycle hop.
+
+*Response crossbar select in node 3* (mesh 11). Planted on every input and
+output of node 3, the change failed ``midline`` and ``workload`` at once with
+all-zero response flits. The survivor therefore sits on a select whose output
+and input are the same side, which the allocator ties to 0 and the crossbar
+never reads.
+
+Survivors left
+^^^^^^^^^^^^^^
+
+* BIST pattern invert stuck at 1 on the even bits (mesh 13). It complements
+  every even bit in every March C- and checkerboard step, both in the write
+  data and in the expected data. Both sequences write and read each cell in
+  both polarities, so the fault model of ``models/fakeram7_64x256.sv`` (a read
+  that inverts one bit) fails the same way, and a fault-free macro passes. The
+  last writes are ``up(w ~cb)``, where the invert is 1 anyway, so the
+  background that BIST leaves is the specified ``~cb`` in both cases. The
+  functional path reads only rows it has written since the last core reset,
+  so no pin shows the macro contents. Only the macro's write data port shows
+  this change, which the bench may not reach.
+* Relay VC pointer without reset (mesh 96, control). It changes which VC edge
+  1's request relay sends first when both are eligible for the first time
+  after a core reset. That is visible at the pins as the order of two flits,
+  so it is not equivalent, but order between flits is free and the relay's
+  pointer reset is not specified. A test needs a rule in interface.rst first.
+* Pin-side route of a line on the ``v`` input (xp 14). It decides only the
+  drop of a line arriving on ``v``. Every crosspoint sends a line on ``v`` only
+  towards its destination's row, from an exit computed from the header it
+  forwards, so the line arrives with the destination in the receiver's row.
+  Then no exit is ``v`` whatever ``target_x`` is, and no sequence in
+  functional mode changes an output. In test mode the head register and the
+  header bank load every cycle, and with idle pins that change in every cycle
+  the exit and the forwarded header can disagree. A line may then reach the
+  next row with a destination in the sender's row. No test of that was
+  written.
+* Room check of a dropped flit (xp 5, mesh 94, control). xp 5 makes the
+  check more permissive, and the check is always true, because buffered
+  flits plus outstanding credits never exceed the depth. Mesh 94 is on node
+  4's east input, which takes lines only from node 5, and node 5 never sends
+  one that node 4 drops. Neither was shown at a pin.
+* Narrow FIFO entry gate with ``push_if_pop`` stuck at 1 (xp 94, control). The
+  extra load writes the free entry at the write pointer, or the entry popped
+  in that cycle. It reaches live data only after a flit into a full buffer
+  (rule 10), after which the buffer is undefined until the core reset.
+
+Figures
+^^^^^^^
+
+Both levels were run with ``--only lock,design,bench,mutants,coverage -j 2``.
+Bench and coverage pass at both. The 12 runs take 31.7 s together in the
+top's mutant bench (25.3 s in the partition's), so the 40 s limit holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants, all (bar 26 of 30)
+     - Mutants, control (bar 14 of 20)
+     - Wall time
+   * - xp, second run
+     - 27
+     - 18
+     - 486 s
+   * - xp, third run
+     - 28
+     - 19
+     - 515 s
+   * - mesh, second run
+     - 26
+     - 18
+     - 894 s
+   * - mesh, third run
+     - 28
+     - 18
+     - 1,438 s
+
+The top's wall time grew mostly from machine load during the run. The xp
+survivors are 5, 14 and 94 (control); the mesh survivors are 11 and 13, and 94
+and 96 (control), all explained above.
+
+Power window and busiest partition
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The workload run prints ``FIGURE workload_start_ns`` and
+``FIGURE workload_end_ns`` (320.866 and 6716.866) around its 6,000-cycle
+saturated window, and ``[power]`` in both configurations averages over it.
+
+The run also counts, per crosspoint, the flits and line beats delivered in the
+window whose path passes it, from the source, the exit and the routing rules.
+VC0 flits that go east with a change of row may turn at any column, so the
+bench prints the dimension-ordered count together with the range between the
+crosspoints every such path passes and those some path passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crosspoint
+     - Narrow flits (range)
+     - Line beats (range)
+   * - 0
+     - 20,659 (20,659 to 22,766)
+     - 12,984 (12,984 to 14,464)
+   * - 1
+     - 21,964 (19,787 to 24,145)
+     - 14,688 (13,372 to 16,536)
+   * - 2
+     - 22,298 (20,088 to 24,088)
+     - 14,872 (13,260 to 16,544)
+   * - 3
+     - 21,371 (19,502 to 21,371)
+     - 13,664 (12,100 to 13,664)
+   * - 4
+     - 20,633 (20,633 to 22,810)
+     - 13,032 (13,032 to 14,348)
+   * - 5
+     - 21,936 (19,829 to 24,146)
+     - 15,172 (13,692 to 16,784)
+   * - 6
+     - 22,133 (19,952 to 24,002)
+     - 15,056 (13,208 to 16,620)
+   * - 7
+     - 21,221 (19,431 to 21,221)
+     - 13,480 (11,808 to 13,480)
+
+The four middle crosspoints carry about 10% more than the corners, because
+through traffic between the columns crosses them. Among themselves they are
+within 1.5%, which is inside the run-to-run spread (with seeds 2 to 5 the
+lead moved between nodes 1, 2, 5 and 6). Node 6 has the largest
+dimension-ordered total in the run that gives power, so ``designs/xp.json``
+now names ``dut.u_xp6``.

@@ -11,6 +11,11 @@ gds = "build/mesh/final.gds"
 # The SRAMs sit inside the partitions; each partition counts with its own
 # run's power, in which each SRAM is exactly 3 mW (signoff/xp.toml).
 
+# Power is averaged over the workload's saturated window only.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/mesh/func.sdc"]

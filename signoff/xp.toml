@@ -16,6 +16,8 @@ lib = { slow = "build/lib/fakeram7_64x256_nopower.lib", typical = "build/lib/fak
 
 [power]
 macro_mw.fakeram7_64x256 = 3.0
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 [[mode]]
 name = "func"

@@ -21,6 +21,10 @@ module mesh_apb_master
 
   int wait_states;
 
+  // pwdata of reads, random unless fixed by the test
+  bit read_pwdata_fixed = 1'b0;
+  logic [31:0] read_pwdata = '0;
+
   initial begin
     paddr = '0;
     psel = 1'b0;
@@ -43,7 +47,7 @@ module mesh_apb_master
     end
     paddr <= address;
     pwrite <= write;
-    pwdata <= write ? write_data : $urandom;
+    pwdata <= write ? write_data : (read_pwdata_fixed ? read_pwdata : $urandom);
     pstrb <= write ? strobe : 4'b0000;
     pprot <= 3'($urandom);
     psel <= 1'b1;

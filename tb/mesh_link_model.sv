@@ -220,6 +220,13 @@ module mesh_link_model
     end
   endfunction
 
+  function automatic logic [147:0] idle_value(int class_index);
+    if (idle_alternate[PORT] && cycle[0]) begin
+      return idle_flit_other[PORT][class_index];
+    end
+    return idle_flit[PORT][class_index];
+  endfunction
+
   function automatic void send_narrow();
     for (int class_index = 0; class_index < NARROW_CLASSES; class_index++) begin
       logic [51:0] flit;
@@ -235,6 +242,9 @@ module mesh_link_model
       end
       if (mesh_ready_q && narrow_count[PORT][class_index] != 0) begin
         vc = pick_vc(class_index, next_narrow_vc(PORT, class_index));
+      end
+      if (vc < 0 && idle_pins_on[PORT]) begin
+        next_flit[class_index] = idle_value(class_index);
       end
       if (vc >= 0) begin
         flit = pop_narrow(PORT, class_index);
@@ -265,6 +275,9 @@ module mesh_link_model
     end
     if (mesh_ready_q && line_count[PORT] != 0) begin
       vc = pick_vc(CLASS_DAT, next_line_vc(PORT));
+    end
+    if (vc < 0 && idle_pins_on[PORT]) begin
+      next_flit[CLASS_DAT] = idle_value(CLASS_DAT);
     end
     if (vc >= 0) begin
       line_beats = pop_line(PORT);

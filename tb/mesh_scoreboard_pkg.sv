@@ -79,6 +79,112 @@ package mesh_scoreboard_pkg;
     return (dx > 0) ? SIDE_W : SIDE_E;
   endfunction
 
+  // Deliveries at one port can be logged here instead of being checked, for
+  // traffic whose contents test mode has replaced.
+  localparam int CAPTURE_DEPTH = 32;
+  bit capture_on;
+  int capture_port;
+  int captured_flits;
+  int captured_lines;
+  logic [51:0] captured_flit [CAPTURE_DEPTH];
+  int captured_class [CAPTURE_DEPTH];
+  logic [4*DATA_WIDTH-1:0] captured_line [CAPTURE_DEPTH];
+
+  function automatic void start_capture(int port);
+    capture_on = 1'b1;
+    capture_port = port;
+    captured_flits = 0;
+    captured_lines = 0;
+  endfunction
+
+  function automatic bit capture_narrow(int port, int class_index, logic [51:0] flit);
+    if (!capture_on || port != capture_port) begin
+      return 1'b0;
+    end
+    if (captured_flits < CAPTURE_DEPTH) begin
+      captured_flit[captured_flits] = flit;
+      captured_class[captured_flits] = class_index;
+    end
+    captured_flits++;
+    return 1'b1;
+  endfunction
+
+  function automatic bit capture_line(int port, logic [4*DATA_WIDTH-1:0] beats);
+    if (!capture_on || port != capture_port) begin
+      return 1'b0;
+    end
+    if (captured_lines < CAPTURE_DEPTH) begin
+      captured_line[captured_lines] = beats;
+    end
+    captured_lines++;
+    return 1'b1;
+  endfunction
+
+  // Flits and line beats through each crosspoint, from each delivery's source
+  // and exit by the routing rules. A flit that entered on VC0 and goes east
+  // with a change of row may turn at any column on the way (west first), so a
+  // crosspoint is counted as certain when every such path passes it, as
+  // possible when one does, and also along the dimension-ordered path.
+  localparam int PATH_CERTAIN = 0;
+  localparam int PATH_POSSIBLE = 1;
+  localparam int PATH_ORDERED = 2;
+  bit path_window;
+  longint path_narrow [NUM_NODES][3];
+  longint path_beats [NUM_NODES][3];
+
+  function automatic void clear_paths();
+    for (int node = 0; node < NUM_NODES; node++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        path_narrow[node][kind] = 0;
+        path_beats[node][kind] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void add_path(int node, int kind, bit is_data);
+    if (is_data) begin
+      path_beats[node][kind] += BEATS_PER_LINE;
+    end else begin
+      path_narrow[node][kind]++;
+    end
+  endfunction
+
+  function automatic void note_path(int source, int port, int entry_vc, bit is_data);
+    int source_node = port_node(source);
+    int exit_node = port_node(port);
+    int sx = node_x(source_node);
+    int sy = node_y(source_node);
+    int ex = node_x(exit_node);
+    int ey = node_y(exit_node);
+    int low = (sx < ex) ? sx : ex;
+    int high = (sx < ex) ? ex : sx;
+    bit turns_anywhere = entry_vc == 0 && ex > sx && ey != sy;
+    if (!path_window) begin
+      return;
+    end
+    for (int x = low; x <= high; x++) begin
+      add_path(4 * sy + x, PATH_ORDERED, is_data);
+      add_path(4 * sy + x, PATH_POSSIBLE, is_data);
+      if (!turns_anywhere || x == sx) begin
+        add_path(4 * sy + x, PATH_CERTAIN, is_data);
+      end
+      if (turns_anywhere) begin
+        add_path(4 * ey + x, PATH_POSSIBLE, is_data);
+      end
+      if (turns_anywhere && x == ex) begin
+        add_path(4 * ey + x, PATH_CERTAIN, is_data);
+      end
+    end
+    if (ey != sy && !turns_anywhere) begin
+      add_path(4 * ey + ex, PATH_ORDERED, is_data);
+      add_path(4 * ey + ex, PATH_POSSIBLE, is_data);
+      add_path(4 * ey + ex, PATH_CERTAIN, is_data);
+    end
+    if (turns_anywhere) begin
+      add_path(4 * ey + ex, PATH_ORDERED, is_data);
+    end
+  endfunction
+
   function automatic void clear_order_statistics();
     for (int port = 0; port < NUM_PORTS; port++) begin
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
@@ -122,6 +228,9 @@ package mesh_scoreboard_pkg;
     worst_narrow_per_xp = 0.0;
     worst_data_per_xp = 0.0;
     first_order_check = 1'b0;
+    capture_on = 1'b0;
+    path_window = 1'b0;
+    clear_paths();
     hotspot_port = -1;
     hotspot_window = 1'b0;
     clear_order_statistics();
@@ -239,6 +348,9 @@ package mesh_scoreboard_pkg;
   function automatic void deliver_narrow(int port, int class_index, logic [51:0] flit, int vc, longint received_cycle);
     narrow_entry_t entry;
     delivered[port][class_index]++;
+    if (capture_narrow(port, class_index, flit)) begin
+      return;
+    end
     if (!narrow_expected.exists(narrow_key(class_index, flit))) begin
       bench_error($sformatf("%s: unexpected %s flit %h (corrupt, duplicated or dropped traffic)",
                             port_name(port), class_name(class_index), flit));
@@ -254,6 +366,7 @@ package mesh_scoreboard_pkg;
                             class_name(class_index), flit, port_name(entry.source)));
     end
     note_latency(entry.source, port, 1'b0, entry.sent_cycle, received_cycle);
+    note_path(entry.source, port, entry.vc, 1'b0);
     note_order(port, class_index, entry.source, entry.vc, vc);
     narrow_expected.delete(narrow_key(class_index, flit));
   endfunction
@@ -265,6 +378,9 @@ package mesh_scoreboard_pkg;
     delivered[port][CLASS_DAT] += BEATS_PER_LINE;
     if (line_err) begin
       discarded_lines++;
+    end
+    if (capture_line(port, beats)) begin
+      return;
     end
     if (!line_expected.exists(key)) begin
       bench_error($sformatf("%s: unexpected line, beat 0 %h (err %0d)", port_name(port),
@@ -289,6 +405,7 @@ package mesh_scoreboard_pkg;
       end
     end
     note_latency(entry.source, port, 1'b1, entry.sent_cycle, first_beat_cycle);
+    note_path(entry.source, port, entry.vc, 1'b1);
     note_order(port, CLASS_DAT, entry.source, entry.vc, vc);
     line_expected.delete(key);
   endfunction

@@ -517,6 +517,26 @@ module mesh_tb;
     $display("%0d credits of dropped flits and lines checked", drop_credits_checked);
   endfunction
 
+  // Traffic through each crosspoint in the window. The busiest one is taken on
+  // the dimension-ordered count of flits and beats.
+  function automatic void print_paths();
+    int busiest = 0;
+    /*verilator unroll_disable*/
+    for (int node = 0; node < NUM_NODES; node++) begin
+      longint total = path_narrow[node][PATH_ORDERED] + path_beats[node][PATH_ORDERED];
+      $display("xp%0d narrow flits %0d (certain %0d, possible %0d), line beats %0d (certain %0d, possible %0d)",
+               node, path_narrow[node][PATH_ORDERED], path_narrow[node][PATH_CERTAIN],
+               path_narrow[node][PATH_POSSIBLE], path_beats[node][PATH_ORDERED], path_beats[node][PATH_CERTAIN],
+               path_beats[node][PATH_POSSIBLE]);
+      $display("FIGURE workload_xp%0d_narrow %0d", node, path_narrow[node][PATH_ORDERED]);
+      $display("FIGURE workload_xp%0d_beats %0d", node, path_beats[node][PATH_ORDERED]);
+      if (total > path_narrow[busiest][PATH_ORDERED] + path_beats[busiest][PATH_ORDERED]) begin
+        busiest = node;
+      end
+    end
+    $display("FIGURE workload_busiest_xp %0d", busiest);
+  endfunction
+
   // peak workload: 64-byte writes from every agent, memory links full both ways
   task automatic test_workload();
     localparam int WINDOW = 6000;
@@ -553,7 +573,11 @@ module mesh_tb;
       end
       beats_start += transfers_seen[port][CLASS_DAT];
     end
+    $display("FIGURE workload_start_ns %0.3f", $realtime);
+    path_window = 1'b1;
     cycles(WINDOW);
+    path_window = 1'b0;
+    $display("FIGURE workload_end_ns %0.3f", $realtime);
     /*verilator unroll_disable*/
     for (int port = 0; port < NUM_PORTS; port++) begin
       /*verilator unroll_disable*/
@@ -567,6 +591,7 @@ module mesh_tb;
     $display("FIGURE workload_window_cycles %0d", WINDOW);
     $display("FIGURE workload_narrow_per_cycle %0.3f", real'(narrow_count) / WINDOW);
     $display("FIGURE workload_beats_per_cycle %0.3f", real'(beat_count) / WINDOW);
+    print_paths();
 
     quiesce_and_check("workload", 6000);
     expect_error_flags(32'h0, "ERROR after the workload");
@@ -598,6 +623,53 @@ module mesh_tb;
       end
     end
     quiesce_and_check($sformatf("stream from %s", port_name(source)));
+  endtask
+
+  // One VC at a time. Four credits carry a flit every cycle on each VC, so a
+  // stream on VC0 or VC1 alone must reach full rate too. Agent 7 first drains
+  // slowly for a while, so that every input on the way fills and empties at
+  // random; a receiver that lost credits of one VC then shows in the rate.
+  task automatic measure_vc_streams(int source, ref real lowest);
+    localparam int CHOKE = 300;
+    localparam int WARMUP = 100;
+    localparam int WINDOW = 400;
+    longint start [NUM_CLASSES];
+    /*verilator unroll_disable*/
+    for (int vc = 0; vc < 2; vc++) begin
+      vc_choice[source] = vc;
+      /*verilator unroll_disable*/
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        traffic_pct[source][class_index] = 100;
+      end
+      destination_mask[source] = 16'h1 << 7;
+      drain_pct[7] = 25;
+      cycles(CHOKE);
+      stop_traffic();
+      drain_pct[7] = 100;
+      cycles(150);
+      /*verilator unroll_disable*/
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        traffic_pct[source][class_index] = 100;
+      end
+      cycles(WARMUP);
+      /*verilator unroll_disable*/
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        start[class_index] = transfers_seen[7][class_index];
+      end
+      cycles(WINDOW);
+      /*verilator unroll_disable*/
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        real rate = 100.0 * real'(transfers_seen[7][class_index] - start[class_index]) / WINDOW;
+        $display("stream %s to agent7 %s on VC%0d: %0.1f%%", port_name(source), class_name(class_index), vc, rate);
+        if (rate < lowest) begin
+          lowest = rate;
+        end
+      end
+      stop_traffic();
+      cycles(40);
+    end
+    vc_choice[source] = VC_ANY;
+    quiesce_and_check($sformatf("VC streams from %s", port_name(source)));
   endtask
 
   // Every port whose route to one agent is fixed sends to it at full rate on
@@ -641,6 +713,7 @@ module mesh_tb;
 
   task automatic test_stream();
     real lowest = 100.0;
+    real lowest_vc = 100.0;
     power_on();
     /*verilator unroll_disable*/
     for (int destination = 0; destination < NUM_AGENTS; destination++) begin
@@ -651,6 +724,12 @@ module mesh_tb;
     $display("FIGURE stream_rate_pct %0.1f", lowest);
     if (lowest < 99.0) begin
       bench_error($sformatf("stream rate %0.1f%% is below 99%%", lowest));
+    end
+    measure_vc_streams(8, lowest_vc);
+    measure_vc_streams(0, lowest_vc);
+    $display("FIGURE stream_vc_rate_pct %0.1f", lowest_vc);
+    if (lowest_vc < 99.0) begin
+      bench_error($sformatf("stream rate on one VC %0.1f%% is below 99%%", lowest_vc));
     end
     expect_error_flags(32'h0, "ERROR after the streams");
   endtask
@@ -746,6 +825,38 @@ module mesh_tb;
     $display("FIGURE latency_narrow_per_xp %0.2f", worst_narrow_per_xp);
     $display("FIGURE latency_data_per_xp %0.2f", worst_data_per_xp);
     quiesce_and_check("latency");
+    requests_beside_full_data();
+  endtask
+
+  // Agent 0 grants one line credit per VC and holds its credits once mem0's
+  // lines to it have used both. No data head then waits for agent 0, so eight
+  // requests from agent 1 must still pass at one a cycle, each within the
+  // latency limit.
+  task automatic requests_beside_full_data();
+    longint seen_before;
+    grant_lines[0] = 1;
+    partner_reset[0] = 1'b1;
+    cycles(30);
+    partner_reset[0] = 1'b0;
+    cycles(30);
+    hold_credits[0] = 1'b1;
+    send_line(8, 0, 0);
+    send_line(8, 0, 1);
+    cycles(60);
+    seen_before = transfers_seen[0][CLASS_REQ];
+    latency_check = 1'b1;
+    /*verilator unroll_disable*/
+    for (int count = 0; count < CREDIT_MAX_NARROW; count++) begin
+      send_narrow(1, CLASS_REQ, 0, 0);
+    end
+    cycles(40);
+    latency_check = 1'b0;
+    if (transfers_seen[0][CLASS_REQ] != seen_before + CREDIT_MAX_NARROW) begin
+      bench_error($sformatf("%0d of %0d requests reached agent0 while it held only its line credits",
+                            transfers_seen[0][CLASS_REQ] - seen_before, CREDIT_MAX_NARROW));
+    end
+    hold_credits[0] = 1'b0;
+    quiesce_and_check("requests beside full data credits");
   endtask
 
   // BIST start request against an APB reset asserted offset_ps after the write
@@ -925,6 +1036,35 @@ module mesh_tb;
     quiesce_and_check("after test mode");
   endtask
 
+  task automatic vc0_stream(int source);
+    localparam int WARMUP = 60;
+    localparam int WINDOW = 300;
+    longint start [NARROW_CLASSES];
+    vc_choice[source] = 0;
+    /*verilator unroll_disable*/
+    for (int class_index = 0; class_index < NARROW_CLASSES; class_index++) begin
+      traffic_pct[source][class_index] = 100;
+    end
+    destination_mask[source] = 16'h1 << 7;
+    cycles(WARMUP);
+    /*verilator unroll_disable*/
+    for (int class_index = 0; class_index < NARROW_CLASSES; class_index++) begin
+      start[class_index] = transfers_seen[7][class_index];
+    end
+    cycles(WINDOW);
+    /*verilator unroll_disable*/
+    for (int class_index = 0; class_index < NARROW_CLASSES; class_index++) begin
+      real rate = 100.0 * real'(transfers_seen[7][class_index] - start[class_index]) / WINDOW;
+      $display("VC0 stream %s to agent7 %s: %0.1f%%", port_name(source), class_name(class_index), rate);
+      if (rate < 99.0) begin
+        bench_error($sformatf("VC0 %s stream from %s at %0.1f%%, credits lost after dropped flits",
+                              class_name(class_index), port_name(source), rate));
+      end
+    end
+    vc_choice[source] = VC_ANY;
+    quiesce_and_check($sformatf("VC0 stream from %s", port_name(source)));
+  endtask
+
   // each partner reset alone, and all partners released after the mesh
   task automatic test_partner_reset();
     power_on();
@@ -960,6 +1100,25 @@ module mesh_tb;
     hold_credits[5] = 1'b0;
     cycles(300);
     quiesce_and_check("mem1 reset with its relay full");
+
+    // Node 0's west input takes VC0 flits from mem0 while agent 0 drains slowly,
+    // so its queues fill and empty at random, and half of the flits carry an
+    // illegal code and are dropped there. Each dropped flit's credit must come
+    // back to the relay (rule 9), so a VC0 stream afterwards runs at full rate.
+    vc_choice[8] = 0;
+    drain_pct[0] = 5;
+    /*verilator unroll_disable*/
+    for (int class_index = 0; class_index < NARROW_CLASSES; class_index++) begin
+      traffic_pct[8][class_index] = 100;
+    end
+    destination_mask[8] = 16'h8001;
+    cycles(400);
+    stop_traffic();
+    drain_pct[0] = 100;
+    cycles(100);
+    quiesce_and_check("mem0 drops into a full input");
+    clear_error_flags();
+    vc0_stream(8);
 
     // mem2 reset while idle, when the relay holds every crosspoint credit
     partner_reset[10] = 1'b1;
@@ -1449,6 +1608,124 @@ module mesh_tb;
     expect_error_flags(32'h0000_00FF, "ERROR after dropped flits");
     clear_error_flags();
     expect_error_flags(32'h0, "ERROR after the clear");
+    test_mode_stores();
+  endtask
+
+  // Test mode opens every clock gate, so registers load in every cycle whatever
+  // their functional enable. From a fresh reset, agent 0 takes one flit and one
+  // line per VC and then holds its credits, while mem0 sends it 10 VC0 requests
+  // (one escapes to VC1, 4 wait in node 0's west FIFO and 4 in edge 0's relay,
+  // which fills every relay entry) and 5 VC1 lines (header slots 1 to 4 of node 0's west input
+  // stay queued). mem0's idle pins then carry another flit and header, and test
+  // mode is raised for a while. Everything held must leave with the pin values,
+  // except line data, which is in the SRAM.
+  task automatic test_mode_stores();
+    localparam int FLITS = 10;
+    localparam int LINES = 5;
+    logic [51:0] pin_flit;
+    logic [147:0] pin_beat;
+    logic [31:0] scratch_pin;
+    longint flits_before;
+    longint beats_before;
+    int matched;
+
+    grant_narrow[0] = 1;
+    grant_lines[0] = 1;
+    power_on();
+    hold_credits[0] = 1'b1;
+    flits_before = delivered[0][CLASS_REQ];
+    beats_before = delivered[0][CLASS_DAT];
+    /*verilator unroll_disable*/
+    for (int index = 0; index < FLITS; index++) begin
+      send_narrow(8, CLASS_REQ, 0, 0);
+    end
+    /*verilator unroll_disable*/
+    for (int index = 0; index < LINES; index++) begin
+      send_line(8, 0, 1);
+    end
+    cycles(150);
+    if (narrow_count[8][CLASS_REQ] != 0 || line_count[8] != 0 || delivered[0][CLASS_REQ] != flits_before + 2
+        || delivered[0][CLASS_DAT] != beats_before + BEATS_PER_LINE) begin
+      bench_error($sformatf("test mode setup: mem0 still holds %0d flits and %0d lines, agent0 took %0d flits and %0d beats",
+                            narrow_count[8][CLASS_REQ], line_count[8], delivered[0][CLASS_REQ] - flits_before,
+                            delivered[0][CLASS_DAT] - beats_before));
+    end
+
+    // pin values while idle; destination agent 0 and err clear keep the route
+    pin_flit = {$urandom, $urandom};
+    pin_flit[3:0] = 4'd0;
+    pin_beat = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    pin_beat[HEADER_LSB +: 5] = 5'd0;
+    idle_flit[8][CLASS_REQ] = 148'(pin_flit);
+    idle_flit[8][CLASS_DAT] = pin_beat;
+    idle_pins_on[8] = 1'b1;
+    cycles(6);
+
+    // the APB scratch register follows pwdata while its gate is open
+    u_apb.write(REG_SCRATCH, 32'h600D_5EED);
+    test_mode = 1'b1;
+    cycles(10);
+    scratch_pin = $urandom;
+    u_apb.read_pwdata = scratch_pin;
+    u_apb.read_pwdata_fixed = 1'b1;
+    u_apb.write(REG_ID, scratch_pin);
+    u_apb.read_expect(REG_SCRATCH, scratch_pin, "SCRATCH in test mode after a write to ID");
+    u_apb.read_pwdata_fixed = 1'b0;
+    test_mode = 1'b0;
+    cycles(10);
+    u_apb.write(REG_SCRATCH, 32'h0);
+    u_apb.read_expect(REG_SCRATCH, 32'h0, "SCRATCH after test mode");
+
+    // release agent 0 and log what reaches it
+    mark_all_optional();
+    start_capture(0);
+    hold_credits[0] = 1'b0;
+    cycles(200);
+    capture_on = 1'b0;
+    idle_pins_on[8] = 1'b0;
+
+    if (captured_flits != FLITS - 2) begin
+      bench_error($sformatf("test mode: %0d held requests reached agent0, expected %0d", captured_flits, FLITS - 2));
+    end
+    /*verilator unroll_disable*/
+    for (int index = 0; index < captured_flits && index < CAPTURE_DEPTH; index++) begin
+      if (captured_flit[index] != pin_flit) begin
+        bench_error($sformatf("test mode: held request %0d left as %h, the idle pins carried %h", index,
+                              captured_flit[index], pin_flit));
+      end
+    end
+    if (captured_lines != LINES - 1) begin
+      bench_error($sformatf("test mode: %0d held lines reached agent0, expected %0d", captured_lines, LINES - 1));
+    end
+    matched = 0;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < captured_lines && index < CAPTURE_DEPTH; index++) begin
+      logic [4*DATA_WIDTH-1:0] beats = captured_line[index];
+      logic [127:0] key = beats[127:0];
+      if (line_expected.exists(key)) begin
+        matched++;
+        /*verilator unroll_disable*/
+        for (int beat = 0; beat < BEATS_PER_LINE; beat++) begin
+          logic [DATA_WIDTH-1:0] seen = line_beat(beats, beat);
+          logic [DATA_WIDTH-1:0] sent = line_beat(line_expected[key].beats, beat);
+          if (seen[127:0] != sent[127:0] || seen[147:128] != pin_beat[147:128]) begin
+            bench_error($sformatf("test mode: held line %0d beat %0d is %h, expected data %h with header %h", index,
+                                  beat, seen, sent[127:0], pin_beat[147:128]));
+          end
+        end
+      end
+    end
+    if (matched != LINES - 1) begin
+      bench_error($sformatf("test mode: %0d of the lines at agent0 carry the data of a held line", matched));
+    end
+
+    narrow_expected.delete();
+    line_expected.delete();
+    core_reset(CORE_RESET_MIN_CYCLES);
+    all_to_all(30);
+    cycles(200);
+    quiesce_and_check("after test mode stores");
+    expect_error_flags(32'h0, "ERROR after test mode stores");
   endtask
 
   initial begin

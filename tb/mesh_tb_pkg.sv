@@ -27,6 +27,14 @@ package mesh_tb_pkg;
   bit extra_credit [NUM_PORTS];
   bit header_noise [NUM_PORTS];
 
+  // Values a partner drives on the flit pins of its idle classes, by default the
+  // last flit sent. With idle_alternate set, the pins swap between the two
+  // values in every cycle.
+  bit idle_pins_on [NUM_PORTS];
+  bit idle_alternate [NUM_PORTS];
+  logic [147:0] idle_flit [NUM_PORTS][NUM_CLASSES];
+  logic [147:0] idle_flit_other [NUM_PORTS][NUM_CLASSES];
+
   // A request flit to this code goes out once on VC0 without a credit (rule 10),
   // and the checker lets that many flits pass without one.
   int overflow_destination [NUM_PORTS];
@@ -120,6 +128,8 @@ package mesh_tb_pkg;
       hold_credits[port] = 1'b0;
       extra_credit[port] = 1'b0;
       header_noise[port] = 1'b0;
+      idle_pins_on[port] = 1'b0;
+      idle_alternate[port] = 1'b0;
       overflow_destination[port] = -1;
       overflow_unchecked[port] = 0;
       line_head[port] = 0;
