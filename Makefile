@@ -17,6 +17,7 @@ include flow/mesh.mk
 include flow/sim.mk
 include flow/bist_sim.mk
 include flow/reports.mk
+include flow/views.mk
 include flow/ir_maps.mk
 
 # CI: the function checks and the flow run side by side
@@ -68,7 +69,8 @@ STEP_MAKE := $(MAKE) --no-print-directory MESH_XP_ODB=build/xp/final.odb
 
 SIGNOFF_STEPS := step-signoff-xp step-signoff-mesh step-reports step-reports-selftest \
                  step-scan-sim step-scan-sim-selftest step-xsim step-xsim-selftest \
-                 step-ir-maps step-ir-maps-selftest step-bist-sim step-bist-sim-selftest
+                 step-ir-maps step-ir-maps-selftest step-bist-sim step-bist-sim-selftest \
+                 step-views step-views-check step-views-check-selftest
 
 .PHONY: signoff $(SIGNOFF_STEPS) step-xp step-mesh-synth step-mesh step-mesh-spef
 
@@ -129,6 +131,17 @@ step-bist-sim: step-mesh
 
 step-bist-sim-selftest: step-mesh
 	$(call SIGNOFF_STEP,$(STEP_MAKE) bist-sim-selftest)
+
+step-views: step-mesh
+	$(call SIGNOFF_STEP,$(STEP_MAKE) views)
+
+# The read-back's flat sessions wait for the reports' flat timing, so that
+# at most two such sessions run beside the top's sign-off.
+step-views-check: step-views step-reports
+	$(call SIGNOFF_STEP,$(STEP_MAKE) views-check)
+
+step-views-check-selftest: step-views-check
+	$(call SIGNOFF_STEP,$(STEP_MAKE) views-check-selftest)
 
 step-xsim:
 	$(call SIGNOFF_STEP,$(STEP_MAKE) xsim)

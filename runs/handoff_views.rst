@@ -1,0 +1,251 @@
+Hand-off views
+==============
+
+``make views`` writes the views of ``mesh`` and of its partition ``xp`` into
+``build/views`` from the final databases of both levels, and
+``make views-check`` reads them back. The inputs were
+``build/mesh/final.{odb,v,gds}`` of the hold ECO and ``build/xp/final.{odb,gds}``,
+the same files as the last whole sign-off of each level (the top's database,
+DEF and netlist are byte-identical to sign-off's export). The Makefile names
+them by absolute path (``flow/views.mk``), so that no rule of either level's
+flow can start from a view target.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File under ``build/views``
+     - Written by
+     - Contents
+   * - ``mesh.gds``
+     - ``flow/handoff/gds.py``, then a copy
+     - the top's stream-out, checked first to hold the partition's layout
+   * - ``mesh.lef``
+     - ``flow/handoff/layout.tcl``, ``abstract.py``
+     - OpenROAD's abstract for the signal pins; supply pins and obstructions
+       from the database's geometry
+   * - ``lib/mesh_{func,shift,bist}_{slow,typical,fast}.lib``
+     - ``flow/handoff/liberty.tcl``, ``slew_table.py``
+     - 9 timing views, one sta session each, with an ``_early.lib`` copy
+       (``early.py``) for hold
+   * - ``mesh.v``, ``xp/xp.v``
+     - copy of ``build/mesh/final.v``; ``flow/handoff/partition.tcl``
+     - two files: the top with eight ``xp`` instances, and ``xp``; fill,
+       decap and tap cells left out
+   * - ``mesh.spef``, ``xp/xp.spef``
+     - ``layout.tcl``, ``partition.tcl``
+     - one extraction each; ``*_{slow,typical,fast}.spef`` are hard links to it
+   * - ``sdc/{func,shift,bist,common}.sdc``,
+       ``sdc/mesh_<mode>_<corner>.sdc``
+     - copy; ``write_sdc`` in the Liberty sessions
+     - the SDC as written, and resolved at each corner with the port
+       drivers and loads appended
+   * - ``xp/xp.lef``, ``xp/xp_<corner>.lib``, ``xp/xp.gds``
+     - ``partition.tcl``, ``liberty.tcl``, copy
+     - the partition's own views, written the same way as the top's
+
+The kit has one set of extraction rules, so the three corners' SPEF are the
+same file. Both extractions equal sign-off's ``SS.spef`` line for line apart
+from the date, and ``xp/xp.lef`` equals ``build/mesh/views/xp.lef``.
+
+Abstract
+--------
+
+Signal pins keep their shapes on M3 to M6 at the edges of
+``doc/integration.rst``. M1 to M6 are obstructed over the whole outline. M7
+is obstructed everywhere except the 50 reserved bands, which are the
+database's M7 obstructions (33.6% of the area); ``scripts/m7_share.tcl``
+finds no metal of the block in them. VDD and VSS are pins made of their 68 M8
+and 142 M9 straps each, and M8 and M9 are obstructed between the straps.
+
+Timing views
+------------
+
+Each view is written in a session with one corner, from the mode's SDC with
+a propagated clock and the tree's mean arrival as the port reference. The
+SDC's ``set_driving_cell`` and ``set_load`` are kept out of the session
+(and appended to the resolved SDC): a driving cell's delay would be counted
+into every setup and hold value, and an output load into every
+clock-to-output delay, while the chip times its own drivers and loads. The
+clock ports switch ideally. Each session writes the view at seven data input
+slews (5 to 320 ps), and ``slew_table.py`` merges them into setup and hold
+tables over the constrained pin's slew. A partition pin sees 0.2 to 258 ps
+of slew at SS in the top (median 26 ps), so a single slew misjudged the
+agent inputs by up to 16 ps.
+
+``write_timing_model`` keeps only the late clock-to-output. The spread
+between late and early arrival at each output is written beside each view,
+and ``early.py`` takes it off a copy (``*_early.lib``) that is read with
+``read_liberty -min``. The spread is 9 to 34 ps at SS (27 ps on the memory
+links) and comes from the timer reading the coupling capacitance differently
+for early and late paths.
+
+Read-back
+---------
+
+``make views-check`` has four kinds of section, and every section must end in
+PASS:
+
+* ports: the database's pins against the LEF (as OpenROAD reads it), the
+  netlist's ports and all Liberty files, by name, direction, layer and shape;
+  for the top also the pin edges, the supply pins and the obstructions,
+* the GDS: ``xp`` in ``mesh.gds`` against ``xp.gds``, cell by cell,
+* the M7 reserve (``scripts/m7_share.tcl``),
+* port timing in six cases (three modes at SS and FF): worst setup and hold
+  slack at every port, flat (both netlists, both SPEF) and through the view
+  and its early copy on a chip wrapper, with the same port delays from the
+  ``clk`` pin, 11 ps (SS) or 5 ps (FF) of data slew, no drivers and 10 fF
+  loads. Agent and memory-link ports must agree within 5 ps without derates.
+
+::
+
+   make views                  # 406 s from an empty build/views, largest session 1.26 GB (GDS check)
+   make views-check            # 812 s, of which the six flat sessions took 238 to 265 s and 5.8 to 6.0 GB each, two at once
+   make views-check-selftest   # 22 s
+
+The Liberty sessions took 78 to 119 s (0.93 to 1.09 GB) and ran four at a
+time, so ``make views`` stayed under 4.5 GB.
+
+Ports, GDS and reserve passed::
+
+   view                                ports  inputs  outputs  missing  extra  direction
+   database                             6977    3501     3476
+   abstract                             6977    3501     3476        0      0          0
+   netlist                              6977    3501     3476        0      0          0
+   mesh_func_slow.lib                   6977    3501     3476        0      0          0
+   (and the other 17 views alike; xp: 2324 ports in its database, LEF, netlist and 6 views)
+   Supply pin VDD (POWER): 210 shapes, 68 on M8 and 142 on M9
+   M7: 50 reserved bands open (33.6% of the area), 51 obstructions
+   mesh: 8 instances of xp
+   xp: 182 cells and 715349 distinct shapes match the partition's GDS
+   FIGURE m7_nets_in_reserve 0
+
+Port timing fails, on agent ports only. Largest difference between the
+slack through the view and flat slack, in ps, without derates (with the
+SDC's derates in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - func SS
+     - func FF
+   * - agent inputs (2,280)
+     - setup
+     - 7.0 (40.1)
+     - 4.2 (26.5)
+   * -
+     - hold
+     - 9.3 (45.4)
+     - 5.4 (28.5)
+   * - agent outputs (2,280)
+     - setup
+     - 7.8 (8.2)
+     - 5.5 (5.8)
+   * -
+     - hold
+     - 7.9 (7.5)
+     - 4.7 (4.4)
+   * - memory-link inputs (1,140)
+     - setup and hold
+     - 0.0 (41.7)
+     - 0.0 (24.6)
+   * - memory-link outputs (1,140)
+     - setup
+     - 3.3 (3.4)
+     - 2.7 (2.8)
+   * -
+     - hold
+     - 2.8 (2.6)
+     - 2.4 (2.3)
+
+Shift and bist gave the same differences as func. The worst ports at SS::
+
+   port                         dir    check   Liberty     flat     view    diff  derated diff
+   agent0_rx_req_flit[0]        input  hold      405.0   -424.3   -415.0     9.3          44.2
+   agent4_rx_req_flit[0]        input  hold      403.4   -422.5   -413.4     9.1          44.0
+   agent1_rx_req_flit[0]        input  hold      407.1   -426.2   -417.1     9.1          44.1
+   FAIL 2466 port checks differ by more than 5 ps, worst agent0_rx_req_flit[0] hold by +9.3 ps
+
+The memory-link inputs end in the top's own registers and agree exactly.
+The agent inputs enter a partition, and its view gives them 4.7 to 9.3 ps of
+hold that flat timing does not (median 5.1 ps at SS), and 3 to 7 ps less
+setup. The path above shows why: the top's ``input2053`` (BUFx2) drives the
+partition pin as a lumped 10.81 fF in 53.7 ps, and the routed net, with the
+partition's wire resistance behind the pin, in 48.8 ps. That is a limit of a
+Liberty view of the partition, and the same views closed the top, so hold at
+agent inputs needs flat timing or about 10 ps of margin. The derates are
+left out of the views (``write_timing_model`` sets them aside), which is
+the 24 to 45 ps in brackets on inputs.
+
+The steps that brought the differences down, at func SS (max |diff|, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - agent in setup / hold
+     - agent out setup / hold
+     - mem out setup / hold
+   * - the top's output loads in its session; partition views of
+       ``build/mesh/views`` (BUFx2 on every input, 10 fF on every output)
+     - 40.4 / 34.0
+     - 61.9 / 83.5
+     - 34.0 / 60.5
+   * - drivers and loads kept out of the sessions at both levels
+     - 16.0 / 10.8
+     - 7.8 / 30.5
+     - 3.3 / 32.7
+   * - early copies at both levels
+     - 16.0 / 10.8
+     - 7.8 / 7.9
+     - 3.3 / 2.8
+   * - setup and hold tables over input slew
+     - 7.0 / 9.3
+     - 7.8 / 7.9
+     - 3.3 / 2.8
+
+``build/mesh/views`` was written the first way, so the top's sign-off read
+partition views whose setup and hold count a BUFx2 into every input pin and
+whose clock-to-output counts a 10 fF load.
+
+Planted faults
+--------------
+
+``make views-check-selftest`` breaks one view in a copy for each case, and
+the check failed on each::
+
+   renamed: FAIL abstract: 1 ports of the database missing, such as agent5_rx_req_flit[7]
+   layer: FAIL abstract: pin agent5_rx_req_flit[7] has [('M2', (201216, 343580, 201240, 343980))], the database [('M5', (201216, 343580, 201240, 343980))]
+   setup: OUTSIDE mem1_rx_rsp_flit[3] setup -30.0
+
+Incident
+--------
+
+The first ``make views`` named ``build/mesh/final.*`` and
+``build/xp/final.*`` as prerequisites. Make found the flows' sources newer
+than those files and started both levels again: it rewrote the partition's
+synthesis, floorplan and placement (``build/xp/{synth.v,1_synth.odb,
+2_floorplan.odb,3_place.odb}`` and their logs), the top's ``synth.v``,
+``xp_blackbox.v``, ``floorplan.odb`` and ``klayout.lyt``, and
+``build/mesh/views`` from the placed partition, before it was stopped at
+the partition's clock tree and the top's placement. The final databases,
+GDS, netlists and sign-off folders were not touched. ``build/mesh/views``
+was written again from ``build/xp/final.odb`` by ``flow/mesh/views.tcl``,
+and its three Liberty files are byte-identical to copies taken before.
+Since then the inputs are named by absolute path.
+
+Not checked
+-----------
+
+* Typical corner timing, which is written but not compared with flat.
+* The chip-side use of ``mesh.lef`` (no chip floorplan or router has read it).
+* The resolved SDC files, which were written but not read back.
+* Port timing of the APB, scan, BIST and reset ports; their ports are checked
+  by name and direction only.
+* ``mesh.gds`` holds the kit cells' shapes twice in 174 cells (the kit's
+  GDS and the partition's both bring them); sign-off passed on it, and it is
+  copied as it is.
