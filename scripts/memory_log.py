@@ -18,7 +18,11 @@ def used_gib():
 
 def summary(path):
     samples = []
-    with open(path) as handle:
+    try:
+        handle = open(path)
+    except OSError as error:
+        sys.exit(f"memory_log: {error}")
+    with handle:
         for line in handle:
             parts = line.split()
             if len(parts) != 2:
