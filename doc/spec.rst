@@ -953,10 +953,39 @@ The specification's IR limit is a 3% static drop per rail at 1.25 times the
 peak workload power, which is 2.4% at the measured power. We give 0.6% to the
 partition and 1.8% to the top, because with alternating bumps each rail is fed
 at half the bump density and most of the drop is in the top's mesh. The top's
-share depends on the M8 and M9 strap widths, which the grid script sets. Peak
-power comes from the workload run on the final netlist. Sign-off gives 32.2 mW
-for the partition and 270.4 mW for the top, which counts each partition at its
-own run's power.
+share depends on the M8 and M9 strap widths, which the grid script sets.
+
+Peak power comes from the workload run (``test=workload``) on the final
+netlist, averaged over its saturated window only: sign-off's ``[power]``
+window runs from the bench's ``FIGURE workload_start_ns`` to ``FIGURE
+workload_end_ns`` (320.9 ns to 6,716.9 ns, the 6,000 measured cycles), so
+reset, ramp and drain are left out. The partition's power is that of one copy,
+and the top counts every copy at it, so the copy is the busiest one. With
+random destinations the four middle crosspoints carry about 10% more than the
+corners, because traffic between columns passes through them. The bench counts
+what passes each crosspoint in the window from each delivery's source, exit
+and the routing rules:
+
+.. list-table:: Traffic through each crosspoint in the workload window
+   :header-rows: 1
+
+   * - Crosspoint
+     - Narrow flits
+     - Line beats
+   * - ``u_xp0``, ``u_xp3``, ``u_xp4``, ``u_xp7`` (corners)
+     - 20,633 to 21,371
+     - 12,984 to 13,664
+   * - ``u_xp1``, ``u_xp2``, ``u_xp5``
+     - 21,936 to 22,298
+     - 14,688 to 15,172
+   * - ``u_xp6``
+     - 22,133
+     - 15,056
+
+The middle four lie within about 1.5% of each other, and with other seeds the
+lead moves among them, so we take ``u_xp6``, which carries the most flits and
+beats together in the run that sign-off uses (bench instance in
+designs/xp.json).
 
 Each SRAM counts as exactly 3 mW. The kit's SRAM Liberty alone gives about
 2.5 mW of clock power (2 x 1.345 pJ x 937.5 MHz), so sign-off reads a run-time
