@@ -485,3 +485,25 @@ figures of each level's last whole sign-off run and is written by
      -
      - 1.8 M states, about 6 min
      - model_check.rst
+   * - xp route 12
+     - 58449ac
+     - xp
+     - detailed route at 12 threads, fill, ECO, final
+     -
+     -
+     -
+     - 0 (global route)
+     - 0 router markers
+     - 5_2_route.odb and 5_4_eco.odb byte-identical to the 8-thread build; 5,366 s, 21.3 GB
+     - xp_route.rst
+   * - xp signoff 6
+     - 96a6f0d
+     - xp
+     - whole sign-off with --record, power over the workload window at u_xp6
+     - +7.0 (SS)
+     - 0
+     - +3.1 (SS), +5.3 (TT), +4.3 (FF)
+     -
+     - DRC and LVS pass
+     - 33.89 mW (estimate), IR VDD 0.42%, VSS 0.41%; SIGNOFF PASS in 37 min
+     - xp_route.rst

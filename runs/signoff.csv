@@ -23,9 +23,29 @@ xp,bench_cycles,6968
 xp,bench_latency_data_per_xp,6
 xp,bench_latency_narrow_per_xp,2
 xp,bench_stream_rate_pct,100
+xp,bench_stream_vc_rate_pct,100
 xp,bench_workload_beats_per_cycle,6.34
+xp,bench_workload_busiest_xp,6
+xp,bench_workload_end_ns,6716.87
 xp,bench_workload_narrow_per_cycle,9.527
+xp,bench_workload_start_ns,320.866
 xp,bench_workload_window_cycles,6000
+xp,bench_workload_xp0_beats,12984
+xp,bench_workload_xp0_narrow,20659
+xp,bench_workload_xp1_beats,14688
+xp,bench_workload_xp1_narrow,21964
+xp,bench_workload_xp2_beats,14872
+xp,bench_workload_xp2_narrow,22298
+xp,bench_workload_xp3_beats,13664
+xp,bench_workload_xp3_narrow,21371
+xp,bench_workload_xp4_beats,13032
+xp,bench_workload_xp4_narrow,20633
+xp,bench_workload_xp5_beats,15172
+xp,bench_workload_xp5_narrow,21936
+xp,bench_workload_xp6_beats,15056
+xp,bench_workload_xp6_narrow,22133
+xp,bench_workload_xp7_beats,13480
+xp,bench_workload_xp7_narrow,21221
 xp,cell_area_um2,8237.35
 xp,core_area_um2,25204.7
 xp,die_area_um2,25895.2
@@ -33,7 +53,7 @@ xp,excepted_endpoints,0
 xp,exceptions,3
 xp,hold_slack_ns,0.003098
 xp,period_ns,1.0667
-xp,power_mw,32.1541
+xp,power_mw,33.894
 xp,setup_slack_ns,0.006978
 xp,synth_cells,40070
 xp,timed_endpoints,80382

@@ -426,3 +426,68 @@ the top's clock tree and global route, and the 19 figures that it wrote to
 file is unchanged). ``make scan-sim-xp`` passes 8 of 8 chains in 4,566
 shift cycles, and ``make scan-sim-selftest`` fails chain 3 alone on the
 netlist with one link swapped, as it should.
+
+Detailed routing at 12 threads
+------------------------------
+
+Detailed routing is 2 h 14 min of the partition's 3 h 5 min at 8 threads,
+and the router kept its eight workers busy (15 h 29 min of CPU in 2 h 11 min).
+``flow/xp/route.tcl`` now takes its thread count from ``XP_ROUTE_THREADS``
+in flow/xp.mk, pinned at 12; the other partition stages stay at 6. The
+global-route database of the rebuild above was routed again at 12 threads
+(``make BUILD=<scratch> xp``, the earlier stages' results copied in),
+beside the bench, BIST and view runs of the same session (a first start was
+killed by the kernel's out-of-memory killer 16 minutes in, while other jobs
+peaked; the side jobs then ran at a higher OOM score):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 8 threads (rebuild above)
+     - 12 threads
+   * - Markers per iteration
+     - 28,992, 6,770, 5,716, 422, 20, 1, 1, 0
+     - the same
+   * - First iteration
+     - 25 min 41 s
+     - 14 min 18 s (first start), 17 min 7 s (second)
+   * - Stage
+     - 8,054 s, 19.6 GB peak
+     - 5,366 s, 21.3 GB peak, on a loaded machine
+   * - ``5_2_route.odb`` and ``5_4_eco.odb``
+     -
+     - byte for byte those of the rebuild above
+
+So the router's result does not depend on its thread count here, and the
+partition's layout, GDS and sign-off stay as they were.
+
+Sign-off with power over the workload window
+--------------------------------------------
+
+``signoff run signoff/xp.toml -j 4`` as a step of ``make signoff`` (second
+checkout of ``f73df73``, the partition's results from the 12-thread build
+above) passed every check but ``record``: the bench's new FIGURE lines were
+not in runs/signoff.csv, and power read 33.894 mW against the recorded
+32.154 mW. The power now counts the activity of ``u_xp6`` from 320.866 ns to
+6,716.87 ns (the workload's saturated window) instead of ``u_xp0`` over the
+whole run. ``signoff run signoff/xp.toml --record -j 4`` then gave **SIGNOFF
+PASS** (27 checks, 37 min beside the top's detailed route) and wrote the new
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``xp rebuild`` (u_xp0, whole run)
+     - ``xp signoff 6`` (u_xp6, window)
+   * - Power at TT (estimate)
+     - 32.15 mW
+     - 33.89 mW (SRAMs and their nets 12.86 mW, clock 4.81 mW, leakage
+       0.11 mW)
+   * - Static IR drop, VDD and VSS (estimate; limit 0.6%)
+     - 0.39%, 0.40%
+     - 0.42% (2.94 mV), 0.41%
+   * - Setup, hold (ps)
+     - +7.0 SS, +3.1 SS, +4.3 FF
+     - the same
