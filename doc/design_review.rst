@@ -12,7 +12,8 @@ were not shown to fail.
 
 The state column gives the result of the covering run at the commit named in
 the README. Rows M1 to M3 came from the link model (model_check.rst) after the
-fixes above, and were reviewed the same way.
+fixes above, and were reviewed the same way. Rows P1 and P2 came from a later
+look at the power basis of the IR check.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +222,27 @@ fixes above, and were reviewed the same way.
      - ``test=credit_max``
      - passed: ``test=credit_max`` sends a request into a full buffer and
        checks ``err_credit``
+   * - P1
+     - The IR check's power was averaged over the whole workload run (6,968
+       cycles), which holds reset, the ramp and the drain around the
+       6,000-cycle saturated window, so the power under the drop was below the
+       peak.
+     - minor
+     - The workload prints ``FIGURE workload_start_ns`` and ``FIGURE
+       workload_end_ns`` at the ends of its window, and sign-off's
+       ``[power]`` window at both levels runs between them.
+     - power and IR sign-off at both levels
+     - {P1_STATE}
+   * - P2
+     - The partition's power, which the top counts for every copy, was taken
+       at ``u_xp0``, a corner node. With random destinations the middle
+       nodes carry about 10% more through-traffic.
+     - minor
+     - The bench counts the flits and beats through each crosspoint in the
+       window, and the busiest copy, ``u_xp6``, is the partition's bench
+       instance (spec.rst, Power plan).
+     - the workload's per-crosspoint FIGURE lines, power and IR sign-off
+     - {P2_STATE}
 
 Rules are numbered as in interface.rst. The Murphi models link.m and alloc.m
 are in model/murphi/, and model_check.rst describes them.

@@ -497,7 +497,7 @@ figures of each level's last whole sign-off run and is written by
      - 5_2_route.odb and 5_4_eco.odb byte-identical to the 8-thread build; 5,366 s, 21.3 GB
      - xp_route.rst
    * - xp signoff 6
-     - 96a6f0d
+     - f73df73
      - xp
      - whole sign-off with --record, power over the workload window at u_xp6
      - +7.0 (SS)
