@@ -232,7 +232,10 @@ look at the power basis of the IR check.
        workload_end_ns`` at the ends of its window, and sign-off's
        ``[power]`` window at both levels runs between them.
      - power and IR sign-off at both levels
-     - {P1_STATE}
+     - passed at the partition: ``xp signoff 6`` counts activity from 320.9 ns
+       to 6,716.9 ns only, 33.89 mW with the busiest copy against 32.15 mW
+       before, IR VDD 0.42% and VSS 0.41% of the 0.6% share (estimate); the
+       top's run on that basis is in runs/mesh_route.rst
    * - P2
      - The partition's power, which the top counts for every copy, was taken
        at ``u_xp0``, a corner node. With random destinations the middle
@@ -242,7 +245,10 @@ look at the power basis of the IR check.
        window, and the busiest copy, ``u_xp6``, is the partition's bench
        instance (spec.rst, Power plan).
      - the workload's per-crosspoint FIGURE lines, power and IR sign-off
-     - {P2_STATE}
+     - passed at the partition: ``u_xp6`` carries 22,133 flits and 15,056
+       beats in the window against 20,659 and 12,984 at ``u_xp0``, and its
+       power is the partition's in ``xp signoff 6``; the top counts every
+       copy at it
 
 Rules are numbered as in interface.rst. The Murphi models link.m and alloc.m
 are in model/murphi/, and model_check.rst describes them.
