@@ -200,9 +200,11 @@ $(MESH_BUILD)/route_hold.odb: $(MESH_BUILD)/route_eco.odb $(MESH_HOLD_INPUTS)
 	grep '^Hold repair' $(MESH_BUILD)/logs/hold_eco.log
 	@if [ "$$(cat $(MESH_BUILD)/reports/hold_eco_count.txt)" = 0 ]; then \
 	  cp $(MESH_BUILD)/route_eco.odb $@; : > $(MESH_BUILD)/reports/hold_eco_drc.rpt; \
+	  echo grid_trim.log > $(MESH_BUILD)/reports/route_repair_trim_log.txt; \
 	  echo "route_hold.odb: no input to repair, the routed database goes on"; \
 	else \
 	  $(MAKE) --no-print-directory mesh-hold-route; \
+	  echo grid_trim_hold.log > $(MESH_BUILD)/reports/route_repair_trim_log.txt; \
 	fi
 
 .PHONY: mesh-hold-route
@@ -214,10 +216,11 @@ $(MESH_BUILD)/route_hold_trim.odb: $(MESH_BUILD)/route_hold.odb $(MESH_FLOW)/gri
 	  $(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/grid_trim.tcl > $(MESH_BUILD)/logs/grid_trim_hold.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/grid_trim_hold.log; exit 1)
 
-# The signal nets that the second grid trim's last markers name are routed
-# again with every other wire in place.
+# The signal nets that the last grid trim's markers name are routed again
+# with every other wire in place. Without a routed hold repair that trim is
+# the first one, since the second then finds no new marker.
 $(MESH_BUILD)/route_hold_repair.odb: $(MESH_BUILD)/route_hold_trim.odb $(MESH_FLOW)/route_incremental.tcl
-	$(call MESH_ROUTE_INCREMENTAL,route_hold_trim.odb,route_hold_repair.odb,route_repair_drc.rpt,route_repair,REPAIR_TRIM_LOG=$(MESH_BUILD)/logs/grid_trim_hold.log)
+	$(call MESH_ROUTE_INCREMENTAL,route_hold_trim.odb,route_hold_repair.odb,route_repair_drc.rpt,route_repair,REPAIR_TRIM_LOG=$(MESH_BUILD)/logs/$$(cat $(MESH_BUILD)/reports/route_repair_trim_log.txt))
 
 # Hand-off database, DEF and netlist. The use of the M7 tracks is measured
 # by scripts/m7_share.tcl (make m7-share).
