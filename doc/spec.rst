@@ -955,6 +955,33 @@ partition and 1.8% to the top, because with alternating bumps each rail is fed
 at half the bump density and most of the drop is in the top's mesh. The top's
 share depends on the M8 and M9 strap widths, which the grid script sets.
 
+Static drop scales with power, so the 3% at 1.25 times the peak is met when
+each rail's drops at the measured peak, summed over both levels, times 1.25
+stay under 3%. With the partition's run ``xp signoff 6`` and the top's run
+``mesh signoff 6`` on the fifth layout (runs/runs.rst; estimates, SRAMs at
+3 mW each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - ``xp``
+     - ``mesh``
+     - Sum x 1.25
+     - Limit
+   * - VDD
+     - 0.42%
+     - 1.36%
+     - 2.23%
+     - 3%
+   * - VSS
+     - 0.41%
+     - 1.18%
+     - 1.99%
+     - 3%
+
+Each level is also inside its own share, so no grid change was needed.
+
 Peak power comes from the workload run (``test=workload``) on the final
 netlist, averaged over its saturated window only: sign-off's ``[power]``
 window runs from the bench's ``FIGURE workload_start_ns`` to ``FIGURE
@@ -985,7 +1012,10 @@ and the routing rules:
 The middle four lie within about 1.5% of each other, and with other seeds the
 lead moves among them, so we take ``u_xp6``, which carries the most flits and
 beats together in the run that sign-off uses (bench instance in
-designs/xp.json).
+designs/xp.json). On this basis ``xp signoff 6`` gives 33.89 mW for the
+partition (32.15 mW before, over the whole run at ``u_xp0``), and
+``mesh signoff 6`` counts the top at about 285 mW: 13.9 mW of its own cells
+and 8 x 33.89 mW.
 
 Each SRAM counts as exactly 3 mW. The kit's SRAM Liberty alone gives about
 2.5 mW of clock power (2 x 1.345 pJ x 937.5 MHz), so sign-off reads a run-time
@@ -997,19 +1027,19 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The maps below are drawn by ``make ir-maps`` (scripts/ir_map.py) from the
-voltage tables of the last whole sign-off of each level. For the partition this
-is the run ``xp rebuild`` and for the top ``mesh signoff 5``, on the hold ECO's
-database (runs/runs.rst). The tables hold one row for each cell supply pin, and
-each coloured square shows the worst pin inside it. The straps come from the
+voltage tables of the last whole sign-off of each level: ``xp signoff 6`` for
+the partition and ``mesh signoff 6`` for the top, on the fifth layout
+(runs/runs.rst). The tables hold one row for each cell supply pin, and each
+coloured square shows the worst pin inside it. The straps come from the
 current tables of the same runs. The partition is fed over the whole length of
 its M6 supply pins, and the top at the 378 feed points per rail under the bumps
 (signoff/mesh.power.toml). VDD and VSS of one level share a colour scale.
 
 The partition's own run holds its M6 pins at exactly 0.7 V and 0 V, so the two
-levels are shown apart and their drops are not added. The top's table also has
-one row for each partition, which the boxes on the top's maps give (5.4 to
-7.1 mV on VDD, 6.0 to 7.7 mV on VSS). We have not checked at which of the
-partition's nodes the solver reports that row.
+levels are shown apart and their drops are added only in the check above. The
+top's table also has one row for each partition, which the boxes on the top's
+maps give (5.7 to 7.5 mV on VDD, 6.3 to 8.2 mV on VSS). We have not checked at
+which of the partition's nodes the solver reports that row.
 
 .. list-table::
    :header-rows: 1
@@ -1020,55 +1050,53 @@ partition's nodes the solver reports that row.
      - Mean over the pins
      - Limit
    * - ``xp`` VDD
-     - 2.76 mV (0.39%)
+     - 2.94 mV (0.42%)
      - (124.4, 159.6)
-     - 0.17 mV
+     - 0.19 mV
      - 0.6%
    * - ``xp`` VSS
-     - 2.81 mV (0.40%)
+     - 2.90 mV (0.41%)
      - (124.3, 159.8)
-     - 0.18 mV
+     - 0.19 mV
      - 0.6%
    * - ``mesh`` VDD
-     - 8.26 mV (1.18%)
-     - (95.1, 1.1)
-     - 1.81 mV
+     - 9.49 mV (1.36%)
+     - (0.6, 79.9)
+     - 1.94 mV
      - 1.8%
    * - ``mesh`` VSS
-     - 11.22 mV (1.60%)
-     - (89.6, 173.1)
-     - 1.71 mV
+     - 8.23 mV (1.18%)
+     - (438.4, 0.8)
+     - 1.81 mV
      - 1.8%
 
 The worst figures are the ones sign-off reports. In the partition, the worst
-pins are a few cells in the top row beside the north-east SRAM, and 99.9% of
-the pins see less than 1.3 mV. In the top, VDD drops most along the bottom
-margin, the 4.9 µm below the lower row of partitions, whose nearest VDD feed
-points are about 40 µm away. The VSS worst is a short run of cells in the
-horizontal channel near x = 90 µm.
+pins are a few cells in the top row beside the north-east SRAM. In the top,
+the VDD worst is a hold buffer at the west die edge, the VSS worst an output
+buffer on the bottom edge; both edges lie outside the outermost feed points.
 
 .. figure:: images/ir_xp_vdd.png
 
    Static drop on VDD in the partition, drawn by ``make ir-maps``
-   (scripts/ir_map.py) from sign-off run ``xp rebuild``. An estimate, with each
+   (scripts/ir_map.py) from sign-off run ``xp signoff 6``. An estimate, with each
    SRAM counted at 3 mW with a typical-only model.
 
 .. figure:: images/ir_xp_vss.png
 
    Static drop on VSS in the partition, drawn by ``make ir-maps``
-   (scripts/ir_map.py) from sign-off run ``xp rebuild``. An estimate, with each
+   (scripts/ir_map.py) from sign-off run ``xp signoff 6``. An estimate, with each
    SRAM counted at 3 mW with a typical-only model.
 
 .. figure:: images/ir_mesh_vdd.png
 
    Static drop on VDD in the top, drawn by ``make ir-maps`` (scripts/ir_map.py)
-   from sign-off run ``mesh signoff 5``. An estimate, with each SRAM counted at
+   from sign-off run ``mesh signoff 6``. An estimate, with each SRAM counted at
    3 mW with a typical-only model.
 
 .. figure:: images/ir_mesh_vss.png
 
    Static drop on VSS in the top, drawn by ``make ir-maps`` (scripts/ir_map.py)
-   from sign-off run ``mesh signoff 5``. An estimate, with each SRAM counted at
+   from sign-off run ``mesh signoff 6``. An estimate, with each SRAM counted at
    3 mW with a typical-only model.
 
 

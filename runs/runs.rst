@@ -507,3 +507,47 @@ figures of each level's last whole sign-off run and is written by
      - DRC and LVS pass
      - 33.89 mW (estimate), IR VDD 0.42%, VSS 0.41%; SIGNOFF PASS in 37 min
      - xp_route.rst
+   * - mesh route 5
+     - f73df73
+     - mesh
+     - fifth layout: hold repair before detailed routing, route at 14 threads, grid trim, routed hold check
+     - -61.4 at global route (estimates)
+     -
+     - +4.25 at global route; routed flat agent inputs +5.37 (FF)
+     - 0 (global route)
+     - 56 router markers, 3 after the grid trim
+     - 672 hold buffers before routing, none after
+     - mesh_route.rst
+   * - mesh signoff 6
+     - 801f639
+     - mesh
+     - whole sign-off of the fifth layout (database with the grid trim's 3 markers)
+     - +96.4 (SS)
+     - 0
+     - +3.69 (SS), +2.85 (TT), +2.30 (FF)
+     -
+     - routing and LVS fail on one short (VSS to net18568)
+     - IR VDD 1.36%, VSS 1.18%; about 285 mW (estimates)
+     - mesh_route.rst
+   * - bist sim 1
+     - 70f99b4
+     - both
+     - memory BIST on the whole final netlists
+     -
+     -
+     -
+     -
+     -
+     - 32 macros pass from APB and pin; planted fault sets its bit alone
+     - bist_sim.rst
+   * - views 1
+     - 915d5d9
+     - mesh
+     - hand-off views and read-back
+     -
+     -
+     -
+     -
+     -
+     - ports agree; agent-port timing up to 9.3 ps from flat (tolerance 5)
+     - handoff_views.rst
