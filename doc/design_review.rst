@@ -234,8 +234,10 @@ look at the power basis of the IR check.
      - power and IR sign-off at both levels
      - passed at the partition: ``xp signoff 6`` counts activity from 320.9 ns
        to 6,716.9 ns only, 33.89 mW with the busiest copy against 32.15 mW
-       before, IR VDD 0.42% and VSS 0.41% of the 0.6% share (estimate); the
-       top's run on that basis is in runs/mesh_route.rst
+       before, IR VDD 0.42% and VSS 0.41% of the 0.6% share; the top's
+       ``mesh signoff 6`` on the fifth layout reads VDD 1.36% and VSS 1.18%
+       of its 1.8%, summed x 1.25 2.23% and 1.99% against 3% (estimates;
+       that run's routing and LVS still fail on one short)
    * - P2
      - The partition's power, which the top counts for every copy, was taken
        at ``u_xp0``, a corner node. With random destinations the middle

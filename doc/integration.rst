@@ -389,12 +389,12 @@ Power and IR drop
 
 The figures below are estimates. Each SRAM is counted at exactly 3 mW, because
 the kit's SRAM model is typical-only, and sign-off reads a copy of that model
-without its power tables (spec.rst, Power plan). The power is the energy of
-the whole workload simulation at TT divided by its length, 2,022 nJ over
-7,478 ns for the top, so it is not the power of the workload's 6,000-cycle
-window alone (``bench_workload_window_cycles`` in the same run's figures).
+without its power tables (spec.rst, Power plan). Power is taken at TT over the
+workload's saturated window only (320.9 ns to 6,716.9 ns, the 6,000 measured
+cycles) and at the busiest partition copy, ``u_xp6``, whose power the top
+counts for every copy.
 
-.. list-table:: Power and static IR drop at the workload (estimates)
+.. list-table:: Power and static IR drop at the peak workload (estimates)
    :header-rows: 1
 
    * - Level
@@ -403,23 +403,25 @@ window alone (``bench_workload_window_cycles`` in the same run's figures).
      - IR drop VSS
      - Limit
      - Run
-   * - ``mesh``
-     - 270.4 mW, of which 257.2 mW are the eight partitions at their own
-       run's 32.15 mW and 13.2 mW the top's own cells
-     - 1.18% (8.26 mV)
-     - 1.60% (11.22 mV)
-     - 1.8%
-     - ``mesh signoff 5``
    * - ``xp``
-     - 32.2 mW, 12.8 mW of it the four SRAMs and the nets they drive
-     - 0.39% (2.76 mV)
-     - 0.40% (2.81 mV)
+     - 33.89 mW, 12.86 mW of it the four SRAMs and the nets they drive
+     - 0.42% (2.94 mV)
+     - 0.41% (2.90 mV)
      - 0.6%
-     - ``xp rebuild``
+     - ``xp signoff 6``
+   * - ``mesh``
+     - about 285 mW, the eight partitions at 33.89 mW each and 13.9 mW the
+       top's own cells
+     - 1.36% (9.49 mV)
+     - 1.18% (8.23 mV)
+     - 1.8%
+     - ``mesh signoff 6`` (fifth layout, not yet signed off)
 
 The specification's limit is a 3% static drop per rail at 1.25 times the peak
-workload power, which is 2.4% at the measured power, split into 0.6% for the
-partition and 1.8% for the top (spec.rst, Power plan). The drop maps are in
+workload power. The two levels' drops summed and scaled by 1.25 give 2.23% on
+VDD and 1.99% on VSS (spec.rst, Power plan). The last signed-off top, the
+fourth layout (``mesh signoff 5``), read 270.4 mW and 1.18% and 1.60% on the
+earlier basis of the whole workload run at ``u_xp0``. The drop maps are in
 spec.rst (Static IR drop).
 
 
