@@ -551,3 +551,14 @@ figures of each level's last whole sign-off run and is written by
      -
      - ports agree; agent-port timing up to 9.3 ps from flat (tolerance 5)
      - handoff_views.rst
+   * - flat 5
+     - 801f639
+     - both
+     - flat timing of the fifth layout, every mode, SS and FF
+     - +34.5 (SS)
+     - 0
+     - +1.5 (FF); agent inputs +5.4 (FF)
+     -
+     -
+     - PASS, six sections
+     - mesh_route.rst
