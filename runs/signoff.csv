@@ -3,22 +3,42 @@ mesh,bench_cycles,6968
 mesh,bench_latency_data_per_xp,6
 mesh,bench_latency_narrow_per_xp,2
 mesh,bench_stream_rate_pct,100
+mesh,bench_stream_vc_rate_pct,100
 mesh,bench_workload_beats_per_cycle,6.34
+mesh,bench_workload_busiest_xp,6
+mesh,bench_workload_end_ns,6716.87
 mesh,bench_workload_narrow_per_cycle,9.527
+mesh,bench_workload_start_ns,320.866
 mesh,bench_workload_window_cycles,6000
-mesh,cell_area_um2,5578.72
+mesh,bench_workload_xp0_beats,12984
+mesh,bench_workload_xp0_narrow,20659
+mesh,bench_workload_xp1_beats,14688
+mesh,bench_workload_xp1_narrow,21964
+mesh,bench_workload_xp2_beats,14872
+mesh,bench_workload_xp2_narrow,22298
+mesh,bench_workload_xp3_beats,13664
+mesh,bench_workload_xp3_narrow,21371
+mesh,bench_workload_xp4_beats,13032
+mesh,bench_workload_xp4_narrow,20633
+mesh,bench_workload_xp5_beats,15172
+mesh,bench_workload_xp5_narrow,21936
+mesh,bench_workload_xp6_beats,15056
+mesh,bench_workload_xp6_narrow,22133
+mesh,bench_workload_xp7_beats,13480
+mesh,bench_workload_xp7_narrow,21221
+mesh,cell_area_um2,5606.42
 mesh,core_area_um2,244971
 mesh,die_area_um2,245505
 mesh,excepted_endpoints,608
 mesh,exceptions,16
-mesh,hold_slack_ns,0.001972
+mesh,hold_slack_ns,0.002302
 mesh,max_delays_ns,1.0667
 mesh,period_ns,1.0667
-mesh,power_mw,270.445
-mesh,setup_slack_ns,0.09731
+mesh,power_mw,285.033
+mesh,setup_slack_ns,0.09643
 mesh,synth_cells,21809
 mesh,timed_endpoints,82838
-mesh,wire_length_um,326886
+mesh,wire_length_um,327103
 xp,bench_cycles,6968
 xp,bench_latency_data_per_xp,6
 xp,bench_latency_narrow_per_xp,2
