@@ -172,11 +172,15 @@ $(MESH_BUILD)/route_eco.odb: $(MESH_BUILD)/route_trim.odb $(MESH_FLOW)/eco.tcl
 # grid trim on its markers. With no input under its target, the routed
 # database goes on unchanged.
 # Incremental detailed route of the nets without wires (flow/mesh/route_incremental.tcl):
-# input, output, router report, log name, more settings. A stop on a pin
-# without an access point (DRT-1231) adds that pin's net and runs it again,
-# at most four times in all.
+# input, output, router report, log name, more settings, and optionally a
+# database to go on with if no round ends. A stop on a pin without an access
+# point (DRT-1231) adds that pin's net and runs it again, at most four times
+# in all, and a second stop on the same pin ends the rounds. Without the sixth argument a run with no database fails the
+# stage; with it, that database is copied as the output, the stage says so
+# in reports/LOGNAME_failed.txt, and the markers that the repair was to
+# clear stay for the sign-off's routing and LVS checks to judge.
 define MESH_ROUTE_INCREMENTAL
-rm -f $(MESH_BUILD)/$(2) $(MESH_BUILD)/reports/$(4)_pins.txt
+rm -f $(MESH_BUILD)/$(2) $(MESH_BUILD)/reports/$(4)_pins.txt $(MESH_BUILD)/reports/$(4)_failed.txt
 touch $(MESH_BUILD)/reports/$(4)_pins.txt
 @for round in 1 2 3 4; do \
   log=$(MESH_BUILD)/logs/$(4)_$$round.log; \
@@ -186,9 +190,14 @@ touch $(MESH_BUILD)/reports/$(4)_pins.txt
   pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*$$/\1/p' $$log | head -1); \
   if [ -z "$$pin" ]; then tail -20 $$log; exit 1; fi; \
   echo "$(4): round $$round stopped on DRT-1231 at $$pin"; \
+  if grep -qxF "$$pin" $(MESH_BUILD)/reports/$(4)_pins.txt; then echo "$(4): the same pin again, no further round"; break; fi; \
   printf '%s\n' "$$pin" >> $(MESH_BUILD)/reports/$(4)_pins.txt; \
 done; \
-test -f $(MESH_BUILD)/$(2) || { echo "$(4): no database after four rounds"; exit 1; }
+test -f $(MESH_BUILD)/$(2) || { \
+  if [ -z "$(6)" ]; then echo "$(4): no database after four rounds"; exit 1; fi; \
+  echo "$(4): the repair route gave no database; $(6) goes on with the markers that the repair was to clear" \
+    | tee $(MESH_BUILD)/reports/$(4)_failed.txt; \
+  cp $(MESH_BUILD)/$(6) $(MESH_BUILD)/$(2); }
 endef
 $(MESH_BUILD)/route_hold.odb: $(MESH_BUILD)/route_eco.odb $(MESH_HOLD_INPUTS)
 	mkdir -p $(MESH_BUILD)/reports
@@ -220,7 +229,7 @@ $(MESH_BUILD)/route_hold_trim.odb: $(MESH_BUILD)/route_hold.odb $(MESH_FLOW)/gri
 # with every other wire in place. Without a routed hold repair that trim is
 # the first one, since the second then finds no new marker.
 $(MESH_BUILD)/route_hold_repair.odb: $(MESH_BUILD)/route_hold_trim.odb $(MESH_FLOW)/route_incremental.tcl
-	$(call MESH_ROUTE_INCREMENTAL,route_hold_trim.odb,route_hold_repair.odb,route_repair_drc.rpt,route_repair,REPAIR_TRIM_LOG=$(MESH_BUILD)/logs/$$(cat $(MESH_BUILD)/reports/route_repair_trim_log.txt))
+	$(call MESH_ROUTE_INCREMENTAL,route_hold_trim.odb,route_hold_repair.odb,route_repair_drc.rpt,route_repair,REPAIR_TRIM_LOG=$(MESH_BUILD)/logs/$$(cat $(MESH_BUILD)/reports/route_repair_trim_log.txt),route_hold_trim.odb)
 
 # Hand-off database, DEF and netlist. The use of the M7 tracks is measured
 # by scripts/m7_share.tcl (make m7-share).
