@@ -188,7 +188,7 @@ touch $(MESH_BUILD)/reports/$(4)_pins.txt
     REPAIR_PINS_FILE=$(MESH_BUILD)/reports/$(4)_pins.txt \
     $(MESH_TIME) $(MESH_ECO_OPENROAD) $(MESH_FLOW)/route_incremental.tcl > $$log 2>&1 && break; \
   pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*$$/\1/p' $$log | head -1); \
-  if [ -z "$$pin" ]; then tail -20 $$log; exit 1; fi; \
+  if [ -z "$$pin" ]; then tail -20 $$log; if [ -n "$(6)" ]; then break; fi; exit 1; fi; \
   echo "$(4): round $$round stopped on DRT-1231 at $$pin"; \
   if grep -qxF "$$pin" $(MESH_BUILD)/reports/$(4)_pins.txt; then echo "$(4): the same pin again, no further round"; break; fi; \
   printf '%s\n' "$$pin" >> $(MESH_BUILD)/reports/$(4)_pins.txt; \
@@ -233,12 +233,20 @@ $(MESH_BUILD)/route_hold_repair.odb: $(MESH_BUILD)/route_hold_trim.odb $(MESH_FL
 
 # Hand-off database, DEF and netlist. The use of the M7 tracks is measured
 # by scripts/m7_share.tcl (make m7-share).
-# The final database is the hold ECO's, whose whole sign-off passed
-# (runs/mesh_route.rst); MESH_HOLD_ECO=0 builds it from the trunk ECO's
-# database, which an earlier whole sign-off passed and which misses flat
-# hold at FF on agent inputs.
+# The final database is the trimmed one after the routed hold check
+# (route_hold_trim.odb); MESH_HOLD_ECO=0 builds it from the trunk ECO's
+# database, which misses flat hold at FF on agent inputs.
+# The repair route of the trim's leftover markers (route_hold_repair.odb)
+# runs only with MESH_ROUTE_REPAIR=1. On the fifth layout it never ended
+# well: its first two rounds stopped on DRT-1231 at scan-enable pins under
+# the east edge's rail via stacks after 22 and 27 minutes, and the third,
+# with both nets taken out, ended its first pass with 402 markers for the 3
+# it was to clear, and its next pass still had 385 after 20 minutes
+# (runs/mesh_route.rst). The trim's leftover markers then go to the
+# sign-off's routing and LVS checks as they are.
 MESH_HOLD_ECO ?= 1
-MESH_FINAL_INPUT := $(if $(filter 1,$(MESH_HOLD_ECO)),route_hold_repair.odb,route_eco.odb)
+MESH_ROUTE_REPAIR ?= 0
+MESH_FINAL_INPUT := $(if $(filter 1,$(MESH_HOLD_ECO)),$(if $(filter 1,$(MESH_ROUTE_REPAIR)),route_hold_repair.odb,route_hold_trim.odb),route_eco.odb)
 $(MESH_BUILD)/final.odb $(MESH_BUILD)/final.def $(MESH_BUILD)/final.v &: $(MESH_BUILD)/$(MESH_FINAL_INPUT) \
                              $(MESH_FLOW)/final.tcl
 	MESH_FINAL_INPUT=$(MESH_FINAL_INPUT) $(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/final.tcl > $(MESH_BUILD)/logs/final.log 2>&1 || \

@@ -143,4 +143,9 @@ if {[file exists $build/reports/$::env(REPAIR_REPORT)]} {
   close $report
 }
 puts "Router violations after the incremental route: $violations"
+# A repair that ends with more markers than it was given has made the
+# layout worse, and its database is not written.
+if {[info exists left] && $violations > $left} {
+  error "route_incremental: $violations markers after the repair route, more than the $left it was to clear"
+}
 write_db $build/$::env(REPAIR_OUTPUT)
