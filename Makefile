@@ -111,7 +111,11 @@ step-signoff-mesh: step-mesh step-signoff-xp
 step-reports: step-mesh-spef step-signoff-xp
 	$(call SIGNOFF_STEP,$(STEP_MAKE) reports REPORT_MESH_SPEF_DIR=$(BUILD)/signoff/mesh.spef/parasitics)
 
-step-reports-selftest: step-mesh-spef step-signoff-xp
+# The self-test's flat session waits for the reports' two: with all three
+# beside the top's sign-off, the views and the simulations, the machine ran
+# out of memory (about 40 GB) and the sign-off was killed
+# (runs/clean_run.rst).
+step-reports-selftest: step-reports
 	$(call SIGNOFF_STEP,$(STEP_MAKE) reports-selftest REPORT_MESH_SPEF_DIR=$(BUILD)/signoff/mesh.spef/parasitics)
 
 step-scan-sim: step-mesh
@@ -135,9 +139,9 @@ step-bist-sim-selftest: step-mesh
 step-views: step-mesh
 	$(call SIGNOFF_STEP,$(STEP_MAKE) views)
 
-# The read-back's flat sessions wait for the reports' flat timing, so that
-# at most two such sessions run beside the top's sign-off.
-step-views-check: step-views step-reports
+# The read-back's flat sessions wait for the reports' flat timing and its
+# self-test, so that at most two flat sessions run beside the top's sign-off.
+step-views-check: step-views step-reports step-reports-selftest
 	$(call SIGNOFF_STEP,$(STEP_MAKE) views-check)
 
 step-views-check-selftest: step-views-check
