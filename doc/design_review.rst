@@ -232,12 +232,12 @@ look at the power basis of the IR check.
        workload_end_ns`` at the ends of its window, and sign-off's
        ``[power]`` window at both levels runs between them.
      - power and IR sign-off at both levels
-     - passed at the partition: ``xp signoff 6`` counts activity from 320.9 ns
+     - passed at both levels: ``xp signoff 7`` counts activity from 320.9 ns
        to 6,716.9 ns only, 33.89 mW with the busiest copy against 32.15 mW
        before, IR VDD 0.42% and VSS 0.41% of the 0.6% share; the top's
-       ``mesh signoff 6`` on the fifth layout reads VDD 1.36% and VSS 1.18%
-       of its 1.8%, summed x 1.25 2.23% and 1.99% against 3% (estimates;
-       that run's routing and LVS still fail on one short)
+       ``mesh signoff 7`` on the clean run's layout reads 285.0 mW, VDD 1.27%
+       and VSS 1.30% of its 1.8%, summed x 1.25 2.11% and 2.14% against 3%
+       (estimates)
    * - P2
      - The partition's power, which the top counts for every copy, was taken
        at ``u_xp0``, a corner node. With random destinations the middle
@@ -249,7 +249,7 @@ look at the power basis of the IR check.
      - the workload's per-crosspoint FIGURE lines, power and IR sign-off
      - passed at the partition: ``u_xp6`` carries 22,133 flits and 15,056
        beats in the window against 20,659 and 12,984 at ``u_xp0``, and its
-       power is the partition's in ``xp signoff 6``; the top counts every
+       power is the partition's in ``xp signoff 7``; the top counts every
        copy at it
 
 Rules are numbered as in interface.rst. The Murphi models link.m and alloc.m

@@ -408,20 +408,18 @@ counts for every copy.
      - 0.42% (2.94 mV)
      - 0.41% (2.90 mV)
      - 0.6%
-     - ``xp signoff 6``
+     - ``xp signoff 7``
    * - ``mesh``
-     - about 285 mW, the eight partitions at 33.89 mW each and 13.9 mW the
+     - about 285.0 mW, the eight partitions at 33.89 mW each and 13.9 mW the
        top's own cells
-     - 1.36% (9.49 mV)
-     - 1.18% (8.23 mV)
+     - 1.27% (8.87 mV)
+     - 1.30% (9.09 mV)
      - 1.8%
-     - ``mesh signoff 6`` (fifth layout, not yet signed off)
+     - ``mesh signoff 7`` (clean run's layout)
 
 The specification's limit is a 3% static drop per rail at 1.25 times the peak
-workload power. The two levels' drops summed and scaled by 1.25 give 2.23% on
-VDD and 1.99% on VSS (spec.rst, Power plan). The last signed-off top, the
-fourth layout (``mesh signoff 5``), read 270.4 mW and 1.18% and 1.60% on the
-earlier basis of the whole workload run at ``u_xp0``. The drop maps are in
+workload power. The two levels' drops summed and scaled by 1.25 give 2.11% on
+VDD and 2.14% on VSS (spec.rst, Power plan). The drop maps are in
 spec.rst (Static IR drop).
 
 

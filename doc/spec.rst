@@ -957,9 +957,9 @@ share depends on the M8 and M9 strap widths, which the grid script sets.
 
 Static drop scales with power, so the 3% at 1.25 times the peak is met when
 each rail's drops at the measured peak, summed over both levels, times 1.25
-stay under 3%. With the partition's run ``xp signoff 6`` and the top's run
-``mesh signoff 6`` on the fifth layout (runs/runs.rst; estimates, SRAMs at
-3 mW each):
+stay under 3%. With the partition's run ``xp signoff 7`` and the top's run
+``mesh signoff 7``, both on the clean run's build (runs/clean_run.rst;
+estimates, SRAMs at 3 mW each):
 
 .. list-table::
    :header-rows: 1
@@ -971,13 +971,13 @@ stay under 3%. With the partition's run ``xp signoff 6`` and the top's run
      - Limit
    * - VDD
      - 0.42%
-     - 1.36%
-     - 2.23%
+     - 1.27%
+     - 2.11%
      - 3%
    * - VSS
      - 0.41%
-     - 1.18%
-     - 1.99%
+     - 1.30%
+     - 2.14%
      - 3%
 
 Each level is also inside its own share, so no grid change was needed.
@@ -1012,9 +1012,9 @@ and the routing rules:
 The middle four lie within about 1.5% of each other, and with other seeds the
 lead moves among them, so we take ``u_xp6``, which carries the most flits and
 beats together in the run that sign-off uses (bench instance in
-designs/xp.json). On this basis ``xp signoff 6`` gives 33.89 mW for the
+designs/xp.json). On this basis ``xp signoff 7`` gives 33.89 mW for the
 partition (32.15 mW before, over the whole run at ``u_xp0``), and
-``mesh signoff 6`` counts the top at about 285 mW: 13.9 mW of its own cells
+``mesh signoff 7`` counts the top at about 285.0 mW: 13.9 mW of its own cells
 and 8 x 33.89 mW.
 
 Each SRAM counts as exactly 3 mW. The kit's SRAM Liberty alone gives about
@@ -1027,9 +1027,9 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The maps below are drawn by ``make ir-maps`` (scripts/ir_map.py) from the
-voltage tables of the last whole sign-off of each level: ``xp signoff 6`` for
-the partition and ``mesh signoff 6`` for the top, on the fifth layout
-(runs/runs.rst). The tables hold one row for each cell supply pin, and each
+voltage tables of the last whole sign-off of each level: ``xp signoff 7`` for
+the partition and ``mesh signoff 7`` for the top, on the clean run's build
+(runs/clean_run.rst). The tables hold one row for each cell supply pin, and each
 coloured square shows the worst pin inside it. The straps come from the
 current tables of the same runs. The partition is fed over the whole length of
 its M6 supply pins, and the top at the 378 feed points per rail under the bumps
@@ -1038,8 +1038,8 @@ its M6 supply pins, and the top at the 378 feed points per rail under the bumps
 The partition's own run holds its M6 pins at exactly 0.7 V and 0 V, so the two
 levels are shown apart and their drops are added only in the check above. The
 top's table also has one row for each partition, which the boxes on the top's
-maps give (5.7 to 7.5 mV on VDD, 6.3 to 8.2 mV on VSS). We have not checked at
-which of the partition's nodes the solver reports that row.
+maps give. We have not checked at which of the partition's nodes the solver
+reports that row.
 
 .. list-table::
    :header-rows: 1
@@ -1060,43 +1060,43 @@ which of the partition's nodes the solver reports that row.
      - 0.19 mV
      - 0.6%
    * - ``mesh`` VDD
-     - 9.49 mV (1.36%)
-     - (0.6, 79.9)
+     - 8.87 mV (1.27%)
+     - (94.9, 1.1)
      - 1.94 mV
      - 1.8%
    * - ``mesh`` VSS
-     - 8.23 mV (1.18%)
-     - (438.4, 0.8)
+     - 9.09 mV (1.30%)
+     - (713.4, 271.9)
      - 1.81 mV
      - 1.8%
 
 The worst figures are the ones sign-off reports. In the partition, the worst
 pins are a few cells in the top row beside the north-east SRAM. In the top,
-the VDD worst is a hold buffer at the west die edge, the VSS worst an output
-buffer on the bottom edge; both edges lie outside the outermost feed points.
+the VDD worst is a fill cell's rail on the bottom edge and the VSS worst one
+at the east die edge; both edges lie outside the outermost feed points.
 
 .. figure:: images/ir_xp_vdd.png
 
    Static drop on VDD in the partition, drawn by ``make ir-maps``
-   (scripts/ir_map.py) from sign-off run ``xp signoff 6``. An estimate, with each
+   (scripts/ir_map.py) from sign-off run ``xp signoff 7``. An estimate, with each
    SRAM counted at 3 mW with a typical-only model.
 
 .. figure:: images/ir_xp_vss.png
 
    Static drop on VSS in the partition, drawn by ``make ir-maps``
-   (scripts/ir_map.py) from sign-off run ``xp signoff 6``. An estimate, with each
+   (scripts/ir_map.py) from sign-off run ``xp signoff 7``. An estimate, with each
    SRAM counted at 3 mW with a typical-only model.
 
 .. figure:: images/ir_mesh_vdd.png
 
    Static drop on VDD in the top, drawn by ``make ir-maps`` (scripts/ir_map.py)
-   from sign-off run ``mesh signoff 6``. An estimate, with each SRAM counted at
+   from sign-off run ``mesh signoff 7``. An estimate, with each SRAM counted at
    3 mW with a typical-only model.
 
 .. figure:: images/ir_mesh_vss.png
 
    Static drop on VSS in the top, drawn by ``make ir-maps`` (scripts/ir_map.py)
-   from sign-off run ``mesh signoff 6``. An estimate, with each SRAM counted at
+   from sign-off run ``mesh signoff 7``. An estimate, with each SRAM counted at
    3 mW with a typical-only model.
 
 

@@ -562,3 +562,48 @@ figures of each level's last whole sign-off run and is written by
      -
      - PASS, six sections
      - mesh_route.rst
+   * - repair 2, 3
+     - 801f639
+     - mesh
+     - repair route of the fifth layout's short, rounds 2 and 3
+     -
+     -
+     -
+     -
+     - round 2 stopped on DRT-1231; round 3's first pass left 402 markers for 3
+     - stopped; the repair is off by default since 1413ac3
+     - mesh_route.rst
+   * - xp signoff 7
+     - 58b72bd
+     - xp
+     - whole sign-off in the clean run (``make signoff``)
+     - +7.0 (SS)
+     - 0
+     - +3.1 (SS), +5.3 (TT), +4.3 (FF)
+     -
+     - pass
+     - SIGNOFF PASS; ``--release`` also passes; 33.89 mW (estimate)
+     - clean_run.rst
+   * - flat 6
+     - 1413ac3
+     - both
+     - flat timing of the clean run's layout, every mode, SS and FF
+     - +34.5 (SS)
+     - 0
+     - +1.6 (FF); agent inputs +6.3 (FF)
+     -
+     -
+     - PASS, six sections
+     - clean_run.rst
+   * - mesh signoff 7
+     - aea8cef
+     - mesh
+     - whole sign-off of the clean run's layout (sixth), run again after the
+       clean run's step was killed for memory
+     - +99.1 (SS)
+     - 0
+     - +3.69 (SS), +2.85 (TT), +2.30 (FF)
+     -
+     - routing and LVS pass; DRC pass
+     - PASS; IR VDD 1.27%, VSS 1.30%; 285.0 mW (estimates)
+     - clean_run.rst

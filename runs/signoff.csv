@@ -34,11 +34,11 @@ mesh,exceptions,16
 mesh,hold_slack_ns,0.002302
 mesh,max_delays_ns,1.0667
 mesh,period_ns,1.0667
-mesh,power_mw,285.033
-mesh,setup_slack_ns,0.09643
+mesh,power_mw,285.031
+mesh,setup_slack_ns,0.099087
 mesh,synth_cells,21809
 mesh,timed_endpoints,82838
-mesh,wire_length_um,327103
+mesh,wire_length_um,327052
 xp,bench_cycles,6968
 xp,bench_latency_data_per_xp,6
 xp,bench_latency_narrow_per_xp,2

@@ -1,0 +1,211 @@
+Clean-checkout make signoff (clean 1)
+=====================================
+
+``make signoff`` from a fresh clone with an empty ``build/`` (a link to an
+empty cache folder), on the 15-core, 47 GB machine, started at 04:00 UTC
+under ``/usr/bin/time``.
+
+Commits
+-------
+
+The clone was taken at ``58b72bd``. Its tree was moved forward twice while
+the partition's stages ran, before the top's flow began (06:00), and once
+before the top's second sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - When
+     - Commit
+     - Files
+     - Read by
+   * - 04:20
+     - ``7df1583``
+     - ``runs/signoff.csv`` (the fifth layout's figures), ``flow/mesh.mk``
+     - the top's sign-off; the top's flow
+   * - 05:35
+     - ``1413ac3``
+     - ``flow/mesh.mk``, ``flow/mesh/route_incremental.tcl``: the final
+       database is the trimmed one, the repair route only on request
+     - the top's flow
+   * - 08:23
+     - ``aea8cef``
+     - ``signoff/pending`` (the rows ``mesh:routing`` and ``mesh:lvs``
+       removed), ``Makefile`` (step order)
+     - the top's second sign-off run
+
+No file that the partition's flow or the steps finished before 05:35 read
+was changed, and the partition's rows of ``runs/signoff.csv``, which its
+sign-off compares with, are the same (``git diff 58b72bd aea8cef``). The
+``make`` that ran had read the ``Makefile`` of ``58b72bd``; its steps start
+sub-makes, which read ``flow/mesh.mk`` when the top's flow began.
+
+Beside the run, on the same machine: two rounds of the repair route on the
+fifth layout's database (4 and 6 threads, up to 12 GB, 04:05 to 05:35,
+runs/mesh_route.rst) and ``signoff run signoff/xp.toml --release -j 3``
+(06:33 to 07:59).
+
+Step times
+----------
+
+From ``build/signoff/steps.txt`` and each level's ``run_times.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ``step-xp``: the partition to GDS
+     - 7,130 s
+     - synthesis 56 s, floorplan 18 s, placement 252 s, clock tree 368 s,
+       global route 528 s, detailed route 5,578 s (12 threads, 21.8 GB),
+       fill 37 s, ECO 177 s, final database 106 s, GDS 10 s
+   * - ``step-signoff-xp`` (``-j 4``, beside the top's flow)
+     - 1,891 s
+     - SIGNOFF PASS
+   * - ``step-mesh``: the top to GDS
+     - 6,624 s
+     - partition views, floorplan and placement about 5 min; clock trees
+       503 s and 110 s; global route 1,285 s; hold repair before detailed
+       routing 112 s and its three flat lists; detailed route 3,493 s (14
+       threads, 15.5 GB); grid trim 85 s; trunk ECO 2 s; routed hold check
+       57 s and its lists (no agent input under 5 ps); final database and
+       GDS 23 s
+   * - ``step-mesh-spef``
+     - 299 s
+     - pass
+   * - ``step-signoff-mesh`` (``-j 8``)
+     - 463 s
+     - killed by the kernel's out-of-memory killer (exit 137) at 07:57
+   * - ``step-bist-sim``, ``step-bist-sim-selftest``
+     - 568 s, 582 s
+     - pass
+   * - ``step-views``
+     - 592 s
+     - pass
+   * - ``step-xsim``, ``step-xsim-selftest``, ``step-scan-sim-selftest``,
+       ``step-ir-maps-selftest``
+     - 44 s, 45 s, 87 s, 4 s
+     - pass
+
+Out of memory
+-------------
+
+At 07:57 the machine held about 40 GB in use (``build/signoff/memory.txt``
+read 39.76 GB at the sample before): the top's sign-off (its main process
+9.5 GB, three timing audits of 1.1 GB), three flat timing sessions of up to
+7.9 GB (two of ``make reports``, one of ``make reports-selftest``), the
+Liberty sessions of ``make views``, the scan and BIST simulations, and the
+partition's release run. The kernel killed the sign-off's main process.
+Since ``aea8cef`` the reports' self-test waits for the reports and the
+views' read-back for both, so that at most two flat sessions run beside the
+top's sign-off.
+
+The top's layout
+----------------
+
+The partition's detailed route and final database are byte-identical to
+the fifth layout's build, and so are the top's floorplan, placement and
+clock tree. The top's ``cts.odb`` is not: ``optimize_mirroring`` flipped 8
+hold buffers at x = 712.854 µm (the east edge's last site column) the other
+way (``N`` and ``S`` for ``FN`` and ``FS``); the log of that stage is the
+same line for line. From there the top is a new layout: global route and
+its hold repair gave the same 672 buffers on 644 agent inputs, and detailed
+routing ended with 64 markers (56 in the fifth layout), of which the grid
+trim cleared 62 by taking out the stacks that they named (434 vias); the 2
+left named stacks already taken out. The routed hold check found no agent
+input under 5 ps, so no buffer was added after routing.
+
+Sign-off
+--------
+
+``xp signoff 7`` is the run's own ``step-signoff-xp``: SIGNOFF PASS, 28
+checks passing, with the same figures as ``xp signoff 6`` (setup +7.0 ps at
+SS, +88.7 ps at TT, +124.9 ps at FF; hold +3.1, +5.3 and +4.3 ps; shift
+setup +8,940 ps at SS; 33.89 mW; IR VDD 0.42% and VSS 0.41%; every figure
+within the record of ``runs/signoff.csv``). ``signoff run signoff/xp.toml
+--release -j 3`` on the same build also gave SIGNOFF PASS.
+
+The top's sign-off was run twice more on the run's build. The first start
+(08:00, ``-j 6``) was stopped after its routing and LVS checks had passed
+and failed only because the pending rows of the fifth layout's short found
+nothing to stand for; those rows were taken out (``aea8cef``). The second,
+``signoff run signoff/mesh.toml --record -j 6`` from 08:24
+(``mesh signoff 7``, 66 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fifth layout (``mesh signoff 6``)
+     - Clean run's layout (``mesh signoff 7``)
+   * - Setup, func and bist (ps)
+     - +96.4 SS, +228.9 TT, +301.0 FF
+     - +99.1 SS, +230.2 TT, +300.6 FF
+   * - Setup, shift at SS (ps)
+     - +287.6
+     - +290.0
+   * - Hold, every mode (ps)
+     - +3.69 SS, +2.85 TT, +2.30 FF
+     - +3.69 SS, +2.85 TT, +2.30 FF
+   * - Static IR drop (estimate; limit 1.8%)
+     - VDD 1.36%, VSS 1.18%
+     - VDD 1.27% (8.87 mV), VSS 1.30% (9.09 mV)
+   * - Power at TT (estimate)
+     - 285.0 mW
+     - 285.0 mW: top cells 13.9 mW and 8 x 33.89 mW
+   * - Routing, LVS
+     - fail: one short, VSS to ``net18568``
+     - pass
+   * - DRC (504 of 2,520 windows)
+     - pass
+     - pass
+   * - Verdict
+     - SIGNOFF FAIL (routing, LVS)
+     - SIGNOFF PASS, 28 checks passing, goals included
+
+Own scripts
+-----------
+
+On the run's build, all inside ``make signoff``:
+
+* ``make reports`` (3,190 s): flat timing passes in all six sections
+  (``flat 6``): setup +34.5 ps at SS and +297.6 ps at FF, hold +3.7 ps at
+  SS and +1.6 ps at FF, agent inputs (partition pins from the top's ports)
+  +18.5 ps at SS and +6.3 ps at FF, shift setup +289.5 ps at SS; the clock
+  report, SLVT share (``xp`` 9.4%, ``mesh`` 2.4%, whole design 8.7%),
+  utilisation (57.7% and 87.0%), hop latency (2 and 6 cycles) and M7 share
+  (33.6% reserved, no net in the reserve) pass. ``make reports-selftest``
+  passes (3,033 s).
+* ``make scan-sim`` (2,932 s): 20 of 20 chains of the top with the
+  partition's netlist, 18,264 shift cycles, and 8 of 8 of the partition,
+  4,566 cycles; its self-test fails the swapped link as it should.
+* ``make bist-sim`` (568 s): from APB and from the pin, all 32 macros pass
+  in 948 and 952 cycles; the planted stuck bit sets result bit 22 alone, in
+  both starts. Its self-test passes.
+* ``make views`` (592 s) passes; ``make views-check`` (808 s) fails as
+  before on agent ports only (hold through the view up to 9.2 ps better than
+  flat at SS in shift, 2,429 port checks over 5 ps; pending), and so make
+  did not start its self-test, which was run after and fails each planted
+  fault.
+* ``make xsim`` and its self-test pass; ``make ir-maps`` needs the top's
+  sign-off and was run by hand after ``mesh signoff 7``, with the maps in
+  doc/images.
+
+Memory and time
+---------------
+
+``make signoff`` took 5 h 00 min 51 s of wall time and exited with an
+error (the killed sign-off step and the views' read-back). Its largest
+process was the partition's detailed route (21.8 GB). ``memory.txt`` read
+its peak, 44.6 GB machine-wide, at 4 h 06 min (08:06), when the first
+restart of the top's sign-off ran beside the three flat sessions; before
+the kill it read 39.8 GB (07:57). Both figures include the side jobs listed
+above.
+
+The critical path was the partition to GDS (1 h 59 min) and the top to GDS
+(1 h 50 min), 3 h 49 min, followed by the top's sign-off (66
+min when run again at ``-j 6``). A run in which the sign-off is not killed
+would so take about 4 h 55 min on this machine; the 5-hour aim holds only if the
+top's sign-off keeps to about an hour beside the other steps.
