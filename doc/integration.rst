@@ -479,14 +479,21 @@ top's GDS, netlist and SPEF refer to ``xp`` as a cell.
        (``build/mesh/views/xp.lef``), and a netlist, extraction and models of
        ``build/xp/final.odb``
 
-The models are written with the clock ports switching ideally. Setup and
-hold at the top's inputs are tables over the data input's slew (5 to 320 ps),
-and clock-to-output delays are tables over the load. The partition's own
-models are written with every data input at the slew that the SDC's
-``BUFx2`` driver gives a port (11 ps at slow, 7 ps at typical and 5 ps at
-fast). The SDC's drivers and loads are kept out of the arcs and appended to
-the resolved constraints instead, so the chip times its own drivers and loads
-against the pins.
+The top's models are written with the top's clock ports switching ideally.
+Setup and hold at the top's inputs are tables over the data input's slew (5
+to 320 ps), and clock-to-output delays are tables over the load. The
+partition's own models, which the top's models are written from, are written
+in the partition's context in the top: the clock port at the slew that the
+top's clock trunk gives the eight partition clock pins (38.95 ps at slow,
+29.87 ps at typical and 25.55 ps at fast on the layout of clean 1, measured
+by ``flow/handoff/clock_slew.tcl``), every data input at the slew that the
+SDC's ``BUFx2`` driver gives a port (11 ps at slow, 7 ps at typical and 5 ps
+at fast), each input pin's capacitance replaced by the effective
+capacitance for the top's driver of that pin (``BUFx2`` on data, the trunk's
+``BUFx12f`` on the clock), and each output's slew taken at the pin rather
+than at its driver (``flow/handoff/boundary.py``). The SDC's drivers and
+loads are kept out of the arcs and appended to the resolved constraints
+instead, so the chip times its own drivers and loads against the pins.
 
 ``make views-check`` reads the views back. It compares the ports of both
 levels in every view with the databases, checks the GDS merge and the M7
@@ -496,16 +503,16 @@ within 5 ps without derates.
 ``make views-check-selftest`` breaks one view at a time in a copy and requires
 the check to name the fault.
 
-On the views of the last signed-off databases the ports agree in every view,
-the GDS merge and the M7 reserve pass, and the memory-link ports agree with
-flat timing within 3.3 ps. The agent ports do not: through the models, hold
-at agent inputs reads up to 9.3 ps better than flat timing at SS (5.4 ps at
-FF), and setup and the outputs up to 7.9 ps, so the check fails its 5 ps
-tolerance (runs/handoff_views.rst). Inside the top's model each partition is
-again a model, whose input pin is one lumped load, and the top's buffer in
-front of it drives that load in 53.7 ps against 48.8 ps in flat timing
-(``agent0_rx_req_flit[0]`` at SS). Keep at least 10 ps of hold margin at the
-agent inputs, or time the agent links flat.
+On the views of the databases of clean 1 (runs/clean_run.rst) the ports agree in every view, the
+GDS merge and the M7 reserve pass, and the memory-link ports agree with flat
+timing within 2.9 ps. At FF every agent port agrees within 2.8 ps. At SS two
+agent outputs do not: hold at ``agent6_tx_req_flit[35]`` and
+``agent2_tx_req_flit[35]`` reads 5.1 ps better through the models than in
+flat timing (every other agent check within 5 ps), so the check fails its
+5 ps tolerance on those two (runs/handoff_views.rst, views 2). Inside the
+top's model each partition is again a model, whose output drives the top's
+wire as a table. Keep at least 6 ps of hold margin at the agent outputs and
+5 ps at the agent inputs, or time the agent links flat.
 
 The sign-off state of each release, and any figure that is still open, is
 given in the README.
@@ -541,7 +548,11 @@ chip must allow for the following.
 * One extraction for every corner. The kit has one set of extraction rules,
   so the SS, TT and FF parasitics of the block are the same file, and the
   corners differ only in the cell libraries.
-* Fixed slews inside the partition. The top's models are tables over input
-  slew, but the partition's models (build/mesh/views/ and build/views/xp/)
-  hold single setup and hold values at the slews given under Hand-off views,
-  so a slower edge at a partition pin does not change them.
+* Fixed clock slew and lumped pins. The models hold no table over the clock
+  pin's slew: the top's are written with an ideal clock edge at ``clk``
+  and ``pclk``, and the partition's at the trunk's slew in the top's
+  layout. The partition's views that the top's flow closed against
+  (build/mesh/views/) also hold single setup and hold values at one data
+  slew. Every pin is one capacitance, effective for one reference driver in
+  the hand-off's partition models, so a chip driver of another strength or
+  a long wire at a pin is timed less exactly than in flat timing.

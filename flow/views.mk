@@ -95,11 +95,35 @@ $(VIEWS)/xp/xp_%.spef: $(VIEWS)/xp/xp.spef
 views_slew_views = $(foreach slew,$(VIEWS_SLEWS),$(VIEWS)/work/$(1)_slew$(slew).lib)
 views_merge = python3 flow/handoff/slew_table.py --slews $(VIEWS_SLEWS) --output $@ $(call views_slew_views,$(1))
 
-$(VIEWS_XP_LIBS): $(VIEWS)/xp/xp_%.lib: $(VIEWS)/xp/xp.v $(VIEWS)/xp/xp.spef flow/handoff/liberty.tcl \
-    flow/handoff/slew_table.py scripts/asap7_corner.tcl flow/xp/flow.sdc flow/xp/common.sdc
+# The partition's boundary nets then go into its view (flow/handoff/boundary.py),
+# with the top's input buffer as the reference driver of its data inputs and
+# the top's clock buffer, at the slew that the top gives its clock pins, for
+# its clock (flow/handoff/clock_slew.tcl, on the top with the partition views
+# that its flow closed against).
+VIEWS_KIT_slow := SS
+VIEWS_KIT_typical := TT
+VIEWS_KIT_fast := FF
+views_kit_libs = $(foreach vt,RVT LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(VIEWS_KIT_$(1))_nldm_220122.lib.gz)
+VIEWS_FLOW_XP_VIEWS := $(VIEWS_IN)/mesh/views
+
+$(VIEWS)/work/xp_clock_%.txt: $(VIEWS)/mesh.v $(VIEWS)/mesh.spef $(VIEWS_FLOW_XP_VIEWS)/xp_%.lib \
+    flow/handoff/clock_slew.tcl flow/mesh/func.sdc flow/mesh/common.sdc scripts/asap7_corner.tcl
+	@mkdir -p $(@D)
+	$(call views_run,clock_$*,VIEW_CORNER=$* VIEW_XP_LIB=$(VIEWS_FLOW_XP_VIEWS)/xp_$*.lib VIEW_MESH_NETLIST=$(VIEWS)/mesh.v \
+	  VIEW_MESH_SPEF=$(VIEWS)/mesh.spef VIEW_CLOCK_FILE=$@ $(VIEWS_TIME) $(VIEWS_STA) flow/handoff/clock_slew.tcl)
+
+.SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/work/xp_clock_$(corner).txt)
+
+$(VIEWS_XP_LIBS): $(VIEWS)/xp/xp_%.lib: $(VIEWS)/xp/xp.v $(VIEWS)/xp/xp.spef $(VIEWS)/work/xp_clock_%.txt \
+    flow/handoff/liberty.tcl flow/handoff/slew_table.py flow/handoff/boundary.py scripts/asap7_corner.tcl \
+    flow/xp/flow.sdc flow/xp/common.sdc
 	$(call views_run,xp_$*,VIEW_LEVEL=xp VIEW_CORNER=$* VIEW_INPUT_SLEWS='$(VIEWS_SLEWS)' VIEW_DIR=$(VIEWS) \
+	  VIEW_REFERENCE_SLEW=$(VIEWS_SLEW_$*) VIEW_CLOCK_FILE=$(VIEWS)/work/xp_clock_$*.txt \
 	  $(VIEWS_TIME) $(VIEWS_STA) flow/handoff/liberty.tcl)
-	$(call views_merge,xp_$*)
+	python3 flow/handoff/slew_table.py --slews $(VIEWS_SLEWS) --output $(VIEWS)/work/xp_$*_merged.lib \
+	  $(call views_slew_views,xp_$*)
+	python3 flow/handoff/boundary.py $(VIEWS)/work/xp_$*_merged.lib $(@:.lib=_boundary.txt) $@ \
+	  $(foreach lib,$(call views_kit_libs,$*),--kit-liberty $(lib))
 
 $(VIEWS_XP_EARLY): $(VIEWS)/xp/xp_%_early.lib: $(VIEWS)/xp/xp_%.lib flow/handoff/early.py
 	python3 flow/handoff/early.py $< $(<:.lib=_spread.txt) $@

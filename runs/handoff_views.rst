@@ -212,6 +212,101 @@ The steps that brought the differences down, at func SS (max |diff|, ps):
 partition views whose setup and hold count a BUFx2 into every input pin and
 whose clock-to-output counts a 10 fF load.
 
+Boundary nets and the partition's clock (views 2)
+-------------------------------------------------
+
+The agent-port differences above come from the partition's own view, which
+the top's views read for each of the eight copies. Four things were found in
+it by comparing paths through the view with the same paths in flat timing
+(``report_checks`` on ``agent4_rx_req_flit[0]`` and
+``agent4_tx_dat_flit[146]`` at SS, on the databases of clean 1,
+runs/clean_run.rst):
+
+* The clock port switched ideally, while the top's clock trunk gives the
+  partitions' clock pins 37 to 42 ps of slew at SS (24 to 27 ps at FF). In a
+  partition session the first clock buffer is 7.6 ps slower with 30 ps at
+  the port than with an ideal edge (27.4 ps in flat timing, 19.8 ps with an
+  ideal edge), so the view's registers were clocked early.
+* Every input pin, the clock included, is one lumped capacitance. The top's
+  ``BUFx2`` on ``agent4_rx_req_flit[0]`` took 53.6 ps into the lumped
+  10.8 fF, and 48.7 ps in flat timing, where the partition's wire shields
+  part of it; the top's trunk buffer reached the partition's clock pin 3.2 ps
+  later than in flat timing.
+* An output's delay table reaches the pin: at the pin's own capacitance the
+  table reads 388.3 ps for ``a_tx_dat_flit[146]``, the arrival at the pin in
+  the partition's session, while its driver switches at 379.8 ps. Its
+  transition table is the driver's slew (56.7 ps), not the pin's (61.1 ps).
+* The setup and hold tables over data slew were right as they were.
+
+``views 2`` (this commit's ``flow/handoff/liberty.tcl``, ``boundary.py`` and
+``clock_slew.tcl``) writes the partition's view with its clock port at the
+mean slew of the eight clock pins in the routed top (38.95 ps at SS,
+25.55 ps at FF), measured by ``clock_slew.tcl`` on the top with the partition
+views that its flow closed against; replaces each input pin's capacitance by
+the effective capacitance that gives the top's driver the same delay as the
+routed net (``BUFx2_ASAP7_75t_R`` at the ports' data slew for data inputs,
+the trunk's ``BUFx12f_ASAP7_75t_SL`` at 47.3 ps of input slew for the clock);
+and adds each output's slew change from driver to pin to its transition
+tables. Inputs lose up to 2.9 fF at SS and 5.1 fF at FF, and output slews
+gain up to 9.1 ps at SS.
+
+The steps, on the databases of clean 1, func mode, largest difference in ps
+at agent ports (no other group changed; memory-link outputs stayed at 2.9 ps
+SS and 2.4 ps FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition view
+     - SS in setup / hold
+     - SS out setup / hold
+     - FF in setup / hold
+     - FF out setup / hold
+   * - as in views 1, on the databases of clean 1
+     - 6.8 / 9.2
+     - 7.9 / 7.9
+     - 4.1 / 5.2
+     - 5.6 / 4.8
+   * - effective input capacitance, and the wire delay to the pin added to
+       the output delay tables
+     - 4.8 / 6.6
+     - 5.2 / 4.3
+     - 1.4 / 2.2
+     - 5.2 / 6.1
+   * - the same, with the clock port at the measured slew
+     - 5.1 / 3.3
+     - 10.2 / 10.5
+     - 3.2 / 2.6
+     - 8.4 / 9.4
+   * - clock port at the measured slew, effective data input capacitance,
+       no wire delay added
+     - 5.1 / 3.3
+     - 7.2 / 7.8
+     - 3.2 / 2.6
+     - 3.8 / 4.3
+   * - views 2: and the clock pin's effective capacitance, and the output
+       slew change
+     - 2.3 / 1.8
+     - 4.7 / 5.1
+     - 1.6 / 2.5
+     - 2.8 / 2.2
+
+The second row shows why the wire delay is not added: it double-counts the
+delay that the table already holds, and only looked right at SS while the
+ideal clock edge made the view's outputs early. With views 2 every agent and
+memory-link port is within 5 ps at FF, and at SS two checks are not:
+``agent6_tx_req_flit[35]`` and ``agent2_tx_req_flit[35]``, whose hold reads
+5.1 ps better through the view (and setup 4.7 ps worse). Their partition
+pin's wire is short (0.3 ps), so the difference lies on the top's side of
+the net, where the partition's output is again a table driving the top's
+wire. The tolerance stays at 5 ps, and ``views_check`` stays in
+signoff/pending with the clean run's figure.
+
+Not tried: writing the top's views from flat timing. One flat
+``write_timing_model`` session took 4 minutes to read and 6 minutes for
+each of the seven data slews at SS (5.9 GB), so the nine views would take
+about 7 hours of sessions.
+
 Planted faults
 --------------
 
