@@ -957,8 +957,8 @@ share depends on the M8 and M9 strap widths, which the grid script sets.
 
 Static drop scales with power, so the 3% at 1.25 times the peak is met when
 each rail's drops at the measured peak, summed over both levels, times 1.25
-stay under 3%. With the partition's run ``xp signoff 7`` and the top's run
-``mesh signoff 7``, both on the clean run's build (runs/clean_run.rst;
+stay under 3%. With the partition's run ``xp signoff 8`` and the top's run
+``mesh signoff 8``, both on the build of clean 2 (runs/clean_run.rst;
 estimates, SRAMs at 3 mW each):
 
 .. list-table::
@@ -976,8 +976,8 @@ estimates, SRAMs at 3 mW each):
      - 3%
    * - VSS
      - 0.41%
-     - 1.30%
-     - 2.14%
+     - 1.18%
+     - 1.99%
      - 3%
 
 Each level is also inside its own share, so no grid change was needed.
@@ -1012,9 +1012,9 @@ and the routing rules:
 The middle four lie within about 1.5% of each other, and with other seeds the
 lead moves among them, so we take ``u_xp6``, which carries the most flits and
 beats together in the run that sign-off uses (bench instance in
-designs/xp.json). On this basis ``xp signoff 7`` gives 33.89 mW for the
+designs/xp.json). On this basis ``xp signoff 8`` gives 33.89 mW for the
 partition (32.15 mW before, over the whole run at ``u_xp0``), and
-``mesh signoff 7`` counts the top at about 285.0 mW: 13.9 mW of its own cells
+``mesh signoff 8`` counts the top at about 285.0 mW: 13.9 mW of its own cells
 and 8 x 33.89 mW.
 
 Each SRAM counts as exactly 3 mW. The kit's SRAM Liberty alone gives about
@@ -1027,8 +1027,8 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The maps below are drawn by ``make ir-maps`` (scripts/ir_map.py) from the
-voltage tables of the last whole sign-off of each level: ``xp signoff 7`` for
-the partition and ``mesh signoff 7`` for the top, on the clean run's build
+voltage tables of the last whole sign-off of each level: ``xp signoff 8`` for
+the partition and ``mesh signoff 8`` for the top, on the build of clean 2
 (runs/clean_run.rst). The tables hold one row for each cell supply pin, and each
 coloured square shows the worst pin inside it. The straps come from the
 current tables of the same runs. The partition is fed over the whole length of
@@ -1065,38 +1065,38 @@ reports that row.
      - 1.94 mV
      - 1.8%
    * - ``mesh`` VSS
-     - 9.09 mV (1.30%)
-     - (713.4, 271.9)
+     - 8.23 mV (1.18%)
+     - (438.4, 0.8)
      - 1.81 mV
      - 1.8%
 
 The worst figures are the ones sign-off reports. In the partition, the worst
 pins are a few cells in the top row beside the north-east SRAM. In the top,
-the VDD worst is a fill cell's rail on the bottom edge and the VSS worst one
-at the east die edge; both edges lie outside the outermost feed points.
+the VDD worst is a fill cell's rail on the bottom edge and the VSS worst an
+output buffer on the same edge; both lie outside the outermost feed points.
 
 .. figure:: images/ir_xp_vdd.png
 
    Static drop on VDD in the partition, drawn by ``make ir-maps``
-   (scripts/ir_map.py) from sign-off run ``xp signoff 7``. An estimate, with each
+   (scripts/ir_map.py) from sign-off run ``xp signoff 8``. An estimate, with each
    SRAM counted at 3 mW with a typical-only model.
 
 .. figure:: images/ir_xp_vss.png
 
    Static drop on VSS in the partition, drawn by ``make ir-maps``
-   (scripts/ir_map.py) from sign-off run ``xp signoff 7``. An estimate, with each
+   (scripts/ir_map.py) from sign-off run ``xp signoff 8``. An estimate, with each
    SRAM counted at 3 mW with a typical-only model.
 
 .. figure:: images/ir_mesh_vdd.png
 
    Static drop on VDD in the top, drawn by ``make ir-maps`` (scripts/ir_map.py)
-   from sign-off run ``mesh signoff 7``. An estimate, with each SRAM counted at
+   from sign-off run ``mesh signoff 8``. An estimate, with each SRAM counted at
    3 mW with a typical-only model.
 
 .. figure:: images/ir_mesh_vss.png
 
    Static drop on VSS in the top, drawn by ``make ir-maps`` (scripts/ir_map.py)
-   from sign-off run ``mesh signoff 7``. An estimate, with each SRAM counted at
+   from sign-off run ``mesh signoff 8``. An estimate, with each SRAM counted at
    3 mW with a typical-only model.
 
 

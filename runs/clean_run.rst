@@ -1,9 +1,198 @@
-Clean-checkout make signoff (clean 1)
-=====================================
+===========================
+Clean-checkout make signoff
+===========================
+
+Two runs of ``make signoff`` from a fresh clone, each on the 15-core, 47 GB
+machine under ``/usr/bin/time``: ``clean 2`` (the latest) first, then
+``clean 1``.
+
+clean 2
+=======
 
 ``make signoff`` from a fresh clone with an empty ``build/`` (a link to an
-empty cache folder), on the 15-core, 47 GB machine, started at 04:00 UTC
-under ``/usr/bin/time``.
+empty cache folder), started at 09:45 UTC.
+
+Commits
+-------
+
+The clone was taken at ``c78d1f3``. Its tree was moved forward once, at
+11:52, to ``a28485c``, which changed the hand-off views
+(``flow/handoff/liberty.tcl``, ``boundary.py``, ``clock_slew.tcl``,
+``flow/views.mk``), their record and the integration notes, and the
+``views_check`` row of ``signoff/pending``. Only ``step-views`` and
+``step-views-check`` read those files, and both started after 13:46.
+``step-signoff-xp`` was running at the time; the row it could read is not
+one of its checks.
+
+Beside the run, on the same machine: the views' experiments
+(runs/handoff_views.rst, views 2: single-threaded sta sessions of up to
+6.9 GB from 09:46 to 11:50, among them one flat ``write_timing_model``
+session and four flat probes), a determinism test of the top's timing
+repair after the clock tree (four runs of ``flow/mesh/cts_repair.tcl`` on
+10 threads at ``nice 19``, 12:43 to 13:20, below), and
+``signoff run signoff/xp.toml --release -j 3`` on the run's build (12:26 to
+13:28).
+
+Step times
+----------
+
+From ``build/signoff/steps.txt`` and each level's ``run_times.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ``step-xp``: the partition to GDS
+     - 7,029 s
+     - detailed route 5,236 s (12 threads, 21.4 GB); the final database is
+       byte-identical to clean 1's
+   * - ``step-signoff-xp`` (``-j 4``, beside the top's flow)
+     - 2,401 s
+     - SIGNOFF PASS (``xp signoff 8``, the same figures as ``xp signoff 7``)
+   * - ``step-mesh``: the top to GDS
+     - 7,426 s
+     - clock trees 662 s and 112 s; global route 1,442 s; hold repair before
+       detailed routing 127 s (644 agent inputs); detailed route 3,871 s (14
+       threads, 14.6 GB); grid trim 70 s; routed hold check 55 s (no agent
+       input under 5 ps, no buffer added); final database and GDS 23 s
+   * - ``step-mesh-spef``
+     - 308 s
+     - pass
+   * - ``step-signoff-mesh`` (``-j 8``)
+     - 610 s
+     - killed by the kernel's out-of-memory killer (exit 137) at 13:56:33
+   * - ``step-bist-sim``, ``step-bist-sim-selftest``
+     - 666 s, 627 s
+     - pass
+   * - ``step-views``
+     - 752 s
+     - pass
+   * - ``step-scan-sim``
+     - 3,142 s
+     - 20 of 20 chains of the top and 8 of 8 of the partition pass
+   * - ``step-reports``
+     - 3,431 s
+     - pass (``flat 7`` below)
+
+``step-reports-selftest`` and the views' read-back were still running when
+this record was written; ``step-ir-maps`` did not run, since it waits for
+the top's sign-off step, and ``make ir-maps`` was run by hand after
+``mesh signoff 8``. At the top's GDS the run had taken 4 h 01 min.
+
+Out of memory
+-------------
+
+At 13:56:33 the kernel killed the top's sign-off (its main process, 9.3 GB
+resident), 610 s after it started, with 44.3 GB in use machine-wide
+(``memory.txt``: 39.5 GB at 13:53:28, 44.9 GB at 13:54:58). Beside it ran
+the two flat timing sessions of ``make reports`` (8.2 GB each), the
+sign-off's own timing audits (three of 1.15 GB, which kept running after
+their parent was killed and were stopped by hand), the views' Liberty
+sessions, both whole-netlist BIST simulations and the scan simulation.
+None of the side jobs above was running then. The step order of
+``aea8cef`` only holds back the reports' self-test and the views' read-back,
+so it did not prevent this, and it puts the read-back after the flat
+timing, 1 h 47 min after the top's GDS, which alone puts the run past 5
+hours. Proposed, not written or run: at most two flat timing sessions
+machine-wide (one lock for all of ``make reports``, its self-test and the
+read-back), the BIST and scan simulations after the top's sign-off, and the
+read-back's flat tables taken from the reports' sessions.
+
+The top's layout
+----------------
+
+The partition's database and the top's floorplan, placement and clock tree
+(``cts_tree.odb``) are byte-identical to clean 1's. The top's ``cts.odb``
+is not, for the second run in a row: ``optimize_mirroring`` in
+``flow/mesh/cts_repair.tcl`` turned two hold buffers in the east edge's last
+site column (x = 712.854 µm; ``hold13716``, ``hold9354``) the other way
+from clean 1, which itself had turned eight there differently from the
+fifth layout. So this is a seventh layout. Detailed routing ended with 55
+markers; the grid trim took out the rail via stacks of 54 (378 vias), and
+the one left names a stack that an earlier marker had already taken out.
+
+Determinism test: ``flow/mesh/cts_repair.tcl`` was run twice more from this
+run's ``cts_tree.odb`` with the flow's 10 threads, and twice with its
+``optimize_mirroring`` line taken out. The two runs with it differ from each
+other and from the run's own ``cts.odb`` in edge cells of that column only
+(``hold13640``, ``hold14639``, ``hold9316``, ``hold9782`` among them); the
+two runs without it are byte-identical. The placer's own documentation
+history has a fix for this (the OpenROAD pull request "dpl: make
+optimize_mirroring deterministic"); the installed release (26Q2) does not
+behave so here. The top's flow is therefore not yet reproducible from run to
+run, and the record of ``runs/signoff.csv`` holds the layout that was last
+signed off.
+
+Sign-off of the seventh layout
+------------------------------
+
+``signoff run signoff/mesh.toml -j 6`` on the run's build, started by hand at
+14:08 after the step was killed, with the run's remaining steps raised to
+an out-of-memory score of 1000 so that they, not the sign-off, would go
+first (``mesh signoff 8``, 70 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth layout (``mesh signoff 7``)
+     - Seventh layout (``mesh signoff 8``)
+   * - Setup, func and bist (ps)
+     - +99.1 SS, +230.2 TT, +300.6 FF
+     - +98.3 SS, +229.1 TT, +301.2 FF
+   * - Setup, shift at SS (ps)
+     - +290.0
+     - +290.2
+   * - Hold, every mode (ps)
+     - +3.69 SS, +2.85 TT, +2.30 FF
+     - +3.68 SS, +2.85 TT, +2.30 FF
+   * - Static IR drop (estimate; limit 1.8%)
+     - VDD 1.27% (8.87 mV), VSS 1.30% (9.09 mV)
+     - VDD 1.27% (8.87 mV), VSS 1.18% (8.23 mV)
+   * - Power at TT (estimate)
+     - 285.0 mW
+     - 285.0 mW: top cells 13.9 mW and 8 x 33.89 mW
+   * - Routing, LVS
+     - pass
+     - pass
+   * - DRC (504 of 2,520 windows)
+     - pass
+     - pass (4,148 s)
+   * - Record (within 2% of ``runs/signoff.csv``)
+     - written by that run
+     - pass, 42 of 42
+   * - Verdict
+     - SIGNOFF PASS, 28 checks passing
+     - SIGNOFF PASS, 29 checks passing, goals included
+
+The partition's ``--release`` run on the same build also gave SIGNOFF PASS
+(62 min at ``-j 3``). The IR maps in doc/images were drawn again from
+``xp signoff 8`` and ``mesh signoff 8`` (the partition's two are
+byte-identical to before).
+
+Own scripts
+-----------
+
+* ``make reports`` (3,431 s): flat timing passes in all six sections
+  (``flat 7``): setup +34.5 ps at SS and +298.2 ps at FF, hold +3.7 ps at SS
+  and +1.0 ps at FF, agent inputs +18.5 ps at SS and +7.1 ps at FF, shift
+  setup +289.3 ps at SS; SLVT share 9.4%, 2.4% and 8.7%; utilisation 57.7%;
+  M7 share 33.6% with no net in the reserve.
+* ``make scan-sim`` (3,142 s): 20 of 20 chains and 8 of 8 pass.
+* ``make bist-sim`` (666 s): both starts pass on all 32 macros in 948 and
+  952 cycles; its self-test passes (627 s).
+* ``make views`` (752 s): passes; the partition's clock pins get 38.95 ps
+  at SS, 29.87 ps at TT and 25.55 ps at FF from ``BUFx12f`` trunk buffers,
+  as on clean 1's layout.
+* ``make xsim`` and its self-test pass.
+
+clean 1
+=======
+
+``make signoff`` from a fresh clone with an empty ``build/`` (a link to an
+empty cache folder), started at 04:00 UTC.
 
 Commits
 -------

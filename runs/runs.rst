@@ -607,3 +607,59 @@ figures of each level's last whole sign-off run and is written by
      - routing and LVS pass; DRC pass
      - PASS; IR VDD 1.27%, VSS 1.30%; 285.0 mW (estimates)
      - clean_run.rst
+   * - views 2
+     - a28485c
+     - both
+     - hand-off views with the partition written in its context in the top
+     -
+     -
+     -
+     -
+     -
+     - every agent and memory-link check within 5 ps at FF; at SS all but 2 (5.1 ps)
+     - handoff_views.rst
+   * - xp signoff 8
+     - c78d1f3
+     - xp
+     - whole sign-off in clean 2 (``make signoff``)
+     - +7.0 (SS)
+     - 0
+     - +3.1 (SS), +5.3 (TT), +4.3 (FF)
+     -
+     - pass
+     - SIGNOFF PASS; ``--release`` on the same build also passes
+     - clean_run.rst
+   * - cts determinism
+     - a28485c
+     - mesh
+     - ``cts_repair.tcl`` four times from clean 2's ``cts_tree.odb``
+     -
+     -
+     -
+     -
+     -
+     - with ``optimize_mirroring`` edge cells differ run to run; without it byte-identical
+     - clean_run.rst
+   * - flat 7
+     - c78d1f3
+     - both
+     - flat timing of clean 2's layout (seventh), every mode, SS and FF
+     - +34.5 (SS)
+     - 0
+     - +1.0 (FF); agent inputs +7.1 (FF)
+     -
+     -
+     - PASS, six sections
+     - clean_run.rst
+   * - mesh signoff 8
+     - a28485c
+     - mesh
+     - whole sign-off of clean 2's layout (seventh), run by hand after the
+       run's step was killed for memory
+     - +98.3 (SS)
+     - 0
+     - +3.68 (SS), +2.85 (TT), +2.30 (FF)
+     -
+     - routing and LVS pass; DRC pass
+     - PASS; record within 2%; IR VDD 1.27%, VSS 1.18%; 285.0 mW (estimates)
+     - clean_run.rst
