@@ -76,10 +76,22 @@ From ``build/signoff/steps.txt`` and each level's ``run_times.txt``:
      - 3,431 s
      - pass (``flat 7`` below)
 
-``step-reports-selftest`` and the views' read-back were still running when
-this record was written; ``step-ir-maps`` did not run, since it waits for
-the top's sign-off step, and ``make ir-maps`` was run by hand after
-``mesh signoff 8``. At the top's GDS the run had taken 4 h 01 min.
+   * - ``step-reports-selftest``
+     - 2,026 s
+     - pass
+   * - ``step-views-check``
+     - 868 s
+     - fails on timing at SS only: in each mode two agent-output checks
+       (``agent6_tx_req_flit[35]``, ``agent2_tx_req_flit[35]``, hold 5.1 ps
+       better through the views than flat) over the 5 ps tolerance; FF,
+       ports, GDS and M7 reserve pass (runs/handoff_views.rst, views 2)
+
+``make signoff`` ended after 5 h 51 min 31 s with exit 2 (the killed
+sign-off step and the read-back). At the top's GDS it had taken 4 h 01 min.
+``step-ir-maps`` and ``step-views-check-selftest`` did not run, since they
+wait for failed steps; both were run by hand on the build and pass (the
+self-test fails each planted fault). ``memory.txt`` peak: 44.9 GB at
+4 h 09 min (13:54:58).
 
 Out of memory
 -------------

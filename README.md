@@ -32,7 +32,7 @@ killed the top's sign-off step beside the flat timing sessions.
 - Flat timing on that layout passes in all six sections (`flat 7`), scan
   shift passes 20 of 20 and 8 of 8 chains, memory BIST passes and its
   planted fault fails its bit alone, the four-state simulation and the
-  self-tests that ran pass. The views' read-back on this build was still running at this commit; on clean 1's databases the same views agree with flat timing within 5 ps at FF and miss by 0.1 ps on two checks at SS (below).
+  self-tests pass. The views' read-back passes its ports, GDS and M7 sections and, through the block's Liberty, agrees with flat timing within 5 ps at FF; at SS two agent outputs miss the 5 ps tolerance by 0.1 ps (below). The run took 5 h 51 min in all, peak 44.9 GB in use.
 
 ## Targets and results
 
@@ -85,7 +85,7 @@ Open (signoff/pending lists each with its figure):
   order of `aea8cef` did not prevent it, and it lengthens the run: the
   reports' self-test and the views' read-back wait for the flat timing,
   which ended 1 h 47 min after the top's GDS, so the run took
-  more than 5 h 45 min (the read-back was still running at this commit) (clean 2). The fix proposed in runs/clean_run.rst (at most
+  5 h 51 min (clean 2). The fix proposed in runs/clean_run.rst (at most
   two flat sessions machine-wide, the simulations after the top's sign-off,
   and the read-back's flat tables shared with the reports) has not been
   written or run.
@@ -98,7 +98,7 @@ Open (signoff/pending lists each with its figure):
   a new layout and its sign-off, which were not run. `runs/signoff.csv`
   holds the figures of the layout that was last signed off with
   `--record`.
-- `make views-check`: through the block's Liberty every agent and memory-link check agrees with flat timing within 5 ps at FF, and at SS all but two: hold at `agent6_tx_req_flit[35]` and `agent2_tx_req_flit[35]` reads 5.1 ps better than flat (views 2 on clean 1's databases, runs/handoff_views.rst; before, up to 9.2 ps on 2,429 checks). The integration notes ask for 6 ps of hold margin at agent outputs.
+- `make views-check`: through the block's Liberty every agent and memory-link check agrees with flat timing within 5 ps at FF, and at SS all but two: hold at `agent6_tx_req_flit[35]` and `agent2_tx_req_flit[35]` reads 5.1 ps better than flat (views 2, in clean 2 and on clean 1's databases alike, runs/handoff_views.rst; before, up to 9.2 ps on 2,429 checks). The integration notes ask for 6 ps of hold margin at agent outputs.
 - Release 1.0 is not marked. The partition's `--release` run passes on
   clean 2's build; the top's was not run, since no clean `make signoff` has
   passed.
