@@ -54,21 +54,35 @@ picture:
 
 # Both levels to GDS, the whole sign-off of each, then the project's own
 # scripts, from an empty build/. Steps that don't need each other run side
-# by side: the partition's sign-off beside the top's flow, and the top's
-# flat timing, simulations and views beside its sign-off. A step that fails
-# stops only the steps that need its results (make -k), and the target
-# fails if any step did. Each step's time goes to build/signoff/steps.txt,
-# and the memory in use, sampled every 30 s, to build/signoff/memory.txt.
+# by side: the partition's sign-off and scan shift beside the top's flow, and
+# the top's flat timing, simulations and views beside its sign-off. A step
+# that fails stops only the steps that need its results (make -k), and the
+# target fails if any step did. Each step's time goes to
+# build/signoff/steps.txt, and the memory in use, sampled every 30 s, to
+# build/signoff/memory.txt.
 SIGNOFF_XP_JOBS   := 4
-SIGNOFF_MESH_JOBS := 8
-SIGNOFF_STEPS_JOBS := 8
+SIGNOFF_MESH_JOBS := 10
+SIGNOFF_STEPS_JOBS := 10
 SIGNOFF_LOG  := $(BUILD)/signoff
 SIGNOFF_STEP = mkdir -p $(SIGNOFF_LOG); start=$$(date +%s); status=0; $(1) || status=$$?; \
   echo "$@ $$(( $$(date +%s) - start )) s, exit $$status" >> $(SIGNOFF_LOG)/steps.txt; exit $$status
 STEP_MAKE := $(MAKE) --no-print-directory MESH_XP_ODB=build/xp/final.odb
 
+# Memory beside the top's sign-off
+# The kernel killed the top's sign-off for memory in both earlier clean runs,
+# beside flat timing sessions (8.2 GB each), the simulations and the views
+# (runs/clean_run.rst). Flat sessions and simulations now start through
+# scripts/mem_gate.py: one at a time, only with the memory free that they
+# need plus room for the sign-off to grow, and with oom_score_adj 1000, so
+# that if memory still runs out the kernel takes one of them, which is then
+# started again, and never the sign-off.
+MEM_GATE  = python3 scripts/mem_gate.py --lock $(SIGNOFF_LOG)/mem_gate.lock --log $(SIGNOFF_LOG)/mem_gate.txt
+FLAT_GATE = $(MEM_GATE) --need 16 --hold 240 --
+SIM_GATE  = $(MEM_GATE) --need 10 --hold 120 --
+SIDE_MAKE = $(STEP_MAKE) REPORT_THREADS=3 VIEWS_CHECK_JOBS=3 'REPORT_GATE=$(FLAT_GATE)' 'VIEWS_GATE=$(FLAT_GATE)'
+
 SIGNOFF_STEPS := step-signoff-xp step-signoff-mesh step-reports step-reports-selftest \
-                 step-scan-sim step-scan-sim-selftest step-xsim step-xsim-selftest \
+                 step-scan-sim-xp step-scan-sim-mesh step-scan-sim-selftest step-xsim step-xsim-selftest \
                  step-ir-maps step-ir-maps-selftest step-bist-sim step-bist-sim-selftest \
                  step-views step-views-check step-views-check-selftest
 
@@ -76,13 +90,14 @@ SIGNOFF_STEPS := step-signoff-xp step-signoff-mesh step-reports step-reports-sel
 
 signoff:
 	mkdir -p $(SIGNOFF_LOG)
-	rm -f $(SIGNOFF_LOG)/steps.txt $(SIGNOFF_LOG)/memory.txt
+	rm -f $(SIGNOFF_LOG)/steps.txt $(SIGNOFF_LOG)/memory.txt $(SIGNOFF_LOG)/mem_gate.txt
 	@python3 scripts/memory_log.py $(SIGNOFF_LOG)/memory.txt 30 & sampler=$$!; \
 	start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_STEPS_JOBS) $(SIGNOFF_STEPS) || status=$$?; \
 	kill $$sampler; \
 	echo "signoff $$(( $$(date +%s) - start )) s, exit $$status" >> $(SIGNOFF_LOG)/steps.txt; \
 	cat $(SIGNOFF_LOG)/steps.txt; python3 scripts/memory_log.py --summary $(SIGNOFF_LOG)/memory.txt; \
+	echo "sessions through the memory gate:"; cat $(SIGNOFF_LOG)/mem_gate.txt 2>/dev/null; \
 	exit $$status
 
 # Layout of both levels
@@ -97,7 +112,7 @@ step-mesh: step-xp step-mesh-synth
 
 # The top's SPEF, by signoff, for flat timing ahead of the whole run
 step-mesh-spef: step-mesh
-	$(call SIGNOFF_STEP,$(SIGNOFF) run signoff/mesh.toml --only parasitics -j 2 --out $(BUILD)/signoff/mesh.spef)
+	$(call SIGNOFF_STEP,$(SIGNOFF) run signoff/mesh.toml --only parasitics -j 3 --out $(BUILD)/signoff/mesh.spef)
 
 # Whole sign-off of each level
 step-signoff-xp: step-xp
@@ -109,17 +124,16 @@ step-signoff-mesh: step-mesh step-signoff-xp
 
 # Own scripts
 step-reports: step-mesh-spef step-signoff-xp
-	$(call SIGNOFF_STEP,$(STEP_MAKE) reports REPORT_MESH_SPEF_DIR=$(BUILD)/signoff/mesh.spef/parasitics)
+	$(call SIGNOFF_STEP,$(SIDE_MAKE) reports REPORT_MESH_SPEF_DIR=$(BUILD)/signoff/mesh.spef/parasitics)
 
-# The self-test's flat session waits for the reports' two: with all three
-# beside the top's sign-off, the views and the simulations, the machine ran
-# out of memory (about 40 GB) and the sign-off was killed
-# (runs/clean_run.rst).
 step-reports-selftest: step-reports
-	$(call SIGNOFF_STEP,$(STEP_MAKE) reports-selftest REPORT_MESH_SPEF_DIR=$(BUILD)/signoff/mesh.spef/parasitics)
+	$(call SIGNOFF_STEP,$(SIDE_MAKE) reports-selftest REPORT_MESH_SPEF_DIR=$(BUILD)/signoff/mesh.spef/parasitics)
 
-step-scan-sim: step-mesh
-	$(call SIGNOFF_STEP,$(STEP_MAKE) scan-sim)
+step-scan-sim-xp: step-xp step-scan-sim-selftest
+	$(call SIGNOFF_STEP,$(STEP_MAKE) scan-sim-xp)
+
+step-scan-sim-mesh: step-mesh
+	$(call SIGNOFF_STEP,$(MEM_GATE) --need 6 --hold 60 -- $(STEP_MAKE) scan-sim-mesh)
 
 step-scan-sim-selftest: step-xp
 	$(call SIGNOFF_STEP,$(STEP_MAKE) scan-sim-selftest)
@@ -131,18 +145,16 @@ step-ir-maps-selftest: step-signoff-xp
 	$(call SIGNOFF_STEP,$(STEP_MAKE) ir-maps-selftest)
 
 step-bist-sim: step-mesh
-	$(call SIGNOFF_STEP,$(STEP_MAKE) bist-sim)
+	$(call SIGNOFF_STEP,$(SIM_GATE) $(STEP_MAKE) bist-sim)
 
 step-bist-sim-selftest: step-mesh
-	$(call SIGNOFF_STEP,$(STEP_MAKE) bist-sim-selftest)
+	$(call SIGNOFF_STEP,$(SIM_GATE) $(STEP_MAKE) bist-sim-selftest)
 
 step-views: step-mesh
 	$(call SIGNOFF_STEP,$(STEP_MAKE) views)
 
-# The read-back's flat sessions wait for the reports' flat timing and its
-# self-test, so that at most two flat sessions run beside the top's sign-off.
-step-views-check: step-views step-reports step-reports-selftest
-	$(call SIGNOFF_STEP,$(STEP_MAKE) views-check)
+step-views-check: step-views
+	$(call SIGNOFF_STEP,$(SIDE_MAKE) views-check)
 
 step-views-check-selftest: step-views-check
 	$(call SIGNOFF_STEP,$(STEP_MAKE) views-check-selftest)

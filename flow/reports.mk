@@ -30,6 +30,8 @@ REPORT_NETLISTS     :=
 REPORT_SPEF         := 1
 REPORT_FLAT_CLOCKS  := propagated
 endif
+# A session's netlists; empty once the caller has written them
+REPORT_NETLIST_DEPS ?= $(REPORT_NETLISTS)
 REPORT_XP_SPEF_DIR   ?= $(REPORT_BUILD)/signoff/xp/parasitics
 REPORT_MESH_SPEF_DIR ?= $(REPORT_BUILD)/signoff/mesh/parasitics
 REPORT_XP_VIEWS      ?= $(REPORT_BUILD)/mesh/views
@@ -41,7 +43,9 @@ REPORT_KIT_fast := FF
 report_spef = $(if $(filter 1,$(REPORT_SPEF)),$(1)/$(REPORT_KIT_$(2)).spef)
 
 REPORT_OPENROAD := openroad -no_splash -threads 1 -exit
-REPORT_STA      := sta -no_splash -exit
+# make signoff starts each flat session through scripts/mem_gate.py
+REPORT_GATE     ?=
+REPORT_STA      := $(REPORT_GATE) sta -no_splash -exit
 REPORT_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 REPORT_CORNERS := slow fast
@@ -53,11 +57,20 @@ REPORT_TARGETS := flat-timing clock-report slvt-share utilisation hop-latency m7
 
 .PHONY: reports reports-standin reports-selftest report-sections $(REPORT_TARGETS)
 
-# Every report runs, and the target fails if any of them does.
-reports:
-	@failed=""; \
+# Every report runs, side by side, each into its own log, and the target
+# fails if any of them does.
+# Stand-in netlists are written once, before the reports that read them.
+reports: $(REPORT_NETLISTS)
+	@mkdir -p $(REPORT_DIR)/make; rm -f $(REPORT_DIR)/make/*.status; \
 	for target in $(REPORT_TARGETS); do \
-	  $(REPORT_MAKE) $$target || failed="$$failed $$target"; \
+	  ( $(REPORT_MAKE) $$target REPORT_NETLIST_DEPS= > $(REPORT_DIR)/make/$$target.log 2>&1; \
+	    echo $$? > $(REPORT_DIR)/make/$$target.status ) & \
+	done; wait; \
+	failed=""; \
+	for target in $(REPORT_TARGETS); do \
+	  status=$$(cat $(REPORT_DIR)/make/$$target.status 2>/dev/null || echo missing); \
+	  echo "$$target: exit $$status ($(REPORT_DIR)/make/$$target.log)"; \
+	  if [ "$$status" != 0 ]; then failed="$$failed $$target"; tail -5 $(REPORT_DIR)/make/$$target.log; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "reports ($(REPORT_INPUTS)): FAIL in$$failed"; exit 1; fi; \
 	echo "reports ($(REPORT_INPUTS)): PASS"
@@ -84,12 +97,12 @@ FLAT_ENV = FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_CLOCKS=$(3) \
   FLAT_XP_SPEF=$(call report_spef,$(REPORT_XP_SPEF_DIR),$(2)) \
   FLAT_REQUIRE_SPEF=$(REPORT_SPEF)
 
-$(REPORT_DIR)/flat/%.txt: $(REPORT_NETLISTS) FORCE
+$(REPORT_DIR)/flat/%.txt: $(REPORT_NETLIST_DEPS) FORCE
 	@mkdir -p $(@D); rm -f $@
 	-$(call FLAT_ENV,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(REPORT_FLAT_CLOCKS)) \
 	  FLAT_REPORT=$@ $(REPORT_STA) scripts/flat_timing.tcl > $(@:.txt=.log) 2>&1
 
-$(REPORT_DIR)/clock/flat_%.txt: $(REPORT_NETLISTS) FORCE
+$(REPORT_DIR)/clock/flat_%.txt: $(REPORT_NETLIST_DEPS) FORCE
 	@mkdir -p $(@D); rm -f $@
 	-$(call FLAT_ENV,func,$*,propagated) \
 	  FLAT_REPORT=$@ $(REPORT_STA) scripts/clock_flat.tcl > $(@:.txt=.log) 2>&1
@@ -198,24 +211,49 @@ define report_break
 	  > $(REPORT_SELFTEST)/$(1).case.log 2>&1 || { tail -5 $(REPORT_SELFTEST)/$(1).case.log; exit 1; }
 endef
 
+# Every case runs, the two flat sessions side by side with the rest, and
+# the target fails if any case does.
+REPORT_SELFTEST_CASES := selftest-m7 selftest-slvt selftest-channel selftest-clock selftest-latency \
+                         selftest-flat-late selftest-flat-driver
+.PHONY: $(REPORT_SELFTEST_CASES) selftest-flat-clean
+
 reports-selftest: $(REPORT_NETLISTS)
 	mkdir -p $(REPORT_SELFTEST)
+	$(REPORT_MAKE) -k -j$(REPORT_THREADS) $(REPORT_SELFTEST_CASES) REPORT_NETLIST_DEPS=
+	@echo "reports-selftest ($(REPORT_INPUTS) inputs): every case failed as expected"
+
+selftest-m7:
 	$(call report_break,m7_wire_in_reserve,$(REPORT_MESH_DB),m7_wire_in_reserve.odb,$(REPORT_OPENROAD))
 	$(call report_case,tests/cases/reports_m7_wire_in_reserve.tcl,$(CASE_M7_RUN),m7_wire_in_reserve,$(REPORT_DIR)/m7_share.txt,m7-share)
+
+selftest-slvt:
 	$(call report_break,slvt_swapped,$(REPORT_XP_DB),slvt_swapped.odb,$(REPORT_OPENROAD))
 	$(call report_case,tests/cases/reports_slvt_swapped.tcl,$(CASE_SLVT_RUN),slvt_swapped,$(REPORT_DIR)/slvt_share.txt,slvt-share)
+
+selftest-channel:
 	$(call report_break,channel_wide,$(REPORT_MESH_DB),channel_wide.odb,$(REPORT_OPENROAD))
 	$(call report_case,tests/cases/reports_channel_wide.tcl,$(CASE_CHANNEL_RUN),channel_wide,$(REPORT_DIR)/utilisation.txt,utilisation)
+
+selftest-clock:
 	$(call report_break,clock_pin_late,$(REPORT_MESH_DB),clock_pin_late.odb,$(REPORT_OPENROAD))
 	$(call report_case,tests/cases/reports_clock_pin_late.tcl,$(CASE_CLOCK_RUN),clock_pin_late,$(REPORT_DIR)/clock/mesh_slow.txt,$(REPORT_DIR)/clock/mesh_slow.txt)
+
+selftest-latency:
 	test -f "$(REPORT_LATENCY_LOG)" || $(REPORT_MAKE) hop-latency || true
 	$(call report_break,latency_data_slow,$(REPORT_LATENCY_LOG),latency_data_slow.bench.log,tclsh)
 	$(call report_case,tests/cases/reports_latency_data_slow.tcl,$(CASE_LATENCY_RUN),latency_data_slow,$(REPORT_DIR)/hop_latency.txt,hop-latency)
+
+# The flat cases compare with the clean func_fast report, made once for both.
+selftest-flat-clean:
+	test -f $(REPORT_DIR)/flat/func_fast.txt || $(REPORT_MAKE) $(REPORT_DIR)/flat/func_fast.txt
+
+selftest-flat-late: selftest-flat-clean
 	$(call report_case,tests/cases/reports_flat_late_partition.tcl,$(CASE_FLAT_RUN),flat_late_partition,$(REPORT_DIR)/flat/func_fast.txt,$(REPORT_DIR)/flat/func_fast.txt)
+
+selftest-flat-driver: selftest-flat-clean
 ifeq ($(REPORT_SPEF),1)
 	$(call report_break,flat_unannotated_driver,$(call report_spef,$(REPORT_MESH_SPEF_DIR),fast),flat_unannotated_driver.spef,tclsh)
 	$(call report_case,tests/cases/reports_flat_unannotated_driver.tcl,$(CASE_FLAT_DRIVER_RUN),flat_unannotated_driver,$(REPORT_DIR)/flat/func_fast.txt,$(REPORT_DIR)/flat/func_fast.txt)
 else
 	@echo "flat_unannotated_driver: note: $(REPORT_INPUTS) inputs read no SPEF, so the case does not run"
 endif
-	@echo "reports-selftest ($(REPORT_INPUTS) inputs): every case failed as expected"

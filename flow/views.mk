@@ -149,8 +149,10 @@ $(VIEWS_SDC): $(VIEWS)/sdc/%.sdc: flow/mesh/%.sdc
 # section writes a report that ends in PASS or FAIL, and every section runs.
 VIEWS_CHECK := $(VIEWS)/check
 VIEWS_CHECK_CASES := func_slow func_fast shift_slow shift_fast bist_slow bist_fast
-# Flat sessions take 6.5 GB each, so two run at once.
+# Flat sessions take 6.5 GB each, so two run at once; make signoff starts
+# them through scripts/mem_gate.py (VIEWS_GATE) and lets three run.
 VIEWS_CHECK_JOBS := 2
+VIEWS_GATE ?=
 # Slack through the Liberty against flat slack, at agent and memory-link ports
 VIEWS_TOLERANCE := 5
 VIEWS_CHECK_LEF ?= $(VIEWS)/mesh.lef
@@ -216,7 +218,7 @@ $(VIEWS_CHECK)/flat_%.ports: $(VIEWS)/mesh.v $(VIEWS)/xp/xp.v $(VIEWS)/mesh.spef
 	$(call VIEWS_PORT_ENV,$*) PORT_LEVEL=flat PORT_REPORT=$(@:.ports=.txt) PORT_TABLE=$@.part \
 	  FLAT_MESH_NETLIST=$(VIEWS)/mesh.v FLAT_XP_NETLIST=$(VIEWS)/xp/xp.v \
 	  FLAT_MESH_SPEF=$(VIEWS)/mesh.spef FLAT_XP_SPEF=$(VIEWS)/xp/xp.spef \
-	  $(VIEWS_TIME) $(VIEWS_STA) flow/handoff/port_timing.tcl > $(@:.ports=.log) 2>&1 || { tail -5 $(@:.ports=.log); exit 1; }
+	  $(VIEWS_TIME) $(VIEWS_GATE) $(VIEWS_STA) flow/handoff/port_timing.tcl > $(@:.ports=.log) 2>&1 || { tail -5 $(@:.ports=.log); exit 1; }
 	mv $@.part $@
 
 # The flat tables are kept between runs, since each takes four minutes.

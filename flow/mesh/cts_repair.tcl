@@ -43,7 +43,10 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 60
 detailed_placement
 check_placement
-optimize_mirroring
+# No optimize_mirroring here: after the repairs it turned hold buffers in
+# the die's last site column differently from run to run, while two runs
+# without it give byte-identical databases (runs/clean_run.rst). Placement
+# keeps its own optimize_mirroring, which repeats exactly.
 
 # Clock report
 estimate_parasitics -placement
