@@ -26,7 +26,25 @@ test:
 
 test-function: function
 
-test-flow: xp-place check-floorplan check-floorplan-selftest early
+test-flow: xp-place check-floorplan check-floorplan-selftest early flat-spef-test
+
+# Flat timing reads the partition's SPEF through scripts/spef_port_caps.py.
+# On a small hierarchy (tests/spef_port_caps) the converted SPEF must give a
+# boundary net its whole capacitance, and the raw one must not: if the timer
+# ever keeps coupling capacitors on port nodes itself, this fails so that
+# the conversion can be dropped.
+flat-spef-test:
+	mkdir -p $(BUILD)/tests/spef_port_caps
+	python3 scripts/spef_port_caps.py tests/spef_port_caps/sub.spef $(BUILD)/tests/spef_port_caps/sub.spef
+	SUB_SPEF=$(BUILD)/tests/spef_port_caps/sub.spef EXPECT_W=33 \
+	  sta -no_splash -exit tests/spef_port_caps/check.tcl > $(BUILD)/tests/spef_port_caps/converted.log 2>&1 \
+	  || { cat $(BUILD)/tests/spef_port_caps/converted.log; exit 1; }
+	@if SUB_SPEF=tests/spef_port_caps/sub.spef EXPECT_W=33 \
+	    sta -no_splash -exit tests/spef_port_caps/check.tcl > $(BUILD)/tests/spef_port_caps/raw.log 2>&1; then \
+	  echo "flat-spef-test: the raw SPEF gave the whole capacitance too"; exit 1; fi
+	@grep '^FAIL net w carries 26' $(BUILD)/tests/spef_port_caps/raw.log \
+	  || { cat $(BUILD)/tests/spef_port_caps/raw.log; echo "flat-spef-test: the raw SPEF failed otherwise than expected"; exit 1; }
+	@echo "flat-spef-test: converted 33 fF on the boundary net, raw 26 fF"
 
 # Bench at both levels
 bench:
@@ -86,6 +104,7 @@ SIGNOFF_STEPS := step-signoff-xp step-signoff-mesh step-reports step-reports-sel
                  step-ir-maps step-ir-maps-selftest step-bist-sim step-bist-sim-selftest \
                  step-views step-views-check step-views-check-selftest
 
+.PHONY: flat-spef-test
 .PHONY: signoff $(SIGNOFF_STEPS) step-xp step-mesh-synth step-mesh step-mesh-spef
 
 signoff:

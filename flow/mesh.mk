@@ -140,7 +140,7 @@ rm -f $(MESH_BUILD)/reports/$(1)_flat_*
 done
 endef
 MESH_HOLD_INPUTS := $(MESH_FLOW)/setup.tcl $(MESH_FLOW)/hold_eco_prep.tcl $(MESH_FLOW)/hold_eco.tcl \
-                    scripts/flat_ports.tcl scripts/flat_design.tcl \
+                    scripts/flat_ports.tcl scripts/flat_design.tcl scripts/spef_port_caps.py \
                     $(MESH_SDC) $(MESH_FLOW)/func.sdc $(MESH_FLOW)/shift.sdc $(MESH_FLOW)/bist.sdc \
                     $(MESH_XP_VIEWS) $(MESH_XP_NETLIST)
 

@@ -213,7 +213,7 @@ VIEWS_PORT_ENV = PORT_MODE=$(call views_mode,$(1)) PORT_CORNER=$(call views_corn
   PORT_INPUT_SLEW=$(VIEWS_SLEW_$(call views_corner,$(1)))
 
 $(VIEWS_CHECK)/flat_%.ports: $(VIEWS)/mesh.v $(VIEWS)/xp/xp.v $(VIEWS)/mesh.spef $(VIEWS)/xp/xp.spef \
-    flow/handoff/port_timing.tcl scripts/flat_design.tcl
+    flow/handoff/port_timing.tcl scripts/flat_design.tcl scripts/spef_port_caps.py
 	@mkdir -p $(@D)
 	$(call VIEWS_PORT_ENV,$*) PORT_LEVEL=flat PORT_REPORT=$(@:.ports=.txt) PORT_TABLE=$@.part \
 	  FLAT_MESH_NETLIST=$(VIEWS)/mesh.v FLAT_XP_NETLIST=$(VIEWS)/xp/xp.v \

@@ -307,6 +307,93 @@ Not tried: writing the top's views from flat timing. One flat
 each of the seven data slews at SS (5.9 GB), so the nine views would take
 about 7 hours of sessions.
 
+Boundary nets in flat timing (views 3)
+--------------------------------------
+
+The two SS misses above were traced path by path on clean 2's databases
+(``func``, SS, ``agent6_tx_req_flit[35]``). Through the top with the
+partition's Liberty and the top's SPEF, the output arrives at 843.12 ps;
+through ``lib/mesh_func_slow.lib``, at 842.78 ps; flat, at 838.08 ps. So
+the top's view followed the partition's view, and the 5 ps lay between the
+partition's view and flat timing, on the boundary net from
+``u_xp6/output1354`` to the top's ``output7293``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capacitance on the net (fF)
+     - partition side
+     - top side
+     - load pin
+     - seen by the driver
+   * - in the SPEF files (grounded and coupling)
+     - 1.685
+     - 0.687
+     - 0.507
+     - 2.879
+   * - partition view: output pin capacitance, top's SPEF, load pin
+     - 1.685
+     - 0.687
+     - 0.507
+     - 2.88
+   * - flat timing as it was
+     - 0.880
+     - 0.687
+     - 0.507
+     - 2.07
+
+Flat timing reads the top's SPEF and then the partition's on each copy
+(``read_spef -path``); OpenSTA joins the two networks at the partition's
+pin, but drops every coupling capacitor that the partition's SPEF puts on
+the port node itself, which in the flat design is a hierarchical pin:
+0.805 fF on this net. A small hierarchy shows it alone
+(``tests/spef_port_caps``): a boundary net of 10 fF in the top's SPEF and
+5 fF grounded, 7 fF coupled on the port node and 11 fF coupled on an
+inner node in the block's reads as 26 fF, not 33. Grounded capacitors on
+the port node are kept, the top's SPEF loses nothing, and the other net's
+copy of the same capacitor is kept too.
+
+``scripts/spef_port_caps.py`` therefore writes, for each flat session, a
+copy of the partition's SPEF in which each coupling capacitor on a net's
+own port node is a grounded one on that node with the same value (the
+timer grounds every coupling capacitor anyway; there is no crosstalk
+analysis). In the partition's SPEF that is 3,782 capacitors, 111.9 fF in
+all over the 52,401 nets. ``scripts/flat_design.tcl`` reads every
+partition SPEF through it (flat timing, the clock report, the views'
+read-back and the top's flat hold lists), and ``make flat-spef-test``
+(part of ``make test``) checks both the copy (33 fF) and that the raw file
+still loses the capacitor (26 fF), so that the copy is dropped if the
+timer ever keeps it.
+
+With it, the flat net carries 2.88 fF like the view, the flat arrival is
+842.20 ps (0.9 ps from the view's), and ``make views-check`` on clean 2's
+databases passes in every section (1,514 s, beside the partition's
+routing of clean 3), largest difference in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - agent in setup / hold
+     - agent out setup / hold
+     - memory-link in setup / hold
+     - memory-link out setup / hold
+   * - SS (``func``, ``shift``, ``bist`` alike)
+     - 2.3 / 1.8
+     - 1.9 / 2.0
+     - 0.0 / 0.0
+     - 3.1 / 2.6
+   * - FF (``func``, ``shift``, ``bist`` alike)
+     - 1.6 / 2.5
+     - 2.8 / 2.1
+     - 0.0 / 0.0
+     - 2.4 / 2.2
+
+Flat timing's own figures (``make reports``) change with the same
+correction: each partition output and input now carries its port node's
+coupling capacitance in flat timing as it does in each level's sign-off.
+The clean run's record gives the new figures.
+
 Planted faults
 --------------
 

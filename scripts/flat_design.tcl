@@ -57,9 +57,23 @@ if {$::env(FLAT_MESH_SPEF) ne "" || $::env(FLAT_XP_SPEF) ne ""} {
   need_file $::env(FLAT_MESH_SPEF) "top SPEF"
   need_file $::env(FLAT_XP_SPEF) "partition SPEF"
   read_spef $::env(FLAT_MESH_SPEF)
-  foreach inst $partitions {
-    read_spef -path $inst $::env(FLAT_XP_SPEF)
+  # The partition's coupling capacitors on its port nodes would be dropped
+  # at the hierarchical pins, so they are read as grounded ones
+  # (scripts/spef_port_caps.py), from a copy that is deleted after reading.
+  set xp_spef [exec mktemp --tmpdir flat_xp_XXXXXX.spef]
+  if {[catch {exec python3 [file join [file dirname [info script]] spef_port_caps.py] \
+                $::env(FLAT_XP_SPEF) $xp_spef} message]} {
+    if {![regexp {^spef_port_caps: \d+ nets, \d+ coupling} $message]} {
+      file delete $xp_spef
+      give_up "partition SPEF not converted: $message"
+    }
   }
+  set flat_spef_note [string trim $message]
+  puts $flat_spef_note
+  foreach inst $partitions {
+    read_spef -path $inst $xp_spef
+  }
+  file delete $xp_spef
   set spef_read 1
 } elseif {$::env(FLAT_REQUIRE_SPEF)} {
   give_up "no SPEF given, and this run requires it"

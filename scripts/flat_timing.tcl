@@ -46,6 +46,7 @@ say "top netlist $::env(FLAT_MESH_NETLIST)"
 say "partition netlist $::env(FLAT_XP_NETLIST)"
 if {$spef_read} {
   say "SPEF $::env(FLAT_MESH_SPEF), and $::env(FLAT_XP_SPEF) on u_xp0 to u_xp7"
+  say "partition SPEF read through scripts/spef_port_caps.py: [regsub {^spef_port_caps: } $flat_spef_note {}]"
 } else {
   say "no SPEF read: no wire parasitics, so these are stand-in figures only"
 }

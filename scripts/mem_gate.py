@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
 """Start a large session only when the machine has the memory for it.
 
-    mem_gate.py --need GB [--hold S] [--lock FILE] [--log FILE] [--retries N] -- command ...
+    mem_gate.py --need GB [--peak GB] [--hold S] [--lock FILE] [--log FILE] [--retries N] -- command ...
 
 make signoff runs the top's sign-off beside flat timing sessions, the views'
 read-back and the simulations. Twice the kernel killed the sign-off for
 memory. Every session that goes through this gate
 
-- waits, one at a time under a lock, until MemAvailable is at least --need GB,
-  then keeps the lock for --hold seconds (or until the session ends), so that
-  the next session is judged after this one has read its design;
+- starts only when MemAvailable, less what the sessions started through the
+  gate in the last --hold seconds have still to take, is at least --need GB.
+  A session is counted at --peak GB (default half of --need; the rest is
+  room for the sign-off to grow) until it holds that much or --hold seconds
+  have passed, after which MemAvailable shows what it uses. The gates share
+  a lock and a list of their sessions beside it (FILE.sessions);
 - runs with oom_score_adj 1000, so that if memory still runs out the kernel
   kills one of these sessions and not the sign-off, whose processes keep 0;
 - is started again if the kernel killed it (SIGKILL), at most --retries times.
@@ -22,6 +25,7 @@ adds a line to --log: its wait, attempts and exit.
 
 import argparse
 import fcntl
+import json
 import os
 import signal
 import subprocess
@@ -35,6 +39,47 @@ def available_gb():
             if line.startswith("MemAvailable:"):
                 return int(line.split()[1]) / 1024 / 1024
     raise RuntimeError("no MemAvailable in /proc/meminfo")
+
+
+def tree_rss_gb(root):
+    """Resident memory of a process and all its descendants, or None if it has ended."""
+    children = {}
+    rss = {}
+    for entry in os.listdir("/proc"):
+        if not entry.isdigit():
+            continue
+        try:
+            with open(f"/proc/{entry}/stat") as stat:
+                fields = stat.read().rsplit(")", 1)[1].split()
+            pid = int(entry)
+            children.setdefault(int(fields[1]), []).append(pid)
+            rss[pid] = int(fields[21]) * os.sysconf("SC_PAGE_SIZE")
+        except (OSError, IndexError, ValueError):
+            continue
+    if root not in rss:
+        return None
+    total = 0
+    stack = [root]
+    while stack:
+        pid = stack.pop()
+        total += rss.get(pid, 0)
+        stack.extend(children.get(pid, []))
+    return total / 1024 ** 3
+
+
+def outstanding_gb(sessions, now):
+    """What the listed sessions have still to take; ended ones are dropped from the list."""
+    still = []
+    owed = 0.0
+    for session in sessions:
+        rss = tree_rss_gb(session["pid"])
+        if rss is None:
+            continue
+        still.append(session)
+        if now - session["start"] < session["hold"]:
+            owed += max(0.0, session["peak"] - rss)
+    sessions[:] = still
+    return owed
 
 
 def lower_priority_for_kill():
@@ -54,10 +99,26 @@ def log_line(path, text):
         log.write(text + "\n")
 
 
+def read_sessions(path):
+    try:
+        with open(path) as state:
+            return json.load(state)
+    except (OSError, ValueError):
+        return []
+
+
+def write_sessions(path, sessions):
+    with open(path + ".part", "w") as state:
+        json.dump(sessions, state)
+    os.replace(path + ".part", path)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--need", type=float, required=True, help="GB of MemAvailable to start")
-    parser.add_argument("--hold", type=float, default=180, help="seconds the lock is kept after a start")
+    parser.add_argument("--peak", type=float, help="GB the session takes (default: half of --need)")
+    parser.add_argument("--hold", type=float, default=180,
+                        help="seconds after a start during which the session's peak is counted")
     parser.add_argument("--lock", default=os.environ.get("MEM_GATE_LOCK", "build/signoff/mem_gate.lock"))
     parser.add_argument("--log", default=os.environ.get("MEM_GATE_LOG", ""))
     parser.add_argument("--retries", type=int, default=2)
@@ -68,35 +129,43 @@ def main():
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
     if not command:
         parser.error("no command")
+    peak = args.peak if args.peak is not None else args.need / 2
     name = " ".join(command)[:160]
+    state_path = args.lock + ".sessions"
 
     os.makedirs(os.path.dirname(os.path.abspath(args.lock)), exist_ok=True)
     attempts = 0
     waited = 0.0
     while True:
         attempts += 1
-        with open(args.lock, "a") as lock:
-            start_wait = time.time()
-            fcntl.flock(lock, fcntl.LOCK_EX)
-            while available_gb() < args.need:
-                if time.time() - start_wait > args.max_wait:
-                    message = (f"mem_gate: FAIL: {available_gb():.1f} GB available after "
-                               f"{args.max_wait:.0f} s, {args.need:.1f} GB needed: {name}")
-                    sys.stderr.write(message + "\n")
-                    log_line(args.log, message)
-                    return 1
-                time.sleep(args.poll)
-            waited += time.time() - start_wait
-            free_at_start = available_gb()
-            session = subprocess.Popen(command, preexec_fn=lower_priority_for_kill)
-            try:
-                session.wait(timeout=args.hold)
-            except subprocess.TimeoutExpired:
-                pass
+        start_wait = time.time()
+        while True:
+            with open(args.lock, "a") as lock:
+                fcntl.flock(lock, fcntl.LOCK_EX)
+                now = time.time()
+                sessions = read_sessions(state_path)
+                owed = outstanding_gb(sessions, now)
+                available = available_gb()
+                free = available - owed
+                if free >= args.need:
+                    session = subprocess.Popen(command, preexec_fn=lower_priority_for_kill)
+                    sessions.append({"pid": session.pid, "peak": peak, "hold": args.hold,
+                                     "start": now, "name": name})
+                    write_sessions(state_path, sessions)
+                    break
+                write_sessions(state_path, sessions)
+            if time.time() - start_wait > args.max_wait:
+                message = (f"mem_gate: FAIL: {free:.1f} GB free after {args.max_wait:.0f} s, "
+                           f"{args.need:.1f} GB needed: {name}")
+                sys.stderr.write(message + "\n")
+                log_line(args.log, message)
+                return 1
+            time.sleep(args.poll)
+        waited += time.time() - start_wait
         status = session.wait()
         killed = status == -signal.SIGKILL
         log_line(args.log, f"{time.strftime('%H:%M:%S')} waited {waited:.0f} s, attempt {attempts}, "
-                           f"{free_at_start:.1f} GB free at start, "
+                           f"{available:.1f} GB available at start, {owed:.1f} GB of it owed to sessions starting, "
                            f"{'killed' if killed else f'exit {status}'}: {name}")
         if killed and attempts <= args.retries:
             sys.stderr.write(f"mem_gate: killed (attempt {attempts}), starting again: {name}\n")
