@@ -503,16 +503,17 @@ within 5 ps without derates.
 ``make views-check-selftest`` breaks one view at a time in a copy and requires
 the check to name the fault.
 
-On the views of the databases of clean 1 (runs/clean_run.rst) the ports agree in every view, the
-GDS merge and the M7 reserve pass, and the memory-link ports agree with flat
-timing within 2.9 ps. At FF every agent port agrees within 2.8 ps. At SS two
-agent outputs do not: hold at ``agent6_tx_req_flit[35]`` and
-``agent2_tx_req_flit[35]`` reads 5.1 ps better through the models than in
-flat timing (every other agent check within 5 ps), so the check fails its
-5 ps tolerance on those two (runs/handoff_views.rst, views 2). Inside the
-top's model each partition is again a model, whose output drives the top's
-wire as a table. Keep at least 6 ps of hold margin at the agent outputs and
-5 ps at the agent inputs, or time the agent links flat.
+On the views of the databases of clean 2 (runs/clean_run.rst), with flat
+timing reading the partition's SPEF through ``scripts/spef_port_caps.py``,
+every section passes: the ports agree in every view, the GDS merge and the
+M7 reserve pass, and every agent and memory-link check agrees with flat
+timing within 3.1 ps in every mode at slow and fast (agent ports within
+2.8 ps; runs/handoff_views.rst, views 3). Before that correction flat
+timing left out coupling capacitance on the partition's port nodes, and two
+agent outputs read 5.1 ps apart (views 2). Inside the top's model each
+partition is again a model, whose output drives the top's wire as a table.
+Keep at least 5 ps of hold margin at the agent ports, or time the agent
+links flat.
 
 The sign-off state of each release, and any figure that is still open, is
 given in the README.
@@ -536,7 +537,10 @@ chip must allow for the following.
   as its own model, so the clock trees and the input and output paths of both
   levels are at nominal delay in the arcs. The chip must keep its own margin
   on every port arc or time the links flat with the block's netlists and
-  SPEF.
+  SPEF. In OpenSTA, read the partition's SPEF for flat timing through
+  ``scripts/spef_port_caps.py``: read under a hierarchical instance, the
+  timer drops each coupling capacitor on a partition port node, up to
+  0.8 fF of a 2.4 fF boundary net (runs/handoff_views.rst, views 3).
 * No power. The models carry no power tables, and every power figure of the
   block is an estimate with the SRAMs at 3 mW each.
 * No internal paths. Register-to-register paths inside the block do not appear.

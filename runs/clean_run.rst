@@ -2,9 +2,112 @@
 Clean-checkout make signoff
 ===========================
 
-Two runs of ``make signoff`` from a fresh clone, each on the 15-core, 47 GB
-machine under ``/usr/bin/time``: ``clean 2`` (the latest) first, then
-``clean 1``.
+Three runs of ``make signoff`` from a fresh clone, each on the 15-core,
+47 GB machine: ``clean 3`` (the latest, not finished when this record was
+written) first, then ``clean 2`` and ``clean 1``.
+
+clean 3
+=======
+
+``make signoff`` from a fresh clone with an empty ``build/`` (a link to an
+empty cache folder), started at 16:26:48 UTC.
+
+Commits
+-------
+
+The clone was taken at ``e8bc8f4``: the memory gate
+(``scripts/mem_gate.py``), reports, self-test cases and read-back side by
+side, the partition's scan shift beside the top's flow, and
+``flow/mesh/cts_repair.tcl`` without ``optimize_mirroring``. Its tree was
+moved forward once, at 17:15:33, to ``147c69d``, while ``step-xp`` was in
+detailed routing. ``147c69d`` changes ``scripts/flat_design.tcl``,
+``scripts/flat_timing.tcl``, ``scripts/spef_port_caps.py`` (new),
+``scripts/mem_gate.py``, the prerequisite lists in ``flow/mesh.mk`` and
+``flow/views.mk``, a new test target in the Makefile and ``.ci/run``. None
+of these is read by the partition's flow, the top's synthesis or the
+four-state simulation, the only steps that had started; the top make had
+read the Makefile before the move, and the move left its ``signoff``
+targets unchanged. The top's flow (from 18:28) and every later step read
+``147c69d``.
+
+Beside the run, on the same machine: the views' read-back on clean 2's
+databases with the flat correction (16:47 to 17:12, two flat sessions at
+a time), the two flat cases of the reports' self-test through the gate
+(16:26 to 16:48), four flat probe sessions of the boundary net
+(16:35 to 17:05), a timed flat timing session at ``nice 19`` (17:31 to
+17:58), CI at ``147c69d`` at ``nice 19`` (17:16 to 17:48, passes), the
+partition's ``--release`` run at ``nice 19`` (19:11 to 20:25) and, from
+20:28, the incremental route of this run's hold ECO at 10 threads in a
+scratch folder (below).
+
+Step times
+----------
+
+From ``build/signoff/steps.txt`` and each level's ``run_times.txt``, as
+far as the run had come:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ``step-xp``: the partition to GDS
+     - 7,371 s
+     - the final database is byte-identical to clean 1's and clean 2's
+       (MD5 ``d46c1e02…``); 342 s longer than clean 2 beside the probes
+   * - ``step-signoff-xp`` (``-j 4``, beside the top's flow)
+     - 2,156 s
+     - SIGNOFF PASS (``xp signoff 9``); its ``--release`` run on the same
+       build: SIGNOFF PASS, 28 checks
+   * - ``step-scan-sim-xp``, ``step-scan-sim-selftest``
+     - 87 s, 76 s
+     - 8 of 8 chains pass; the swapped link fails its chain alone
+   * - ``step-mesh``: the top to GDS
+     - not finished
+     - floorplan, placement and ``cts_tree.odb`` byte-identical to clean
+       2's; clock trees 530 s and 92 s; global route 1,196 s; hold repair
+       before detailed routing 88 s (680 agent inputs, 717 buffers); detailed
+       route 3,212 s (14 threads, 14.6 GB), 65 markers, 64 taken out by the
+       grid trim (448 vias), 1 left; routed hold check: one input under its
+       5 ps target, so one buffer and an incremental route from 20:12:28
+       (below)
+
+``step-xsim``, ``step-xsim-selftest``, ``step-mesh-synth`` and
+``step-ir-maps-selftest`` passed (46, 56, 24 and 3 s).
+
+The routed hold check
+---------------------
+
+After detailed routing, flat hold at FF put ``agent0_rx_req_vc`` at
++3.42 ps in ``shift`` (+3.94 ps in ``func`` and ``bist``), endpoint
+``u_xp0/u_port_a.u_req.arrive[1]``, under the routed stage's 5 ps target.
+At global route it had read +21.43 ps, with another endpoint
+(``input_dual``), so the first pass, whose target is 1 ps, left it. The
+stage's premise is that the global-route estimate reads an input 4.8 to
+9.9 ps worse than the routed extraction (the fourth layout); over all
+2,271 inputs of this layout the routed value is 8.9 ps better on average in
+``shift``, but 19.8 ps worse at the extreme, and clean 2's lists show the
+same tail (up to 18.7 ps worse, on ``agent*_rx_rsp_vc``). Clean 2 had no
+input under 5 ps after routing (``agent0_rx_req_vc`` then read +9.72 ps,
+6.3 ps more). The likely cause, not yet traced path by path: with the flat
+correction the partitions' clock pins carry their port nodes' coupling
+capacitance too, so the partitions' capture clocks arrive later in flat
+timing.
+
+One buffer then sends the top through ``flow/mesh/route_incremental.tcl``,
+whose detailed route visits the whole die at the ECO's pinned 4 threads:
+its first pass was at 30% after 18 minutes, and the same stage took
+1 h 33 min for 289 inputs on the fourth layout. That alone puts ``make
+signoff`` past 5 hours.
+
+INCREMENTAL_RESULT
+
+Two changes follow from this, neither written or run yet: a global-route
+target that covers the measured tail on the ``*_vc`` inputs (or on each
+input by its class), so that the routed check finds nothing; and more
+threads for the incremental route, pinned again.
+
 
 clean 2
 =======

@@ -181,7 +181,7 @@ agent inputs needs flat timing or about 10 ps of margin. The derates are
 left out of the views (``write_timing_model`` sets them aside), which is
 the 24 to 45 ps in brackets on inputs.
 
-The steps that brought the differences down, at func SS (max |diff|, ps):
+The steps that brought the differences down, at func SS (largest difference, ps):
 
 .. list-table::
    :header-rows: 1

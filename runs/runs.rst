@@ -663,3 +663,39 @@ figures of each level's last whole sign-off run and is written by
      - routing and LVS pass; DRC pass
      - PASS; record within 2%; IR VDD 1.27%, VSS 1.18%; 285.0 mW (estimates)
      - clean_run.rst
+   * - views 3
+     - 147c69d
+     - both
+     - views' read-back on clean 2's databases, flat sessions reading the
+       partition's SPEF through ``scripts/spef_port_caps.py``
+     -
+     -
+     -
+     -
+     -
+     - PASS in every section; every agent and memory-link check within
+       3.1 ps (agent outputs 2.0 ps at SS, was 5.1)
+     - handoff_views.rst
+   * - xp signoff 9
+     - e8bc8f4, 147c69d
+     - xp
+     - whole sign-off in clean 3 (``make signoff``), byte-identical database
+     - +7.0 (SS)
+     - 0
+     - +3.1 (SS), +5.3 (TT), +4.3 (FF)
+     -
+     - pass
+     - SIGNOFF PASS; ``--release`` on the same build also passes
+     - clean_run.rst
+   * - mesh clean 3
+     - 147c69d
+     - mesh
+     - top's flow in clean 3 (eighth layout, no ``optimize_mirroring``
+       after the clock tree): detailed route and routed hold check
+     -
+     -
+     - one agent input at +3.42 (FF, routed), under the 5 ps target
+     -
+     - 65 markers, 64 trimmed, 1 left
+     - incremental route for one hold buffer; not finished in the session
+     - clean_run.rst

@@ -16,25 +16,39 @@ The picture is drawn by `scripts/layout_picture.py` from the top's final
 database (`make picture`, which also draws the partition in
 doc/images/xp_routed.png).
 
-**State at this commit.** Two runs of `make signoff` from a clean checkout
-with an empty build/ are recorded in runs/clean_run.rst. Neither passed as
-a whole, and in both the cause that stopped it was memory: the kernel
-killed the top's sign-off step beside the flat timing sessions.
+**State at this commit.** Three runs of `make signoff` from a clean
+checkout with an empty build/ are recorded in runs/clean_run.rst. None has
+passed as a whole yet.
 
-- `clean 2` (clone at `c78d1f3`, the views' code moved to `a28485c` before
-  the views ran): both levels to GDS in 4 h 01 min. The partition:
-  SIGNOFF PASS (`xp signoff 8`, byte-identical database and the same
-  figures as before), and its `--release` run passes. The top: its
-  sign-off step was killed at 13:56 with 44 GB in use and was run again by
-  hand on the run's build (`mesh signoff 8`): SIGNOFF PASS with the outline goal, setup +98.3 ps at SS, hold +2.30 ps at FF, IR VDD 1.27% and VSS 1.18%, 285.0 mW (estimates), and its record within 2% of the sixth layout's. Its layout is a
-  seventh one: the placer's `optimize_mirroring` turns a few hold buffers
-  in the die's last site column differently on every run (below).
-- Flat timing on that layout passes in all six sections (`flat 7`), scan
-  shift passes 20 of 20 and 8 of 8 chains, memory BIST passes and its
-  planted fault fails its bit alone, the four-state simulation and the
-  self-tests pass. The views' read-back passes its ports, GDS and M7 sections and, through the block's Liberty, agrees with flat timing within 5 ps at FF; at SS two agent outputs miss the 5 ps tolerance by 0.1 ps (below). The run took 5 h 51 min in all, peak 44.9 GB in use.
+- `clean 3` (clone at `e8bc8f4`, moved to `147c69d` while the partition
+  was routing, before any step read a changed file): the partition's
+  database is byte-identical to the two earlier runs', and its whole
+  sign-off and `--release` run give SIGNOFF PASS (`xp signoff 9`). The
+  top's layout is an eighth one, the first without `optimize_mirroring`
+  after the clock tree; up to the clock tree it is byte-identical to clean
+  2's. After detailed routing (65 markers, 64 taken out by the grid trim)
+  the routed hold check found one agent input at +3.42 ps, under its 5 ps
+  target, and the one buffer for it sends the top through an incremental
+  route of the whole die at 4 threads, which had not finished when this
+  was written. The top's sign-off, flat timing, views and simulations of
+  clean 3 are therefore not in this commit, and the run cannot end within
+  5 hours.
+- The figures below are still those of `clean 2`: the partition as in
+  `xp signoff 8` (the same database), the top's seventh layout as signed
+  off by hand (`mesh signoff 8`), and `flat 7`, which was measured before
+  flat timing counted the coupling capacitance on the partition's port
+  nodes (`flat 8`, the same layout with that correction, below).
+- Flat timing now gives each boundary net its whole capacitance: read under
+  a hierarchical instance, OpenSTA drops the coupling capacitors that a
+  partition's SPEF puts on its port nodes (0.8 of 2.4 fF on one agent
+  output), so flat sessions read it through `scripts/spef_port_caps.py`.
+  With that, the views' read-back passes in every section on clean 2's
+  databases (`views 3`: every agent and memory-link check within 3.1 ps;
+  before, two agent outputs at 5.1 ps).
 
 ## Targets and results
+
+The figures come from clean 2 (clone at `c78d1f3`, views at `a28485c`), except where a row names a later run; runs/runs.rst gives each run's commit.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -77,31 +91,33 @@ project's own scripts with their planted faults.
 
 Open (signoff/pending lists each with its figure):
 
-- `make signoff` has not passed as a whole. In both clean runs the kernel
-  killed the top's sign-off step for memory (about 44 GB in use in clean 2:
-  the sign-off's 9.3 GB main process and its audits, two flat timing
-  sessions of 8 GB, the views, two whole-netlist BIST simulations and the
-  scan simulation, all started when the top's GDS was written). The step
-  order of `aea8cef` did not prevent it, and it lengthens the run: the
-  reports' self-test and the views' read-back wait for the flat timing,
-  which ended 1 h 47 min after the top's GDS, so the run took
-  5 h 51 min (clean 2). The fix proposed in runs/clean_run.rst (at most
-  two flat sessions machine-wide, the simulations after the top's sign-off,
-  and the read-back's flat tables shared with the reports) has not been
-  written or run.
-- The top's layout is not reproducible: `optimize_mirroring` after the
-  timing repair that follows the clock tree (`flow/mesh/cts_repair.tcl`)
-  turns hold buffers in the die's last site column differently from run to
-  run, so each run builds a new layout (the fifth had a short, the sixth
-  and seventh none). Two runs of that stage without it were byte-identical;
-  taking it out, or keeping the placer's orientation in that column, needs
-  a new layout and its sign-off, which were not run. `runs/signoff.csv`
-  holds the figures of the layout that was last signed off with
-  `--record`.
-- `make views-check`: through the block's Liberty every agent and memory-link check agrees with flat timing within 5 ps at FF, and at SS all but two: hold at `agent6_tx_req_flit[35]` and `agent2_tx_req_flit[35]` reads 5.1 ps better than flat (views 2, in clean 2 and on clean 1's databases alike, runs/handoff_views.rst; before, up to 9.2 ps on 2,429 checks). The integration notes ask for 6 ps of hold margin at agent outputs.
+- `make signoff` has not passed as a whole. In clean 1 and clean 2 the
+  kernel killed the top's sign-off step for memory beside flat timing, the
+  views and the simulations. Since `e8bc8f4` every flat session and
+  simulation starts through a memory gate (`scripts/mem_gate.py`: only
+  with the memory it needs free, counting what sessions just started have
+  still to take, and with an out-of-memory score of 1000 and a restart if
+  killed), and the reports, their self-test and the views' read-back run
+  side by side; clean 3 had not reached the top's sign-off when this was
+  written, so neither is shown yet. Clean 3 also found a new cause of
+  overrun: one agent input under the routed hold target sends the top
+  through an incremental route of the whole die at 4 threads (1 h 33 min
+  on an earlier layout), because the global-route estimate reads some
+  `*_vc` inputs up to 20 ps better than the routed extraction, while the
+  first repair assumes at least 4.8 ps the other way. Proposed, not
+  written: a first-pass target that covers that tail, and more threads
+  for the incremental route.
+- The top's layout is reproducible up to the clock tree (clean 3 equals
+  clean 2 byte for byte there), and `optimize_mirroring`, the stage that
+  changed from run to run, is out of `flow/mesh/cts_repair.tcl` since
+  `e8bc8f4`; that the whole layout repeats is not yet shown by two runs.
+  `runs/signoff.csv` holds the figures of the layout that was last signed
+  off with `--record` (the sixth).
+- `make views-check` passes on clean 2's databases since `147c69d`
+  (`views 3`), and has not yet run inside a clean `make signoff`.
 - Release 1.0 is not marked. The partition's `--release` run passes on
-  clean 2's build; the top's was not run, since no clean `make signoff` has
-  passed.
+  clean 2's and clean 3's builds; the top's was not run, since no clean
+  `make signoff` has passed.
 - Written down and not closed: the repair route of leftover router markers
   (`MESH_ROUTE_REPAIR=1`) stops on pins without access points and is off by
   default; the top's DRC is judged on the windows that `signoff` draws; IR
@@ -123,10 +139,10 @@ is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: bench, mutants and coverage at both levels beside the partition flow through placement, the floorplan check and its planted faults, and the early sign-off of both levels (15 min 42 s from a clean checkout of `f73df73`, 23 min 53 s from one of `dcf7b89` beside the top's sign-off and flat timing; the aim is 20 minutes) |
+| `make test` | CI: bench, mutants and coverage at both levels beside the partition flow through placement, the floorplan check and its planted faults, the early sign-off of both levels, and `make flat-spef-test` (the flat SPEF correction on a small hierarchy). 15 min 42 s from a clean checkout of `f73df73`; 32 min 25 s from one of `147c69d` at `nice 19` beside the partition's routing of clean 3; the aim is 20 minutes |
 | `make xp` | the partition to `build/xp/final.gds`: about 25 min to global route at 6 threads, detailed routing at 12 threads (5,236 s, 21.4 GB), 1 h 57 min in all (clean 2) |
 | `make mesh-final MESH_XP_ODB=build/xp/final.odb` | the top to `build/mesh/final.gds` on the routed partition: clock trees 13 min, global route 24 min, hold repair before detailed routing 2 min and its flat lists, detailed routing at 14 threads 65 min (14.6 GB), grid trim, trunk ECO and the routed hold check; 2 h 04 min in all (clean 2, beside other jobs) |
-| `make signoff` | both levels to GDS, the whole sign-off of each and every own script, side by side; step times in build/signoff/steps.txt and memory in use in build/signoff/memory.txt (has not passed; in clean 2 the top's sign-off step was killed for memory: runs/clean_run.rst) |
+| `make signoff` | both levels to GDS, the whole sign-off of each and every own script, side by side, with flat sessions and simulations through the memory gate; step times in build/signoff/steps.txt, memory in use in build/signoff/memory.txt and the gated sessions in build/signoff/mem_gate.txt (has not passed: runs/clean_run.rst) |
 | `make reports` | flat timing, clock arrival, SLVT share, utilisation, hop latency and M7 share on the final data |
 | `make scan-sim`, `make xsim`, `make bist-sim` | scan shift through every chain of the final netlists; four-state RTL simulation of the top; memory BIST on the whole final netlist (about 6 min) |
 | `make views`, `make views-check` | hand-off views into build/views (about 7 min), and their read-back against the databases and flat timing |
