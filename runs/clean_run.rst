@@ -38,7 +38,9 @@ a time), the two flat cases of the reports' self-test through the gate
 17:58), CI at ``147c69d`` at ``nice 19`` (17:16 to 17:48, passes), the
 partition's ``--release`` run at ``nice 19`` (19:11 to 20:25) and, from
 20:28, the incremental route of this run's hold ECO at 10 threads in a
-scratch folder (below).
+scratch folder (below), flat timing of clean 2's layout with the
+correction (``flat 8``, 20:31 to 21:31, two sessions at ``nice 10``) and
+CI at ``0db4364`` at ``nice 19`` (21:01 to 21:16, passes).
 
 Step times
 ----------
@@ -90,10 +92,11 @@ stage's premise is that the global-route estimate reads an input 4.8 to
 ``shift``, but 19.8 ps worse at the extreme, and clean 2's lists show the
 same tail (up to 18.7 ps worse, on ``agent*_rx_rsp_vc``). Clean 2 had no
 input under 5 ps after routing (``agent0_rx_req_vc`` then read +9.72 ps,
-6.3 ps more). The likely cause, not yet traced path by path: with the flat
-correction the partitions' clock pins carry their port nodes' coupling
-capacitance too, so the partitions' capture clocks arrive later in flat
-timing.
+6.3 ps more). The cause is not traced: this layout differs from clean 2's
+after the clock tree (no ``optimize_mirroring``), and flat timing now
+counts the partition's port-node coupling; on clean 2's layout that
+correction moved the flat figures by at most 0.7 ps (``flat 8``,
+runs/handoff_views.rst).
 
 One buffer then sends the top through ``flow/mesh/route_incremental.tcl``,
 whose detailed route visits the whole die at the ECO's pinned 4 threads:
@@ -101,7 +104,34 @@ its first pass was at 30% after 18 minutes, and the same stage took
 1 h 33 min for 289 inputs on the fourth layout. That alone puts ``make
 signoff`` past 5 hours.
 
-INCREMENTAL_RESULT
+What it did in the run, and the same stage at 10 threads from the run's
+``hold_eco_placed.odb`` in a scratch folder (started at 20:28, beside it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threads
+     - pin access and set-up
+     - first pass (markers after it)
+     - second pass
+     - CPU time per pass
+   * - 4 (the flow's ``MESH_ECO_THREADS``)
+     - about 4 min
+     - 35 min 27 s (364)
+     - running at 21:20, 364 going in
+     - 2 h 17 min
+   * - 10
+     - about 4 min
+     - 15 min 38 s (364)
+     - 15 min 22 s (364)
+     - 2 h 20 min
+
+Each pass visits the whole die for the one buffer's nets, and the
+fourth layout's run of this stage needed four passes (387, 370, 366 and 0
+markers). At 4 threads that is about 2 h 20 min, at 10 threads about
+1 h. The run's step was still in this stage when this record was written,
+and the run was left going.
+
 
 Two changes follow from this, neither written or run yet: a global-route
 target that covers the measured tail on the ``*_vc`` inputs (or on each

@@ -389,10 +389,16 @@ routing of clean 3), largest difference in ps:
      - 0.0 / 0.0
      - 2.4 / 2.2
 
-Flat timing's own figures (``make reports``) change with the same
-correction: each partition output and input now carries its port node's
-coupling capacitance in flat timing as it does in each level's sign-off.
-The clean run's record gives the new figures.
+Flat timing's own figures change little with the same correction.
+``make flat-timing`` on clean 2's layout (``flat 8``, the SPEF of
+``mesh signoff 8`` and ``xp signoff 8``, six sessions two at a time beside
+clean 3, 20:31 to 21:31) passes in every section, and of all its figures
+only the partition-to-port and partition-to-top ones move, by at most
+0.7 ps: setup from the partitions to the ports +240.1 ps at SS (was
++240.8) and +417.8 ps at FF (was +418.2), hold from the partitions into
+the top +35.6 ps at SS (was +35.5). The whole design's figures are those
+of ``flat 7``: setup +34.5 ps at SS and +298.2 ps at FF, hold +3.7 ps at
+SS and +1.0 ps at FF, agent inputs +18.5 ps at SS and +7.1 ps at FF.
 
 Planted faults
 --------------

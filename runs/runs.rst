@@ -699,3 +699,16 @@ figures of each level's last whole sign-off run and is written by
      - 65 markers, 64 trimmed, 1 left
      - incremental route for one hold buffer; not finished in the session
      - clean_run.rst
+   * - flat 8
+     - 147c69d
+     - both
+     - flat timing of clean 2's layout (seventh) with the partition's SPEF
+       through ``scripts/spef_port_caps.py``, every mode, SS and FF
+     - +34.5 (SS)
+     - 0
+     - +1.0 (FF); agent inputs +7.1 (FF)
+     -
+     -
+     - PASS, six sections; partition-to-port and partition-to-top figures
+       within 0.7 ps of ``flat 7``, all others equal
+     - handoff_views.rst

@@ -37,7 +37,8 @@ passed as a whole yet.
   `xp signoff 8` (the same database), the top's seventh layout as signed
   off by hand (`mesh signoff 8`), and `flat 7`, which was measured before
   flat timing counted the coupling capacitance on the partition's port
-  nodes (`flat 8`, the same layout with that correction, below).
+  nodes. With that correction the same layout gives the same figures
+  within 0.7 ps, all six sections passing (`flat 8`).
 - Flat timing now gives each boundary net its whole capacitance: read under
   a hierarchical instance, OpenSTA drops the coupling capacitors that a
   partition's SPEF puts on its port nodes (0.8 of 2.4 fF on one agent
@@ -66,7 +67,7 @@ The figures come from clean 2 (clone at `c78d1f3`, views at `a28485c`), except w
 | Mutants caught | 26 of 30, 14 of 20 in control | `xp` 28 and 19, `mesh` 28 and 18 | runs/bench_mutants.rst |
 | Coverage | 90% lines and branches | `xp` 100% and 100%, `mesh` 100% and 99.6% | signoff coverage |
 | DRC, LVS, antennas | clean | `xp`: pass (`xp signoff 8`); `mesh`: routing and LVS pass, DRC pass on the 504 of 2,520 windows that the tool draws (`mesh signoff 8`); the kit has no antenna rules | runs/clean_run.rst |
-| Flat timing across both levels | pass in every mode at SS and FF | setup +34.5 ps at SS, hold +1.0 ps at FF, agent inputs +7.1 ps, all six sections pass (`flat 7`) | runs/clean_run.rst |
+| Flat timing across both levels | pass in every mode at SS and FF | setup +34.5 ps at SS, hold +1.0 ps at FF, agent inputs +7.1 ps, all six sections pass (`flat 7`; `flat 8`, with the port-node correction, the same within 0.7 ps) | runs/clean_run.rst |
 | Scan shift through every chain | every chain passes | `xp` 8 of 8 chains, 4,566 shift cycles; `mesh` with both levels' final netlists 20 of 20 chains, 18,264 shift cycles; a swapped link fails its chain alone (clean 2) | make scan-sim |
 | Memory BIST on the whole final netlist | clean run passes, a planted fault fails its macro alone | APB and pin starts pass in 948 and 952 cycles on all 32 macros; a stuck bit in `u_xp5` macro v sets result bit 22 alone (clean 2) | make bist-sim, runs/bist_sim.rst |
 | Four-state simulation, no unknown control output after reset | pass | passes, 1,939 cycles after reset; each planted missing reset fails it | make xsim |
@@ -82,8 +83,9 @@ Closed: the specification and interface, the review table, the Murphi
 models, the RTL (frozen at `fed6c64`, one later assertion fix in `79d42fc`),
 the bench with 12 runs at both levels, mutants and coverage (in CI), the
 constraints in three modes, both levels' flows to GDS from a clean checkout,
-the partition's whole sign-off and its release run (`xp signoff 8`, SIGNOFF
-PASS; `--release` passes), the top's whole sign-off on clean 2's build (`mesh signoff 8`,
+the partition's whole sign-off and its release run (`xp signoff 8` and, on
+clean 3's byte-identical database, `xp signoff 9`: SIGNOFF PASS; `--release`
+passes on both builds), the top's whole sign-off on clean 2's build (`mesh signoff 8`,
 SIGNOFF PASS, run again by hand after the step was killed), flat timing across both levels, the
 hand-off views (`make views`), the IR maps (`make ir-maps`), memory BIST on
 the whole final netlist (`make bist-sim`), the integration notes, and the
@@ -101,8 +103,9 @@ Open (signoff/pending lists each with its figure):
   side by side; clean 3 had not reached the top's sign-off when this was
   written, so neither is shown yet. Clean 3 also found a new cause of
   overrun: one agent input under the routed hold target sends the top
-  through an incremental route of the whole die at 4 threads (1 h 33 min
-  on an earlier layout), because the global-route estimate reads some
+  through an incremental route of the whole die at 4 threads (35 min a
+  pass, and four passes on an earlier layout; 15.5 min a pass at 10
+  threads), because the global-route estimate reads some
   `*_vc` inputs up to 20 ps better than the routed extraction, while the
   first repair assumes at least 4.8 ps the other way. Proposed, not
   written: a first-pass target that covers that tail, and more threads
