@@ -114,23 +114,27 @@ What it did in the run, and the same stage at 10 threads from the run's
      - pin access and set-up
      - first pass (markers after it)
      - second pass
+     - third pass
      - CPU time per pass
    * - 4 (the flow's ``MESH_ECO_THREADS``)
      - about 4 min
      - 35 min 27 s (364)
-     - running at 21:20, 364 going in
+     - 35 min 18 s (364)
+     - running at 21:52
      - 2 h 17 min
    * - 10
      - about 4 min
      - 15 min 38 s (364)
      - 15 min 22 s (364)
-     - 2 h 20 min
+     - running at 21:52, after 45 min
+     - 2 h 20 min (first two)
 
 Each pass visits the whole die for the one buffer's nets, and the
 fourth layout's run of this stage needed four passes (387, 370, 366 and 0
-markers). At 4 threads that is about 2 h 20 min, at 10 threads about
-1 h. The run's step was still in this stage when this record was written,
-and the run was left going.
+markers). The first two passes here left the count at 364, and the third
+is longer at 10 threads than the first two. The run's step was still in
+this stage when this record was written, 1 h 40 min after it began, and
+the run was left going.
 
 
 Two changes follow from this, neither written or run yet: a global-route

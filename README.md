@@ -104,8 +104,8 @@ Open (signoff/pending lists each with its figure):
   written, so neither is shown yet. Clean 3 also found a new cause of
   overrun: one agent input under the routed hold target sends the top
   through an incremental route of the whole die at 4 threads (35 min a
-  pass, and four passes on an earlier layout; 15.5 min a pass at 10
-  threads), because the global-route estimate reads some
+  pass, four passes on an earlier layout; the first two passes 15.5 min
+  each at 10 threads), because the global-route estimate reads some
   `*_vc` inputs up to 20 ps better than the routed extraction, while the
   first repair assumes at least 4.8 ps the other way. Proposed, not
   written: a first-pass target that covers that tail, and more threads
