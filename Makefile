@@ -26,7 +26,7 @@ test:
 
 test-function: function
 
-test-flow: xp-place check-floorplan check-floorplan-selftest early flat-spef-test
+test-flow: xp-place check-floorplan check-floorplan-selftest early flat-spef-test flat-ports-test
 
 # Flat timing reads the partition's SPEF through scripts/spef_port_caps.py.
 # On a small hierarchy (tests/spef_port_caps) the converted SPEF must give a
@@ -45,6 +45,20 @@ flat-spef-test:
 	@grep '^FAIL net w carries 26' $(BUILD)/tests/spef_port_caps/raw.log \
 	  || { cat $(BUILD)/tests/spef_port_caps/raw.log; echo "flat-spef-test: the raw SPEF failed otherwise than expected"; exit 1; }
 	@echo "flat-spef-test: converted 33 fF on the boundary net, raw 26 fF"
+
+# The top's hold repair lists each agent input's worst flat hold path
+# (scripts/port_hold.tcl). On a small design (tests/port_hold) two inputs
+# reach one register: the per-port search must list both, and one search
+# with one path per endpoint must miss the second, as it did in the flow.
+flat-ports-test:
+	mkdir -p $(BUILD)/tests/port_hold
+	QUERY=port sta -no_splash -exit tests/port_hold/check.tcl > $(BUILD)/tests/port_hold/port.log 2>&1 \
+	  || { cat $(BUILD)/tests/port_hold/port.log; exit 1; }
+	@if QUERY=endpoint sta -no_splash -exit tests/port_hold/check.tcl > $(BUILD)/tests/port_hold/endpoint.log 2>&1; then \
+	  echo "flat-ports-test: one path per endpoint listed both inputs"; exit 1; fi
+	@grep -q '^FAIL no hold path listed for b' $(BUILD)/tests/port_hold/endpoint.log \
+	  || { cat $(BUILD)/tests/port_hold/endpoint.log; echo "flat-ports-test: the per-endpoint search failed otherwise than expected"; exit 1; }
+	@echo "flat-ports-test: per-port search lists both inputs of the shared register, per-endpoint search only one"
 
 # Bench at both levels
 bench:
@@ -104,7 +118,7 @@ SIGNOFF_STEPS := step-signoff-xp step-signoff-mesh step-reports step-reports-sel
                  step-ir-maps step-ir-maps-selftest step-bist-sim step-bist-sim-selftest \
                  step-views step-views-check step-views-check-selftest
 
-.PHONY: flat-spef-test
+.PHONY: flat-spef-test flat-ports-test
 .PHONY: signoff $(SIGNOFF_STEPS) step-xp step-mesh-synth step-mesh step-mesh-spef
 
 signoff:

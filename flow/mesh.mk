@@ -11,9 +11,11 @@ FLOW_HOME ?= /opt/orfs/flow
 MESH_TIME = /usr/bin/time -f '$@: %e s, peak %M KB' -a -o $(MESH_BUILD)/run_times.txt
 MESH_OPENROAD = env MESH_THREADS=$(MESH_THREADS) MESH_VIEWS=$(MESH_XP_VIEWS_DIR) \
                 openroad -no_init -no_splash -threads $(MESH_THREADS) -exit
-# The hold ECO and its incremental routes ran at 4 threads (beside another
-# route), and are pinned there.
-MESH_ECO_THREADS := 4
+# The hold ECO and its incremental routes run after the top's detailed
+# route, with only light work beside them, at 10 threads: a pass of the
+# incremental route took 15.5 min there against 35 min at 4 threads, the
+# count of the earlier layouts (clean 3, runs/clean_run.rst).
+MESH_ECO_THREADS := 10
 # Detailed routing runs at 14 threads, beside the partition's sign-off.
 MESH_ROUTE_THREADS := 14
 MESH_ROUTE_OPENROAD = env MESH_THREADS=$(MESH_ROUTE_THREADS) MESH_VIEWS=$(MESH_XP_VIEWS_DIR) \
@@ -140,7 +142,7 @@ rm -f $(MESH_BUILD)/reports/$(1)_flat_*
 done
 endef
 MESH_HOLD_INPUTS := $(MESH_FLOW)/setup.tcl $(MESH_FLOW)/hold_eco_prep.tcl $(MESH_FLOW)/hold_eco.tcl \
-                    scripts/flat_ports.tcl scripts/flat_design.tcl scripts/spef_port_caps.py \
+                    scripts/flat_ports.tcl scripts/port_hold.tcl scripts/flat_design.tcl scripts/spef_port_caps.py \
                     $(MESH_SDC) $(MESH_FLOW)/func.sdc $(MESH_FLOW)/shift.sdc $(MESH_FLOW)/bist.sdc \
                     $(MESH_XP_VIEWS) $(MESH_XP_NETLIST)
 

@@ -3,7 +3,9 @@
 # Reads the flat design as scripts/flat_timing.tcl does (both netlists, the
 # top's SPEF and the partition's on each copy, the mode's SDC with
 # propagated clocks) and writes one line per agent input with a hold path:
-# the port, the path's endpoint and its slack in ps. FLAT_PORTS names the
+# the port, its worst path's endpoint and its slack in ps. Each input is
+# searched on its own (scripts/port_hold.tcl): an input whose register also
+# takes a worse input was missing from the list before. FLAT_PORTS names the
 # list. The report (FLAT_REPORT) fails as flat_timing's does when the
 # design can't be read whole.
 
@@ -17,16 +19,8 @@ set ports [get_ports -filter "direction == input" agent*]
 if {![llength $ports]} {
   give_up "no agent inputs"
 }
-set path_ends [find_timing_paths -from $ports -path_delay min -group_path_count 1000000 \
-                 -endpoint_path_count 1 -sort_by_slack]
-set worst {}
-foreach path_end $path_ends {
-  set port [get_full_name [get_property $path_end startpoint]]
-  set slack [get_property $path_end slack]
-  if {![dict exists $worst $port] || $slack < [lindex [dict get $worst $port] 1]} {
-    dict set worst $port [list [get_full_name [get_property $path_end endpoint]] $slack]
-  }
-}
+source [file join [file dirname [info script]] port_hold.tcl]
+set worst [port_worst_hold $ports]
 if {![dict size $worst]} {
   give_up "no hold paths from agent inputs"
 }

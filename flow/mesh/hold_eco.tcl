@@ -44,6 +44,17 @@
 # more once routed, above the routed stage's target of 5 ps. The routed
 # stage then finds nothing to do unless the layout's drift differs, and its
 # database is the routed one unchanged.
+#
+# The lists hold each input's own worst path (scripts/port_hold.tcl). Until
+# clean 3 they held the worst path of each endpoint, so an input was missed
+# wherever another input's path into the same register was worse: the
+# eight rx_snp_valid inputs were not listed at all, and 40 more were listed
+# with a better path to another register. On clean 3's global route the
+# rx_req_vc inputs, which share their arrive register with rx_req_valid,
+# read -2.4 to 4.2 ps in func mode in their own list against 19.9 to 26.5 ps
+# in the old one; agent0_rx_req_vc was left unbuffered and came up at 3.42 ps once
+# routed, under the routed target, which sent that run through an
+# incremental route (runs/clean_run.rst).
 
 source [file join [file dirname [info script]] setup.tcl]
 
