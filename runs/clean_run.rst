@@ -136,11 +136,26 @@ is longer at 10 threads than the first two. The run's step was still in
 this stage when this record was written, 1 h 40 min after it began, and
 the run was left going.
 
+In the run itself, the first round of the incremental route ended after
+4,832 s (1 h 21 min) on ``DRT-1231``, a pin without an access point
+(``u_edge0.u_relay_req.g_vc[0].u_fifo.g_entry[0].stored[13]/D``, on a net
+that the ECO never touched); the make rule added that net and began a
+second round, which the end of the session stopped. Clean 3 therefore
+has no top sign-off.
 
-Two changes follow from this, neither written or run yet: a global-route
-target that covers the measured tail on the ``*_vc`` inputs (or on each
-input by its class), so that the routed check finds nothing; and more
-threads for the incremental route, pinned again.
+Cause, found after this record was first written: the hold lists, not
+the drift. ``scripts/flat_ports.tcl`` took one search from all agent
+inputs with one path per endpoint, so each register kept only the input
+whose path into it was worst. ``agent0_rx_req_vc`` shares its
+``arrive[1]`` register with ``agent0_rx_req_valid``: at global route
+``rx_req_valid``'s path there was the worst (-3.37 ps), so
+``rx_req_vc`` was listed only with its path to ``input_dual``
+(+19.89 ps in ``func``). Its own path to ``arrive[1]`` read -2.38 ps
+(the same layout, searched per input, below); once the first pass had
+buffered ``rx_req_valid`` that path was the register's worst, and routed
+it read +3.42 ps. The per-class "drift" of up to 19.8 ps above compared
+two different paths. The lists now hold each input's own worst path
+(``049cccc``, clean 4).
 
 
 clean 2
