@@ -210,9 +210,9 @@ $(MESH_BUILD)/route_hold.odb: $(MESH_BUILD)/route_eco.odb $(MESH_HOLD_INPUTS)
 	  (tail -20 $(MESH_BUILD)/logs/hold_eco.log; exit 1)
 	grep '^Hold repair' $(MESH_BUILD)/logs/hold_eco.log
 	@if [ "$$(cat $(MESH_BUILD)/reports/hold_eco_count.txt)" = 0 ]; then \
-	  cp $(MESH_BUILD)/route_eco.odb $@; : > $(MESH_BUILD)/reports/hold_eco_drc.rpt; \
+	  cp $(MESH_BUILD)/hold_eco_placed.odb $@; : > $(MESH_BUILD)/reports/hold_eco_drc.rpt; \
 	  echo grid_trim.log > $(MESH_BUILD)/reports/route_repair_trim_log.txt; \
-	  echo "route_hold.odb: no input to repair, the routed database goes on"; \
+	  echo "route_hold.odb: no input to buffer, the routed database goes on with any threshold swaps"; \
 	else \
 	  $(MAKE) --no-print-directory mesh-hold-route; \
 	  echo grid_trim_hold.log > $(MESH_BUILD)/reports/route_repair_trim_log.txt; \

@@ -1,6 +1,8 @@
 # mesh hold repair of the agent inputs whose flat hold at FF is short: delay
 # buffers before detailed routing (HOLD_STAGE=grt, make's grt_hold.odb), and
-# again on the routed top for what the first pass left (HOLD_STAGE=route)
+# again on the routed top for what the first pass left (HOLD_STAGE=route),
+# where the top's own registers that launch a path under 3 ps of hold at FF
+# are also swapped to a slower threshold flavour (below)
 #
 # The top's flow and sign-off time each partition through its timing view.
 # Flat timing across the hierarchy (both netlists, each copy's SPEF) reads
@@ -156,6 +158,93 @@ proc partition_pins {port} {
   }
   return $found
 }
+
+# The top's own registers (HOLD_STAGE=route only). The repair at global
+# route (flow/mesh/grt.tcl, 10 ps of hold margin) works on estimates, and
+# routing can still take a path between two of the top's registers under
+# zero at FF: in clean 4 a scan hop from u_edge0's request relay to
+# u_apb.u_clear_req_sync.stage1 (QN straight to SI, capture clock 69 ps
+# later through the column's delay chain) read -3.6 ps at FF in the
+# sign-off, in every mode (runs/clean_run.rst). Each endpoint of the
+# top under swap_target at FF on the routed extraction, launched by a
+# register of the top, has that register swapped to the next slower
+# threshold flavour (SLVT to LVT, LVT to RVT): the footprint and pins are
+# the same, so no wire changes and no route follows. A register whose
+# setup at SS, over every path from it, is under swap_setup_floor is
+# refused, as is one that is already RVT; both are listed, and the stage
+# fails if such a path is under zero, since only buffers and a route can
+# help there. Paths launched in a partition or at a port are the first
+# pass's and the partition's to meet.
+set swap_target 3.0
+set swap_setup_floor 40.0
+set swap_list [open $build/reports/${prefix}_swaps.txt w]
+puts $swap_list "# registers of the top swapped to a slower threshold flavour: register, from, to, hold at FF before (ps), endpoint, setup at SS from the register before (ps)"
+set swapped 0
+if {$stage eq "route"} {
+  set next_vt {SL L L R}
+  set kept {}
+  for {set round 1} {$round <= 4} {incr round} {
+    set path_ends [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
+                     -endpoint_path_count 1 -sort_by_slack -slack_max $swap_target]
+    # A later search frees these path ends, so their figures are read first.
+    set candidates {}
+    foreach path_end $path_ends {
+      set end_pin [get_property $path_end endpoint]
+      set start_pin [get_property $path_end startpoint]
+      set end_name [get_full_name $end_pin]
+      set start_name [get_full_name $start_pin]
+      if {[regexp {^u_xp[0-7]/} $end_name]} continue
+      if {[regexp {^u_xp[0-7]/} $start_name] || [$start_pin is_top_level_port]} continue
+      lappend candidates [list [$start_pin instance] $end_name [get_property $path_end slack]]
+    }
+    set round_swaps {}
+    foreach candidate $candidates {
+      lassign $candidate sta_inst end_name slack
+      set inst [sta::sta_to_db_inst $sta_inst]
+      set from [[$inst getMaster] getName]
+      if {[dict exists $round_swaps [$inst getName]] || [dict exists $kept [$inst getName]]} continue
+      if {![regexp {^(.*)_(SL|L|R)$} $from -> base vt] || ![dict exists $next_vt $vt]} {
+        puts $swap_list [format "%-70s %-24s %-24s %6.2f %-70s %8s" [$inst getName] $from "kept (no slower flavour)" $slack $end_name -]
+        dict set kept [$inst getName] $slack
+        continue
+      }
+      set to ${base}_[dict get $next_vt $vt]
+      set master [$db findMaster $to]
+      if {$master eq "NULL"} {
+        error "hold_eco: no master $to for [$inst getName]"
+      }
+      set setup_paths [find_timing_paths -from $sta_inst -path_delay max -corner slow -group_path_count 1]
+      set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e6}]
+      puts $swap_list [format "%-70s %-24s %-24s %6.2f %-70s %8.2f" [$inst getName] $from $to \
+        $slack $end_name $setup]
+      if {$setup < $swap_setup_floor} {
+        puts $swap_list "  kept: [format %.2f $setup] ps of setup at SS, under $swap_setup_floor"
+        dict set kept [$inst getName] $slack
+        continue
+      }
+      dict set round_swaps [$inst getName] [list $inst $master]
+    }
+    if {![dict size $round_swaps]} break
+    dict for {name entry} $round_swaps {
+      lassign $entry inst master
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  set left [find_timing_paths -path_delay min -corner fast -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  puts "Hold repair (route): $swapped registers of the top swapped to a slower flavour; worst hold at FF now [format %.2f [get_property [lindex $left 0] slack]] ps"
+  set misses {}
+  dict for {name slack} $kept {
+    if {$slack < 0} {
+      lappend misses "$name ([format %.2f $slack] ps)"
+    }
+  }
+  if {[llength $misses]} {
+    close $swap_list
+    error "hold_eco: hold misses at FF launched by registers that cannot be swapped: [join $misses {, }] (list in $build/reports/${prefix}_swaps.txt)"
+  }
+}
+close $swap_list
 
 # Inputs under the target, with their partition pin
 set chosen {}
