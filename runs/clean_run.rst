@@ -2,12 +2,141 @@
 Clean-checkout make signoff
 ===========================
 
-Three runs of ``make signoff`` from a fresh clone, each on the 15-core,
-47 GB machine: ``clean 3`` (the latest, not finished when this record was
-written) first, then ``clean 2`` and ``clean 1``.
+Four runs of ``make signoff`` from a fresh clone, each on the 15-core,
+47 GB machine, latest first: ``clean 4``, ``clean 3``, ``clean 2`` and
+``clean 1``.
 
-clean 3
+clean 4
 =======
+
+``make signoff`` from a fresh clone with an empty ``build/`` (a link to an
+empty cache folder), started at 22:08:25 UTC.
+
+Commits
+-------
+
+The clone was taken at ``1757288``. Its tree was moved forward once, at
+22:23:50, to ``049cccc`` (the per-input hold lists,
+``scripts/port_hold.tcl``, and 10 threads for the routed hold ECO's
+incremental route), while ``step-xp`` was in its global route. ``049cccc``
+changes ``scripts/flat_ports.tcl``, ``flow/mesh/hold_eco.tcl`` (comments),
+``flow/mesh.mk`` (``MESH_ECO_THREADS``, a prerequisite) and a test target
+in the Makefile, and adds ``scripts/port_hold.tcl`` and ``tests/port_hold``;
+none is read by the partition's flow, the four-state simulations or the
+top's synthesis, the only steps that had started. The top's flow (from
+00:06) read ``049cccc``.
+
+Step times (first part)
+-----------------------
+
+From ``build/signoff/steps.txt`` and each level's ``run_times.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ``step-xp``: the partition to GDS
+     - 7,063 s
+     - detailed route 5,445 s (12 threads, 21.3 GB); the final database is
+       byte-identical to clean 1's, 2's and 3's (MD5 ``d46c1e02…``)
+   * - ``step-signoff-xp`` (``-j 4``, beside the top's flow)
+     - 2,523 s
+     - SIGNOFF PASS (``xp signoff 10``, every figure equal to ``xp signoff 9``)
+   * - ``step-scan-sim-xp``, ``step-scan-sim-selftest``
+     - 83 s, 111 s
+     - pass
+   * - ``step-mesh``: the top to GDS
+     - 7,891 s
+     - floorplan, placement, both clock-tree stages and the global route
+       byte-identical to clean 3's; clock trees 670 s and 114 s, global
+       route 1,680 s (beside the partition's sign-off); hold repair before
+       detailed routing 128 s: 683 agent inputs, 720 buffers (clean 3: 680
+       and 717; the three more are ``agent0``, ``agent1`` and
+       ``agent4_rx_req_vc``), a database byte-identical to the same stage
+       run from clean 3's global route at 4 threads; detailed route 4,045 s
+       (14 threads, 15.2 GB), 58 markers, 57 taken out by the grid trim
+       (399 vias), 1 left; routed hold check: no agent input under 5 ps
+       (lowest ``agent6_rx_dat_flit[63]``, +5.19 ps at FF), so no buffer,
+       no incremental route
+   * - ``step-mesh-spef``
+     - 245 s
+     - pass
+   * - ``step-bist-sim``, ``step-bist-sim-selftest``
+     - 956 s, 1,039 s
+     - pass
+   * - ``step-views``
+     - 1,370 s
+     - pass
+   * - ``step-xsim``, ``step-xsim-selftest``, ``step-mesh-synth``,
+       ``step-ir-maps-selftest``
+     - 45, 41, 22 and 4 s
+     - pass
+
+The top's GDS was written at 02:22, 4 h 13 min after the start (clean 3:
+3 h 46 min at the same stage, without the incremental route). The top's
+flow was slower than in clean 3 at every stage that ran beside the
+partition's sign-off (global route 1,680 s against 1,196 s) and in its
+detailed route (4,045 s against 3,212 s, with nothing else heavy
+running).
+
+The top's own hold at FF
+------------------------
+
+The top's sign-off (``step-signoff-mesh``, ``-j 10``) was stopped at 03:02,
+40 minutes in, after its timing had been written: hold at FF was
+-3.6 ps in ``func``, ``shift`` and ``bist`` (SS +4.5 ps, TT +3.8 ps). The
+path is a scan hop between two registers of the top:
+``u_edge0.u_relay_req.g_vc[0].u_fifo.g_entry[2].stored[45]`` QN straight
+to the SI pin of ``u_apb.u_clear_req_sync.stage1`` (8.5 ps of wire), with
+the capture clock 69 ps later through the first column's delay chain
+(0.412 against 0.343 ns, 31 ps of reconvergence pessimism given back).
+Flat timing at FF in ``func`` gave the same worst hold, -3.6 ps, on a
+path outside every section through a partition pin (those all passed:
+agent inputs +5.2 ps, ``xp_to_top`` +5.2 ps); at SS in ``func`` it passed
+(setup +34.4 ps, hold +4.5 ps). The other flat sessions were stopped with
+the run.
+
+The flow's repair of the top's own paths ends at global route
+(``flow/mesh/grt.tcl``, 10 ps of hold margin on estimates); the routed
+hold stage judged only agent inputs. ``2b52fe2`` adds the top's own hold
+to that stage: every register of the top that launches a path under
+3 ps at FF on the routed extraction is swapped to the next slower
+threshold flavour, which keeps the footprint and pins, so no wire
+changes. On this run's routed database it swaps six registers (the relay
+register above from -3.56 ps, and five scan hops in ``u_edge2`` at +0.32
+to +2.85 ps), each with 355 ps or more of setup at SS, and the worst hold
+at FF on the flow's extraction reads +3.09 ps.
+
+Second part
+-----------
+
+The run was stopped at 03:02 and continued in the same build at
+``2b52fe2`` by ``make -k -j 10`` on the steps from ``step-mesh`` on,
+with the partition's steps and its sign-off kept (``-o``). Since the
+changed ``hold_eco.tcl`` is also a prerequisite of the global-route
+stage, whose branch of the script did not change, ``grt_hold.odb`` and
+the three routed databases after it were touched in order, so that only
+the routed hold stage and what follows ran again. (A dry run of make
+before that executed the stage's copy line, since it holds a recursive
+make; the copied ``route_hold.odb`` was deleted before the second part.)
+
+Memory
+------
+
+Peak in use in the first part: 45.9 GB at 4 h 19 min (02:27), over the
+40 GB aim. The kernel's out-of-memory killer then stopped one flat timing
+session (``shift`` at SS), which had gone through the memory gate and so
+carried an out-of-memory score of 1000; the gate started it again, and
+that second attempt was still waiting or running when the run was
+stopped.
+No process of either sign-off was killed. At that time the top's
+sign-off (9.4 GB) and its timing audits, two Verilator builds of the BIST
+simulations (4.3 GB each) and the views' sessions ran beside the gated
+flat sessions; the Verilator builds and the sign-off's own processes do
+not go through the gate.
+
 
 ``make signoff`` from a fresh clone with an empty ``build/`` (a link to an
 empty cache folder), started at 16:26:48 UTC.

@@ -712,3 +712,28 @@ figures of each level's last whole sign-off run and is written by
      - PASS, six sections; partition-to-port and partition-to-top figures
        within 0.7 ps of ``flat 7``, all others equal
      - handoff_views.rst
+   * - xp signoff 10
+     - 1757288, 049cccc
+     - xp
+     - whole sign-off in clean 4 (``make signoff``), byte-identical database
+     - +7.0 (SS)
+     - 0
+     - +3.1 (SS), +5.3 (TT), +4.3 (FF)
+     -
+     - pass
+     - SIGNOFF PASS, every figure equal to ``xp signoff 9``
+     - clean_run.rst
+   * - mesh clean 4
+     - 049cccc
+     - mesh
+     - top's flow in clean 4 (ninth layout: clean 3's up to global route,
+       683 inputs buffered before detailed routing): routed hold check
+     -
+     -
+     - agent inputs +5.19 (FF, routed; none under the 5 ps target); the
+       top's sign-off: -3.6 (FF, every mode) on a scan hop of the top
+     -
+     - 58 markers, 57 trimmed, 1 left
+     - no incremental route; sign-off stopped after its timing, the hold
+       miss repaired by threshold swaps in ``2b52fe2``
+     - clean_run.rst

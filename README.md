@@ -16,36 +16,32 @@ The picture is drawn by `scripts/layout_picture.py` from the top's final
 database (`make picture`, which also draws the partition in
 doc/images/xp_routed.png).
 
-**State at this commit.** Three runs of `make signoff` from a clean
+**State at this commit.** Four runs of `make signoff` from a clean
 checkout with an empty build/ are recorded in runs/clean_run.rst. None has
 passed as a whole yet.
 
-- `clean 3` (clone at `e8bc8f4`, moved to `147c69d` while the partition
-  was routing, before any step read a changed file): the partition's
-  database is byte-identical to the two earlier runs', and its whole
-  sign-off and `--release` run give SIGNOFF PASS (`xp signoff 9`). The
-  top's layout is an eighth one, the first without `optimize_mirroring`
-  after the clock tree; up to the clock tree it is byte-identical to clean
-  2's. After detailed routing (65 markers, 64 taken out by the grid trim)
-  the routed hold check found one agent input at +3.42 ps, under its 5 ps
-  target, and the one buffer for it sends the top through an incremental
-  route of the whole die at 4 threads, which had not finished when this
-  was written. The top's sign-off, flat timing, views and simulations of
-  clean 3 are therefore not in this commit, and the run cannot end within
-  5 hours.
+- `clean 4` (clone at `1757288`, moved to `049cccc` during the partition's
+  global route, before any step read a changed file): the partition's
+  database is byte-identical to the three earlier runs', and its whole
+  sign-off gives SIGNOFF PASS (`xp signoff 10`, the same figures). The
+  top's layout is byte-identical to clean 3's up to global route. With
+  the hold lists corrected (below) the routed hold check found no agent
+  input under its target, so no buffer and no incremental route: the
+  top's GDS came 4 h 13 min after the start. The top's sign-off then
+  read -3.6 ps of hold at FF on a scan hop between two of the top's own
+  registers, a path that the flow's repair had last seen at global
+  route. The routed hold stage now also swaps the launching register of
+  any such path to a slower threshold flavour (`2b52fe2`, no wire
+  changes); the run continues in the same build from that stage.
+- Cause of clean 3's routed hold miss, found: the hold lists took one
+  path per register, so an agent input whose register also takes a worse
+  input was listed with a better path elsewhere, or not at all.
+  `scripts/port_hold.tcl` now lists each input's own worst path
+  (`make flat-ports-test` shows both searches on a small design).
 - The figures below are still those of `clean 2`: the partition as in
-  `xp signoff 8` (the same database), the top's seventh layout as signed
-  off by hand (`mesh signoff 8`), and `flat 7`, which was measured before
-  flat timing counted the coupling capacitance on the partition's port
-  nodes. With that correction the same layout gives the same figures
-  within 0.7 ps, all six sections passing (`flat 8`).
-- Flat timing now gives each boundary net its whole capacitance: read under
-  a hierarchical instance, OpenSTA drops the coupling capacitors that a
-  partition's SPEF puts on its port nodes (0.8 of 2.4 fF on one agent
-  output), so flat sessions read it through `scripts/spef_port_caps.py`.
-  With that, the views' read-back passes in every section on clean 2's
-  databases (`views 3`: every agent and memory-link check within 3.1 ps;
-  before, two agent outputs at 5.1 ps).
+  `xp signoff 8` (the same database as in clean 3 and 4), the top's
+  seventh layout as signed off by hand (`mesh signoff 8`), and `flat 7`
+  (`flat 8`, with the port-node correction of `147c69d`, within 0.7 ps).
 
 ## Targets and results
 
@@ -93,27 +89,20 @@ project's own scripts with their planted faults.
 
 Open (signoff/pending lists each with its figure):
 
-- `make signoff` has not passed as a whole. In clean 1 and clean 2 the
-  kernel killed the top's sign-off step for memory beside flat timing, the
-  views and the simulations. Since `e8bc8f4` every flat session and
-  simulation starts through a memory gate (`scripts/mem_gate.py`: only
-  with the memory it needs free, counting what sessions just started have
-  still to take, and with an out-of-memory score of 1000 and a restart if
-  killed), and the reports, their self-test and the views' read-back run
-  side by side; clean 3 had not reached the top's sign-off when this was
-  written, so neither is shown yet. Clean 3 also found a new cause of
-  overrun: one agent input under the routed hold target sends the top
-  through an incremental route of the whole die at 4 threads (35 min a
-  pass, four passes on an earlier layout; the first two passes 15.5 min
-  each at 10 threads), because the global-route estimate reads some
-  `*_vc` inputs up to 20 ps better than the routed extraction, while the
-  first repair assumes at least 4.8 ps the other way. Proposed, not
-  written: a first-pass target that covers that tail, and more threads
-  for the incremental route.
-- The top's layout is reproducible up to the clock tree (clean 3 equals
-  clean 2 byte for byte there), and `optimize_mirroring`, the stage that
-  changed from run to run, is out of `flow/mesh/cts_repair.tcl` since
-  `e8bc8f4`; that the whole layout repeats is not yet shown by two runs.
+- `make signoff` has not passed as a whole, nor within 5 hours. Clean 4
+  reached the top's GDS at 4 h 13 min, with the top's flow slower than in
+  clean 3 beside the partition's sign-off (global route 28 min against
+  20) and in its detailed route (67 min against 54); the top's sign-off
+  alone took 66 to 70 min in earlier runs, so even a clean pass would end
+  near 5 h 20 min on this machine. Its top sign-off failed hold at FF by
+  3.6 ps on one scan hop of the top; the fix (`2b52fe2`) swaps threshold
+  flavours on the routed database and needs no route, and the run's
+  second part is recorded in runs/clean_run.rst. Memory peaked at 45.9 GB
+  (aim 40): the kernel stopped one gated flat session, which the gate
+  started again; no sign-off process was killed.
+- The top's layout is byte-identical in clean 3 and clean 4 up to global
+  route, and the first hold repair gives the same database at 4 and 10
+  threads; that the routed layout repeats is not yet shown by two runs.
   `runs/signoff.csv` holds the figures of the layout that was last signed
   off with `--record` (the sixth).
 - `make views-check` passes on clean 2's databases since `147c69d`
@@ -142,7 +131,7 @@ is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: bench, mutants and coverage at both levels beside the partition flow through placement, the floorplan check and its planted faults, the early sign-off of both levels, and `make flat-spef-test` (the flat SPEF correction on a small hierarchy). 15 min 42 s from a clean checkout of `f73df73`; 32 min 25 s from one of `147c69d` at `nice 19` beside the partition's routing of clean 3; the aim is 20 minutes |
+| `make test` | CI: bench, mutants and coverage at both levels beside the partition flow through placement, the floorplan check and its planted faults, the early sign-off of both levels, `make flat-spef-test` (the flat SPEF correction on a small hierarchy) and `make flat-ports-test` (the per-input hold lists on a small design). 15 min 42 s from a clean checkout of `f73df73`; 32 min 25 s from one of `147c69d` at `nice 19` beside the partition's routing of clean 3; 14 min 30 s from one of `049cccc` at `nice 19` beside the partition's flow of clean 4; the aim is 20 minutes |
 | `make xp` | the partition to `build/xp/final.gds`: about 25 min to global route at 6 threads, detailed routing at 12 threads (5,236 s, 21.4 GB), 1 h 57 min in all (clean 2) |
 | `make mesh-final MESH_XP_ODB=build/xp/final.odb` | the top to `build/mesh/final.gds` on the routed partition: clock trees 13 min, global route 24 min, hold repair before detailed routing 2 min and its flat lists, detailed routing at 14 threads 65 min (14.6 GB), grid trim, trunk ECO and the routed hold check; 2 h 04 min in all (clean 2, beside other jobs) |
 | `make signoff` | both levels to GDS, the whole sign-off of each and every own script, side by side, with flat sessions and simulations through the memory gate; step times in build/signoff/steps.txt, memory in use in build/signoff/memory.txt and the gated sessions in build/signoff/mem_gate.txt (has not passed: runs/clean_run.rst) |
