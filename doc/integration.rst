@@ -508,7 +508,8 @@ timing reading the partition's SPEF through ``scripts/spef_port_caps.py``,
 every section passes: the ports agree in every view, the GDS merge and the
 M7 reserve pass, and every agent and memory-link check agrees with flat
 timing within 3.1 ps in every mode at slow and fast (agent ports within
-2.8 ps; runs/handoff_views.rst, views 3). Before that correction flat
+2.8 ps; runs/handoff_views.rst, views 3); on clean 4's databases, inside
+``make signoff``, within 3.5 ps (views 4). Before that correction flat
 timing left out coupling capacitance on the partition's port nodes, and two
 agent outputs read 5.1 ps apart (views 2). Inside the top's model each
 partition is again a model, whose output drives the top's wire as a table.

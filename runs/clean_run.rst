@@ -122,6 +122,70 @@ the routed hold stage and what follows ran again. (A dry run of make
 before that executed the stage's copy line, since it holds a recursive
 make; the copied ``route_hold.odb`` was deleted before the second part.)
 
+The second part started at 03:03:49. Step times and results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ``step-mesh`` (from the routed hold stage)
+     - 506 s
+     - routed extraction, the three flat hold lists, the stage (six
+       registers of the top swapped, worst hold at FF +3.09 ps on the
+       flow's extraction; no agent input under 5 ps), final database and GDS
+   * - ``step-mesh-spef``
+     - 252 s
+     - pass
+   * - ``step-signoff-mesh`` (``-j 10``)
+     - 3,475 s
+     - SIGNOFF PASS (``mesh signoff 9``, 29 checks): setup +96.5 ps at SS,
+       +229.3 at TT, +299.1 at FF, shift +284.7 at SS; hold +4.54 / +3.76 /
+       +3.09 ps at SS / TT / FF in every mode; IR VDD 1.30%, VSS 1.50%
+       (1.8% share); 285.07 mW (13.9 mW of the top's cells and eight times
+       33.89 mW; estimates); outline 245,505 um2 (goal at most 245,510);
+       DRC, LVS and routing pass
+   * - ``step-reports``
+     - 4,505 s
+     - pass (``flat 9``: all six sections; setup +34.4 ps at SS, hold
+       +3.1 ps at FF, agent inputs +5.2 ps at FF; clock, hop latency, SLVT
+       share, M7 share and utilisation pass)
+   * - ``step-views``, ``step-views-check``, ``step-views-check-selftest``
+     - 2,252 s, 2,160 s, 38 s
+     - pass; the read-back (``views 4``) agrees with flat timing within
+       3.5 ps at SS and 3.0 ps at FF on every agent and memory-link check
+       (5 ps tolerance)
+   * - ``step-scan-sim-mesh``
+     - 4,225 s
+     - 20 of 20 chains pass
+   * - ``step-bist-sim``, ``step-bist-sim-selftest``
+     - 1,332 s, 1,155 s
+     - pass
+   * - ``step-ir-maps``
+     - 12 s
+     - pass
+   * - ``step-reports-selftest``
+     - running when this record was written
+     -
+
+Both levels are signed off on clean 4's build: ``xp signoff 10`` and
+``mesh signoff 9`` give SIGNOFF PASS, outline goals included, and every
+own step passes. It is not one ``make signoff`` from a clean checkout at
+one commit: the run was stopped and its top continued at ``2b52fe2``.
+
+Against the 5-hour aim: the top's GDS came at 4 h 13 min, the routed
+hold stage with the swaps adds about 6 min where it stands, and the
+top's sign-off took 58 min, so the sign-off alone would end at about
+5 h 17 min. The own steps end later: the scan simulation of the top took
+70 min and the reports 75 min, of which flat sessions spent up to 30 min
+waiting at the memory gate, and the reports' self-test follows them. A
+single run of this flow would so take well over 5 hours on this machine.
+The IR figures moved from clean 2's layout (VDD 1.27%, VSS 1.18%) to
+VDD 1.30% and VSS 1.50%, the worst VSS drop at a clock buffer of the
+east column (712.5, 271.4 um); summed with the partition's and times
+1.25 they give VDD 2.14% and VSS 2.39% against 3%.
+
 Memory
 ------
 

@@ -437,3 +437,15 @@ Not checked
 * ``mesh.gds`` holds the kit cells' shapes twice in 174 cells (the kit's
   GDS and the partition's both bring them); sign-off passed on it, and it is
   copied as it is.
+
+Inside a clean run (views 4)
+============================
+
+In clean 4 (runs/clean_run.rst, second part, at ``2b52fe2``)
+``step-views`` (2,252 s) and ``step-views-check`` (2,160 s, flat sessions
+through the memory gate beside the top's sign-off) pass on that run's
+databases, and ``step-views-check-selftest`` passes (38 s). Every agent
+and memory-link check agrees with flat timing within 3.5 ps at SS and
+3.0 ps at FF in every mode (largest: ``mem3_tx_dat_flit[79]`` output
+setup at SS, 3.5 ps), under the 5 ps tolerance. ``views_check`` has left
+signoff/pending.

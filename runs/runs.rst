@@ -737,3 +737,39 @@ figures of each level's last whole sign-off run and is written by
      - no incremental route; sign-off stopped after its timing, the hold
        miss repaired by threshold swaps in ``2b52fe2``
      - clean_run.rst
+   * - mesh signoff 9
+     - 2b52fe2
+     - mesh
+     - whole sign-off in clean 4's second part (ninth layout with six
+       threshold swaps from the routed hold stage)
+     - +96.5 (SS)
+     - 0
+     - +4.54 (SS), +3.76 (TT), +3.09 (FF)
+     -
+     - pass
+     - SIGNOFF PASS, 29 checks; IR VDD 1.30%, VSS 1.50%; 285.07 mW
+       (estimate); 245,505 um2
+     - clean_run.rst
+   * - flat 9
+     - 2b52fe2
+     - both
+     - flat timing of clean 4's layout, every mode, SS and FF
+     - +34.4 (SS)
+     - 0
+     - +3.1 (FF); agent inputs +5.2 (FF)
+     -
+     -
+     - PASS, six sections
+     - clean_run.rst
+   * - views 4
+     - 2b52fe2
+     - both
+     - views' read-back in clean 4's second part (``make views-check``)
+     -
+     -
+     -
+     -
+     -
+     - PASS in every section; every agent and memory-link check within
+       3.5 ps at SS and 3.0 ps at FF
+     - clean_run.rst

@@ -16,60 +16,56 @@ The picture is drawn by `scripts/layout_picture.py` from the top's final
 database (`make picture`, which also draws the partition in
 doc/images/xp_routed.png).
 
-**State at this commit.** Four runs of `make signoff` from a clean
-checkout with an empty build/ are recorded in runs/clean_run.rst. None has
-passed as a whole yet.
+**State at this commit.** Both levels are signed off on the build of
+`clean 4`, the fourth run of `make signoff` from a clean checkout with an
+empty build/ (runs/clean_run.rst): `xp signoff 10` and `mesh signoff 9`
+give SIGNOFF PASS with the outline goals, and flat timing across both
+levels, the views' read-back, scan, BIST, four-state simulation and the
+other own scripts pass. That run is not yet the single clean run that
+closes the work:
 
-- `clean 4` (clone at `1757288`, moved to `049cccc` during the partition's
-  global route, before any step read a changed file): the partition's
-  database is byte-identical to the three earlier runs', and its whole
-  sign-off gives SIGNOFF PASS (`xp signoff 10`, the same figures). The
-  top's layout is byte-identical to clean 3's up to global route. With
-  the hold lists corrected (below) the routed hold check found no agent
-  input under its target, so no buffer and no incremental route: the
-  top's GDS came 4 h 13 min after the start. The top's sign-off then
-  read -3.6 ps of hold at FF on a scan hop between two of the top's own
-  registers, a path that the flow's repair had last seen at global
-  route. The routed hold stage now also swaps the launching register of
-  any such path to a slower threshold flavour (`2b52fe2`, no wire
-  changes); the run continues in the same build from that stage.
-- Cause of clean 3's routed hold miss, found: the hold lists took one
-  path per register, so an agent input whose register also takes a worse
-  input was listed with a better path elsewhere, or not at all.
-  `scripts/port_hold.tcl` now lists each input's own worst path
-  (`make flat-ports-test` shows both searches on a small design).
-- The figures below are still those of `clean 2`: the partition as in
-  `xp signoff 8` (the same database as in clean 3 and 4), the top's
-  seventh layout as signed off by hand (`mesh signoff 8`), and `flat 7`
-  (`flat 8`, with the port-node correction of `147c69d`, within 0.7 ps).
+- It was stopped once. The top's first sign-off read -3.6 ps of hold at
+  FF on a scan hop between two of the top's own registers, which the
+  flow had last repaired at global route. The routed hold stage now also
+  swaps the launching register of any such path to a slower threshold
+  flavour (`2b52fe2`, no wire changes), and the run went on in the same
+  build from that stage at `2b52fe2`.
+- It takes longer than 5 hours: the top's GDS came at 4 h 13 min and its
+  sign-off takes 58 min, while the scan simulation and the reports run
+  70 and 75 min after the GDS.
+- The partition's database is byte-identical in all four runs. The top is
+  byte-identical to clean 3 up to global route. Since `049cccc` the hold
+  lists hold each agent input's own worst path (`scripts/port_hold.tcl`),
+  so the first hold repair covers the inputs that clean 3 missed, and the
+  routed hold check found none under its target.
 
 ## Targets and results
 
-The figures come from clean 2 (clone at `c78d1f3`, views at `a28485c`), except where a row names a later run; runs/runs.rst gives each run's commit.
+The figures come from clean 4 (`xp signoff 10` at `049cccc`, byte-identical to the partition of the earlier runs; `mesh signoff 9`, `flat 9` and `views 4` at `2b52fe2`), except where a row names another run; runs/runs.rst gives each run's commit. doc/spec.rst and doc/integration.rst still quote clean 2's top (`mesh signoff 8`), as they say.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 32 ps uncertainty | 937.5 MHz | `xp`: +7.0 ps at SS, +88.7 ps at TT, +124.9 ps at FF in func and bist, shift +8,940 ps (`xp signoff 8`); `mesh`: +98.3 ps at SS, +229.1 ps at TT, +301.2 ps at FF, shift +290.2 ps at SS (`mesh signoff 8`); flat across both levels: +34.5 ps at SS (`flat 7`) | runs/clean_run.rst |
-| Hold at SS and FF, 10 ps uncertainty | no violation | `xp`: +3.1 / +5.3 / +4.3 ps at SS / TT / FF, every mode (`xp signoff 8`); `mesh`: +3.68 / +2.85 / +2.30 ps (`mesh signoff 8`); flat: +1.0 ps at FF, agent inputs +7.1 ps (`flat 7`), with no buffer added after routing | runs/clean_run.rst |
+| Core clock, setup at SS with 5% OCV and 32 ps uncertainty | 937.5 MHz | `xp`: +7.0 ps at SS, +88.7 ps at TT, +124.9 ps at FF in func and bist, shift +8,940 ps (`xp signoff 10`); `mesh`: +96.5 ps at SS, +229.3 ps at TT, +299.1 ps at FF, shift +284.7 ps at SS (`mesh signoff 9`); flat across both levels: +34.4 ps at SS (`flat 9`) | runs/clean_run.rst |
+| Hold at SS and FF, 10 ps uncertainty | no violation | `xp`: +3.1 / +5.3 / +4.3 ps at SS / TT / FF, every mode (`xp signoff 10`); `mesh`: +4.54 / +3.76 / +3.09 ps (`mesh signoff 9`); flat: +3.1 ps at FF, agent inputs +5.2 ps (`flat 9`), with no buffer added after routing and six threshold swaps | runs/clean_run.rst |
 | Stream rate, lowest class (`stream_rate_pct`) | at least 99 | 100 (each VC alone: 100) | bench, test=stream |
 | Narrow hop latency | at most 4 cycles | 2 cycles per crosspoint | bench, test=latency |
 | Data hop, first beat in to first beat out | at most 6 cycles | 6 cycles per crosspoint | bench, test=latency |
-| Partition outline | square, 54%; goal at most 25,900 um2 | 160.92 um square, 25,895 um2; 54% placed, 57.7% final | `xp signoff 8` (goals pass) |
-| Block outline | about 2:1, channels at most 12 um; goal at most 245,510 um2 | 713.718 x 343.980 um, 245,505 um2 (2.07:1), channels 11.88 and 11.928 um | `mesh signoff 8` (goals pass), doc/spec.rst, Die areas |
-| Free M7 for the chip | a third of the tracks | 33.6% reserved as blockage stripes with no wire in them | make m7-share (clean 2) |
-| SLVT share | at most 35% of cells | `xp` 9.4%, `mesh` 2.4%, whole design 8.7% | make slvt-share (clean 2) |
-| Static IR drop per rail at 1.25 x peak power | 3% (0.6% `xp`, 1.8% `mesh`) | `xp` VDD 0.42%, VSS 0.41% (`xp signoff 8`); `mesh` VDD 1.27%, VSS 1.18% (`mesh signoff 8`); summed x 1.25: VDD 2.11%, VSS 1.99% (estimates, SRAMs at 3 mW) | doc/spec.rst, Power plan |
-| Power at the peak workload (saturated window, busiest copy) | report | `xp` 33.89 mW at `u_xp6` (`xp signoff 8`); `mesh` 285.0 mW: 13.9 mW of top cells and 8 x 33.89 mW (`mesh signoff 8`) (estimates) | runs/clean_run.rst |
+| Partition outline | square, 54%; goal at most 25,900 um2 | 160.92 um square, 25,895 um2; 54% placed, 57.7% final | `xp signoff 10` (goals pass) |
+| Block outline | about 2:1, channels at most 12 um; goal at most 245,510 um2 | 713.718 x 343.980 um, 245,505 um2 (2.07:1), channels 11.88 and 11.928 um | `mesh signoff 9` (goals pass), doc/spec.rst, Die areas |
+| Free M7 for the chip | a third of the tracks | 33.6% reserved as blockage stripes with no wire in them | make m7-share (clean 4) |
+| SLVT share | at most 35% of cells | `xp` 9.4%, `mesh` 2.4%, whole design 8.7% | make slvt-share (clean 4) |
+| Static IR drop per rail at 1.25 x peak power | 3% (0.6% `xp`, 1.8% `mesh`) | `xp` VDD 0.42%, VSS 0.41% (`xp signoff 10`); `mesh` VDD 1.30%, VSS 1.50% (`mesh signoff 9`); summed x 1.25: VDD 2.14%, VSS 2.39% (estimates, SRAMs at 3 mW) | doc/spec.rst, Power plan |
+| Power at the peak workload (saturated window, busiest copy) | report | `xp` 33.89 mW at `u_xp6` (`xp signoff 10`); `mesh` 285.1 mW: 13.9 mW of top cells and 8 x 33.89 mW (`mesh signoff 9`) (estimates) | runs/clean_run.rst |
 | Mutants caught | 26 of 30, 14 of 20 in control | `xp` 28 and 19, `mesh` 28 and 18 | runs/bench_mutants.rst |
 | Coverage | 90% lines and branches | `xp` 100% and 100%, `mesh` 100% and 99.6% | signoff coverage |
-| DRC, LVS, antennas | clean | `xp`: pass (`xp signoff 8`); `mesh`: routing and LVS pass, DRC pass on the 504 of 2,520 windows that the tool draws (`mesh signoff 8`); the kit has no antenna rules | runs/clean_run.rst |
-| Flat timing across both levels | pass in every mode at SS and FF | setup +34.5 ps at SS, hold +1.0 ps at FF, agent inputs +7.1 ps, all six sections pass (`flat 7`; `flat 8`, with the port-node correction, the same within 0.7 ps) | runs/clean_run.rst |
-| Scan shift through every chain | every chain passes | `xp` 8 of 8 chains, 4,566 shift cycles; `mesh` with both levels' final netlists 20 of 20 chains, 18,264 shift cycles; a swapped link fails its chain alone (clean 2) | make scan-sim |
-| Memory BIST on the whole final netlist | clean run passes, a planted fault fails its macro alone | APB and pin starts pass in 948 and 952 cycles on all 32 macros; a stuck bit in `u_xp5` macro v sets result bit 22 alone (clean 2) | make bist-sim, runs/bist_sim.rst |
+| DRC, LVS, antennas | clean | `xp`: pass (`xp signoff 10`); `mesh`: routing and LVS pass, DRC pass on the windows that the tool draws (`mesh signoff 9`); the kit has no antenna rules | runs/clean_run.rst |
+| Flat timing across both levels | pass in every mode at SS and FF | setup +34.4 ps at SS, hold +3.1 ps at FF, agent inputs +5.2 ps, all six sections pass (`flat 9`) | runs/clean_run.rst |
+| Scan shift through every chain | every chain passes | `xp` 8 of 8 chains, 4,566 shift cycles; `mesh` with both levels' final netlists 20 of 20 chains, 18,264 shift cycles; a swapped link fails its chain alone (clean 4; cycle counts from clean 2) | make scan-sim |
+| Memory BIST on the whole final netlist | clean run passes, a planted fault fails its macro alone | APB and pin starts pass in 948 and 952 cycles on all 32 macros; a stuck bit in `u_xp5` macro v sets result bit 22 alone (pass in clean 4; cycle counts from clean 2) | make bist-sim, runs/bist_sim.rst |
 | Four-state simulation, no unknown control output after reset | pass | passes, 1,939 cycles after reset; each planted missing reset fails it | make xsim |
 
 Cell counts are about 1.66 times the planned sizes (40,070 synthesised cells
-in the partition, 21,809 of the top's own in `mesh signoff 8`): the flops alone are half the
+in the partition, 21,809 of the top's own in `mesh signoff 9`): the flops alone are half the
 planned partition count, and `NARROW_DEPTH` is already at its lowest legal
 value (doc/design_review.rst, R7).
 
@@ -79,37 +75,35 @@ Closed: the specification and interface, the review table, the Murphi
 models, the RTL (frozen at `fed6c64`, one later assertion fix in `79d42fc`),
 the bench with 12 runs at both levels, mutants and coverage (in CI), the
 constraints in three modes, both levels' flows to GDS from a clean checkout,
-the partition's whole sign-off and its release run (`xp signoff 8` and, on
-clean 3's byte-identical database, `xp signoff 9`: SIGNOFF PASS; `--release`
-passes on both builds), the top's whole sign-off on clean 2's build (`mesh signoff 8`,
-SIGNOFF PASS, run again by hand after the step was killed), flat timing across both levels, the
-hand-off views (`make views`), the IR maps (`make ir-maps`), memory BIST on
-the whole final netlist (`make bist-sim`), the integration notes, and the
-project's own scripts with their planted faults.
+the partition's whole sign-off and its release run (`xp signoff 8`, `9`
+and `10` on the same database: SIGNOFF PASS; `--release` passes on clean
+2's and clean 3's builds), the top's whole sign-off inside `make signoff`
+(`mesh signoff 9`, clean 4, SIGNOFF PASS), flat timing across both levels
+(`flat 9`), the hand-off views and their read-back (`make views`,
+`make views-check`, `views 4` in clean 4), the IR maps (`make ir-maps`),
+memory BIST on the whole final netlist (`make bist-sim`), the integration
+notes, and the project's own scripts with their planted faults.
+signoff/pending is empty.
 
-Open (signoff/pending lists each with its figure):
+Open:
 
-- `make signoff` has not passed as a whole, nor within 5 hours. Clean 4
-  reached the top's GDS at 4 h 13 min, with the top's flow slower than in
-  clean 3 beside the partition's sign-off (global route 28 min against
-  20) and in its detailed route (67 min against 54); the top's sign-off
-  alone took 66 to 70 min in earlier runs, so even a clean pass would end
-  near 5 h 20 min on this machine. Its top sign-off failed hold at FF by
-  3.6 ps on one scan hop of the top; the fix (`2b52fe2`) swaps threshold
-  flavours on the routed database and needs no route, and the run's
-  second part is recorded in runs/clean_run.rst. Memory peaked at 45.9 GB
-  (aim 40): the kernel stopped one gated flat session, which the gate
-  started again; no sign-off process was killed.
+- No single `make signoff` from a clean checkout has passed from start to
+  end at one commit, nor within 5 hours. Clean 4 passed every step, but
+  in two parts (the top's routed hold stage changed between them), and
+  it would take about 5 h 17 min to the end of the top's sign-off and
+  longer to the end of the reports and the scan simulation. Its top flow
+  was slower than clean 3's beside the partition's sign-off (global route
+  28 min against 20) and in its detailed route (67 min against 54).
+  Memory peaked at 45.9 GB in the first part (aim 40): the kernel stopped
+  one gated flat session in each part, which the gate started again; no
+  sign-off process was killed.
 - The top's layout is byte-identical in clean 3 and clean 4 up to global
   route, and the first hold repair gives the same database at 4 and 10
   threads; that the routed layout repeats is not yet shown by two runs.
   `runs/signoff.csv` holds the figures of the layout that was last signed
   off with `--record` (the sixth).
-- `make views-check` passes on clean 2's databases since `147c69d`
-  (`views 3`), and has not yet run inside a clean `make signoff`.
 - Release 1.0 is not marked. The partition's `--release` run passes on
-  clean 2's and clean 3's builds; the top's was not run, since no clean
-  `make signoff` has passed.
+  clean 2's and clean 3's builds; the top's has not been run.
 - Written down and not closed: the repair route of leftover router markers
   (`MESH_ROUTE_REPAIR=1`) stops on pins without access points and is off by
   default; the top's DRC is judged on the windows that `signoff` draws; IR
@@ -134,7 +128,7 @@ is copied into the repository.
 | `make test` | CI: bench, mutants and coverage at both levels beside the partition flow through placement, the floorplan check and its planted faults, the early sign-off of both levels, `make flat-spef-test` (the flat SPEF correction on a small hierarchy) and `make flat-ports-test` (the per-input hold lists on a small design). 15 min 42 s from a clean checkout of `f73df73`; 32 min 25 s from one of `147c69d` at `nice 19` beside the partition's routing of clean 3; 14 min 30 s from one of `049cccc` at `nice 19` beside the partition's flow of clean 4; the aim is 20 minutes |
 | `make xp` | the partition to `build/xp/final.gds`: about 25 min to global route at 6 threads, detailed routing at 12 threads (5,236 s, 21.4 GB), 1 h 57 min in all (clean 2) |
 | `make mesh-final MESH_XP_ODB=build/xp/final.odb` | the top to `build/mesh/final.gds` on the routed partition: clock trees 13 min, global route 24 min, hold repair before detailed routing 2 min and its flat lists, detailed routing at 14 threads 65 min (14.6 GB), grid trim, trunk ECO and the routed hold check; 2 h 04 min in all (clean 2, beside other jobs) |
-| `make signoff` | both levels to GDS, the whole sign-off of each and every own script, side by side, with flat sessions and simulations through the memory gate; step times in build/signoff/steps.txt, memory in use in build/signoff/memory.txt and the gated sessions in build/signoff/mem_gate.txt (has not passed: runs/clean_run.rst) |
+| `make signoff` | both levels to GDS, the whole sign-off of each and every own script, side by side, with flat sessions and simulations through the memory gate; step times in build/signoff/steps.txt, memory in use in build/signoff/memory.txt and the gated sessions in build/signoff/mem_gate.txt (every step passes on clean 4, in two parts; no single run has passed from start to end: runs/clean_run.rst) |
 | `make reports` | flat timing, clock arrival, SLVT share, utilisation, hop latency and M7 share on the final data |
 | `make scan-sim`, `make xsim`, `make bist-sim` | scan shift through every chain of the final netlists; four-state RTL simulation of the top; memory BIST on the whole final netlist (about 6 min) |
 | `make views`, `make views-check` | hand-off views into build/views (about 7 min), and their read-back against the databases and flat timing |
