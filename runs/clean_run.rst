@@ -182,8 +182,11 @@ top's sign-off took 58 min, so the sign-off alone would end at about
 waiting at the memory gate, and the reports' self-test follows them. A
 single run of this flow would so take well over 5 hours on this machine.
 The IR figures moved from clean 2's layout (VDD 1.27%, VSS 1.18%) to
-VDD 1.30% and VSS 1.50%, the worst VSS drop at a clock buffer of the
-east column (712.5, 271.4 um); summed with the partition's and times
+VDD 1.30% and VSS 1.50%. The VSS worst is a single local peak at a clock
+buffer in the east margin (712.5, 271.4 um; doc/images/ir_mesh_vss.png,
+drawn from this run), with the mean over 160,388 supply pins at 1.83 mV
+(0.26%); its cause (for example a rail via stack that the grid trim took
+out there) is not traced; summed with the partition's and times
 1.25 they give VDD 2.14% and VSS 2.39% against 3%.
 
 Memory
