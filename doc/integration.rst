@@ -408,18 +408,18 @@ counts for every copy.
      - 0.42% (2.94 mV)
      - 0.41% (2.90 mV)
      - 0.6%
-     - ``xp signoff 8``
+     - ``xp signoff 10``
    * - ``mesh``
-     - about 285.0 mW, the eight partitions at 33.89 mW each and 13.9 mW the
+     - about 285.1 mW, the eight partitions at 33.89 mW each and 13.9 mW the
        top's own cells
-     - 1.27% (8.87 mV)
-     - 1.18% (8.23 mV)
+     - 1.30% (9.07 mV)
+     - 1.50% (10.46 mV)
      - 1.8%
-     - ``mesh signoff 8`` (clean 2's layout)
+     - ``mesh signoff 9`` (clean 4's layout)
 
 The specification's limit is a 3% static drop per rail at 1.25 times the peak
-workload power. The two levels' drops summed and scaled by 1.25 give 2.11% on
-VDD and 2.14% on VSS (spec.rst, Power plan). The drop maps are in
+workload power. The two levels' drops summed and scaled by 1.25 give 2.14% on
+VDD and 2.39% on VSS (spec.rst, Power plan). The drop maps are in
 spec.rst (Static IR drop).
 
 

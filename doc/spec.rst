@@ -957,8 +957,8 @@ share depends on the M8 and M9 strap widths, which the grid script sets.
 
 Static drop scales with power, so the 3% at 1.25 times the peak is met when
 each rail's drops at the measured peak, summed over both levels, times 1.25
-stay under 3%. With the partition's run ``xp signoff 8`` and the top's run
-``mesh signoff 8``, both on the build of clean 2 (runs/clean_run.rst;
+stay under 3%. With the partition's run ``xp signoff 10`` and the top's run
+``mesh signoff 9``, both on the build of clean 4 (runs/clean_run.rst;
 estimates, SRAMs at 3 mW each):
 
 .. list-table::
@@ -971,13 +971,13 @@ estimates, SRAMs at 3 mW each):
      - Limit
    * - VDD
      - 0.42%
-     - 1.27%
-     - 2.11%
+     - 1.30%
+     - 2.14%
      - 3%
    * - VSS
      - 0.41%
-     - 1.18%
-     - 1.99%
+     - 1.50%
+     - 2.39%
      - 3%
 
 Each level is also inside its own share, so no grid change was needed.
@@ -1012,10 +1012,10 @@ and the routing rules:
 The middle four lie within about 1.5% of each other, and with other seeds the
 lead moves among them, so we take ``u_xp6``, which carries the most flits and
 beats together in the run that sign-off uses (bench instance in
-designs/xp.json). On this basis ``xp signoff 8`` gives 33.89 mW for the
+designs/xp.json). On this basis ``xp signoff 10`` gives 33.89 mW for the
 partition (32.15 mW before, over the whole run at ``u_xp0``), and
-``mesh signoff 8`` counts the top at about 285.0 mW: 13.9 mW of its own cells
-and 8 x 33.89 mW.
+``mesh signoff 9`` counts the top at about 285.1 mW: 13.9 mW of its own cells
+and 8 x 33.89 mW (``mesh signoff 8``, on clean 2's layout: 285.0 mW).
 
 Each SRAM counts as exactly 3 mW. The kit's SRAM Liberty alone gives about
 2.5 mW of clock power (2 x 1.345 pJ x 937.5 MHz), so sign-off reads a run-time
@@ -1027,8 +1027,8 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The maps below are drawn by ``make ir-maps`` (scripts/ir_map.py) from the
-voltage tables of the last whole sign-off of each level: ``xp signoff 8`` for
-the partition and ``mesh signoff 8`` for the top, on the build of clean 2
+voltage tables of the last whole sign-off of each level: ``xp signoff 10`` for
+the partition and ``mesh signoff 9`` for the top, on the build of clean 4
 (runs/clean_run.rst). The tables hold one row for each cell supply pin, and each
 coloured square shows the worst pin inside it. The straps come from the
 current tables of the same runs. The partition is fed over the whole length of
@@ -1060,43 +1060,45 @@ reports that row.
      - 0.19 mV
      - 0.6%
    * - ``mesh`` VDD
-     - 8.87 mV (1.27%)
-     - (94.9, 1.1)
-     - 1.94 mV
+     - 9.07 mV (1.30%)
+     - (95.1, 1.1)
+     - 1.95 mV
      - 1.8%
    * - ``mesh`` VSS
-     - 8.23 mV (1.18%)
-     - (438.4, 0.8)
-     - 1.81 mV
+     - 10.46 mV (1.50%)
+     - (712.5, 271.4)
+     - 1.83 mV
      - 1.8%
 
 The worst figures are the ones sign-off reports. In the partition, the worst
 pins are a few cells in the top row beside the north-east SRAM. In the top,
-the VDD worst is a fill cell's rail on the bottom edge and the VSS worst an
-output buffer on the same edge; both lie outside the outermost feed points.
+the VDD worst is an output buffer on the bottom edge, outside the
+outermost feed points, and the VSS worst a single clock buffer in the east
+margin, a local peak whose cause is not traced (on clean 2's layout the
+VSS worst was 1.18%, on the bottom edge).
 
 .. figure:: images/ir_xp_vdd.png
 
    Static drop on VDD in the partition, drawn by ``make ir-maps``
-   (scripts/ir_map.py) from sign-off run ``xp signoff 8``. An estimate, with each
+   (scripts/ir_map.py) from sign-off run ``xp signoff 10``. An estimate, with each
    SRAM counted at 3 mW with a typical-only model.
 
 .. figure:: images/ir_xp_vss.png
 
    Static drop on VSS in the partition, drawn by ``make ir-maps``
-   (scripts/ir_map.py) from sign-off run ``xp signoff 8``. An estimate, with each
+   (scripts/ir_map.py) from sign-off run ``xp signoff 10``. An estimate, with each
    SRAM counted at 3 mW with a typical-only model.
 
 .. figure:: images/ir_mesh_vdd.png
 
    Static drop on VDD in the top, drawn by ``make ir-maps`` (scripts/ir_map.py)
-   from sign-off run ``mesh signoff 8``. An estimate, with each SRAM counted at
+   from sign-off run ``mesh signoff 9``. An estimate, with each SRAM counted at
    3 mW with a typical-only model.
 
 .. figure:: images/ir_mesh_vss.png
 
    Static drop on VSS in the top, drawn by ``make ir-maps`` (scripts/ir_map.py)
-   from sign-off run ``mesh signoff 8``. An estimate, with each SRAM counted at
+   from sign-off run ``mesh signoff 9``. An estimate, with each SRAM counted at
    3 mW with a typical-only model.
 
 

@@ -41,7 +41,7 @@ closes the work:
 
 ## Targets and results
 
-The figures come from clean 4 (`xp signoff 10` at `049cccc`, byte-identical to the partition of the earlier runs; `mesh signoff 9`, `flat 9` and `views 4` at `2b52fe2`), except where a row names another run; runs/runs.rst gives each run's commit. doc/spec.rst and doc/integration.rst still quote clean 2's top (`mesh signoff 8`), as they say.
+The figures come from clean 4 (`xp signoff 10` at `049cccc`, byte-identical to the partition of the earlier runs; `mesh signoff 9`, `flat 9` and `views 4` at `2b52fe2`), except where a row names another run; runs/runs.rst gives each run's commit. The power and IR sections of doc/spec.rst and doc/integration.rst quote clean 4; the views' figures in doc/integration.rst are clean 2's and clean 4's, as it says.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
