@@ -166,8 +166,16 @@ The second part started at 03:03:49. Step times and results:
      - 12 s
      - pass
    * - ``step-reports-selftest``
-     - running when this record was written
-     -
+     - 1,434 s
+     - pass (every planted case fails as it should)
+
+The second part took 6,697 s (1 h 52 min) and exited 0. Its memory
+peaked at 47.2 GB at 03:23, 19 minutes in, with the top's sign-off, its
+routing and timing sessions, both BIST builds and the first flat sessions
+running; the kernel then stopped one gated flat timing session
+(``mem_gate.txt``: killed at 03:24:34), which the gate started again and
+which passed at its second attempt (04:14). No process of the sign-off
+was killed. Flat sessions waited up to 30 minutes at the gate.
 
 Both levels are signed off on clean 4's build: ``xp signoff 10`` and
 ``mesh signoff 9`` give SIGNOFF PASS, outline goals included, and every

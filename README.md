@@ -94,9 +94,12 @@ Open:
   longer to the end of the reports and the scan simulation. Its top flow
   was slower than clean 3's beside the partition's sign-off (global route
   28 min against 20) and in its detailed route (67 min against 54).
-  Memory peaked at 45.9 GB in the first part (aim 40): the kernel stopped
-  one gated flat session in each part, which the gate started again; no
-  sign-off process was killed.
+  Memory peaked at 45.9 GB in the first part and 47.2 GB in the second
+  (aim 40): the kernel stopped one gated flat session in each part, which
+  the gate started again; no sign-off process was killed. The gate admits
+  a flat session at 16 GB free, and the top's sign-off and the BIST builds
+  then grow beside it; gating those too, or fewer sign-off jobs, is the
+  next step.
 - The top's layout is byte-identical in clean 3 and clean 4 up to global
   route, and the first hold repair gives the same database at 4 and 10
   threads; that the routed layout repeats is not yet shown by two runs.
@@ -125,7 +128,7 @@ is copied into the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: bench, mutants and coverage at both levels beside the partition flow through placement, the floorplan check and its planted faults, the early sign-off of both levels, `make flat-spef-test` (the flat SPEF correction on a small hierarchy) and `make flat-ports-test` (the per-input hold lists on a small design). 15 min 42 s from a clean checkout of `f73df73`; 32 min 25 s from one of `147c69d` at `nice 19` beside the partition's routing of clean 3; 14 min 30 s from one of `049cccc` at `nice 19` beside the partition's flow of clean 4; the aim is 20 minutes |
+| `make test` | CI: bench, mutants and coverage at both levels beside the partition flow through placement, the floorplan check and its planted faults, the early sign-off of both levels, `make flat-spef-test` (the flat SPEF correction on a small hierarchy) and `make flat-ports-test` (the per-input hold lists on a small design). 15 min 42 s from a clean checkout of `f73df73`; 32 min 25 s from one of `147c69d` at `nice 19` beside the partition's routing of clean 3; 14 min 30 s from one of `049cccc` and 17 min 47 s from one of `de552d3`, both at `nice 19` beside clean 4; the aim is 20 minutes |
 | `make xp` | the partition to `build/xp/final.gds`: about 25 min to global route at 6 threads, detailed routing at 12 threads (5,236 s, 21.4 GB), 1 h 57 min in all (clean 2) |
 | `make mesh-final MESH_XP_ODB=build/xp/final.odb` | the top to `build/mesh/final.gds` on the routed partition: clock trees 13 min, global route 24 min, hold repair before detailed routing 2 min and its flat lists, detailed routing at 14 threads 65 min (14.6 GB), grid trim, trunk ECO and the routed hold check; 2 h 04 min in all (clean 2, beside other jobs) |
 | `make signoff` | both levels to GDS, the whole sign-off of each and every own script, side by side, with flat sessions and simulations through the memory gate; step times in build/signoff/steps.txt, memory in use in build/signoff/memory.txt and the gated sessions in build/signoff/mem_gate.txt (every step passes on clean 4, in two parts; no single run has passed from start to end: runs/clean_run.rst) |
