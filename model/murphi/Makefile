@@ -4,12 +4,13 @@ BUILD   ?= ../../build/model
 RUMUR   ?= rumur
 CC      ?= gcc
 THREADS ?= 2
-LIMIT   ?= 300
+LIMIT   ?= 900
 
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off --colour off --set-capacity 268435456
 CFLAGS      := -O2 -mcx16 -std=gnu11
 
-CHECKS := link_narrow link_data link_relay link_edge_narrow link_edge_data alloc_narrow alloc_data
+CHECKS := link_narrow link_data link_relay link_edge_narrow link_edge_data \
+          alloc_narrow alloc_narrow_vc0 alloc_data alloc_data_vc0 alloc_narrow_drain alloc_data_drain
 
 CHANNEL_narrow := 0
 CHANNEL_data   := 1
@@ -30,12 +31,29 @@ $(BUILD)/link_%.m: link.m | $(BUILD)
 	sed 's/^  CHANNEL: 0;/  CHANNEL: $(CHANNEL_$*);/' $< > $@
 	grep -q '^  CHANNEL: $(CHANNEL_$*);' $@
 
-$(BUILD)/alloc_narrow.m: alloc.m | $(BUILD)
-	cp $< $@
+# Allocation: the wait bound of one watched head of W (VC1, or VC0 with its
+# adaptive pair and escape), and apart from it the drain property, because the
+# liveness proof over the bound's counter would take hours.
+ALLOC_EDIT_alloc_narrow       := no_liveness
+ALLOC_EDIT_alloc_narrow_vc0   := no_liveness watch_vc0
+ALLOC_EDIT_alloc_data         := no_liveness data
+ALLOC_EDIT_alloc_data_vc0     := no_liveness data watch_vc0
+ALLOC_EDIT_alloc_narrow_drain := no_watch
+ALLOC_EDIT_alloc_data_drain   := no_watch data
 
-$(BUILD)/alloc_data.m: alloc.m | $(BUILD)
-	sed 's/^  DATA: false;/  DATA: true;/' $< > $@
-	grep -q '^  DATA: true;' $@
+SED_no_liveness := -e '/^liveness "crosspoint drains"/,+1d'
+SED_data        := -e 's/^  DATA: false;/  DATA: true;/'
+SED_watch_vc0   := -e 's/^  WATCH_VC: 1;/  WATCH_VC: 0;/'
+SED_no_watch    := -e 's/^  WATCH: true;/  WATCH: false;/'
+
+CHECK_no_liveness = ! grep -q '^liveness' $@
+CHECK_data = grep -q '^  DATA: true;' $@
+CHECK_watch_vc0 = grep -q '^  WATCH_VC: 0;' $@
+CHECK_no_watch = grep -q '^  WATCH: false;' $@
+
+$(BUILD)/alloc_%.m: alloc.m | $(BUILD)
+	sed $(foreach edit,$(ALLOC_EDIT_alloc_$*),$(SED_$(edit))) $< > $@
+	$(foreach edit,$(ALLOC_EDIT_alloc_$*),$(CHECK_$(edit)) && ) true
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<

@@ -4,8 +4,12 @@ const
   DEPTH: 1;
   OUT_CREDITS: 1;
 
-  -- a VC1 head that keeps its credit loses at most this many cycles in a row
-  WAIT_LIMIT: 4;
+  -- The watched head loses at most WAIT_LIMIT cycles in which it can
+  -- request. Inputs are numbered W 0, V 1, A 2.
+  WATCH: true;
+  WATCH_INPUT: 0;
+  WATCH_VC: 1;
+  WAIT_LIMIT: 14;
 
   -- data class: grants in write slots only, output and input held for a line
   DATA: false;
@@ -45,8 +49,10 @@ var
   fifo: array[input_t] of array[vc_t] of fifo_t;
   vc_pointer: array[input_t] of vc_t;
   credit: array[output_t] of array[vc_t] of credit_t;
-  input_pointer: array[output_t] of input_t;
-  vc1_wait: wait_t;
+  -- ahead[o][i][v][j][w], for inputs i < j: head (i, v) ranks ahead of
+  -- head (j, w) at output o
+  ahead: array[output_t] of array[input_t] of array[vc_t] of array[input_t] of array[vc_t] of boolean;
+  wait: wait_t;
   phase: 0..1;
   output_busy: array[output_t] of busy_t;
   input_busy: array[input_t] of busy_t;
@@ -179,13 +185,21 @@ begin
     vc_pointer[i] := 0;
     input_busy[i] := 0;
   end;
-  vc1_wait := 0;
+  wait := 0;
   phase := 0;
   for o: output_t do
     for v: vc_t do
       credit[o][v] := OUT_CREDITS;
     end;
-    input_pointer[o] := 0;
+    for i: input_t do
+      for v: vc_t do
+        for j: input_t do
+          for w: vc_t do
+            ahead[o][i][v][j][w] := i < j;
+          end;
+        end;
+      end;
+    end;
     output_busy[o] := 0;
   end;
 end;
@@ -203,8 +217,8 @@ var
   r: request_t;
   chosen: array[input_t] of vc_t;
   usable: array[vc_t] of boolean;
-  vc1_usable: array[input_t] of boolean;
-  blocked: array[input_t] of boolean;
+  watch_usable: boolean;
+  beaten: boolean;
   granted: array[input_t] of boolean;
   winner: input_t;
   found: boolean;
@@ -217,8 +231,7 @@ begin
       r := Route(Head(i, w));
       usable[w] := r.valid;
     end;
-    vc1_usable[i] := usable[1];
-    blocked[i] := DATA & (phase = 1 | input_busy[i] > 0);
+    if i = WATCH_INPUT then watch_usable := usable[WATCH_VC]; endif;
     if usable[vc_pointer[i]] then
       chosen[i] := vc_pointer[i];
     elsif usable[1 - vc_pointer[i]] then
@@ -243,26 +256,50 @@ begin
   for i: input_t do
     if input_busy[i] > 0 then input_busy[i] := input_busy[i] - 1; endif;
   end;
+  -- output stage: of the requesting heads, the one granted least recently
+  -- wins and moves behind every head of the other inputs
   for o: output_t do
     found := false;
-    for step: 0..2 do
-      winner := (input_pointer[o] + step) % 3;
-      if !found & request[winner].valid & request[winner].output = o then
-        found := true;
-        assert !granted[winner] "input granted by two outputs";
-        assert credit[o][request[winner].vc] > 0 "grant without credit";
-        credit[o][request[winner].vc] := credit[o][request[winner].vc] - 1;
-        input_pointer[o] := (winner + 1) % 3;
-        vc_pointer[winner] := 1 - chosen[winner];
-        granted[winner] := true;
-        if DATA then
-          -- rows are read at g+1 and g+3, beats leave at g+3 .. g+6
-          assert phase = 0 "data grant outside a write slot";
-          output_busy[o] := 3;
-          input_busy[winner] := 3;
+    for i: input_t do
+      if !found & request[i].valid & request[i].output = o then
+        beaten := false;
+        for j: input_t do
+          if j != i & request[j].valid & request[j].output = o then
+            if j < i then
+              if ahead[o][j][chosen[j]][i][chosen[i]] then beaten := true; endif;
+            else
+              if !ahead[o][i][chosen[i]][j][chosen[j]] then beaten := true; endif;
+            endif;
+          endif;
+        end;
+        if !beaten then
+          found := true;
+          winner := i;
         endif;
       endif;
     end;
+    if found then
+      assert !granted[winner] "input granted by two outputs";
+      assert credit[o][request[winner].vc] > 0 "grant without credit";
+      credit[o][request[winner].vc] := credit[o][request[winner].vc] - 1;
+      for j: input_t do
+        for w: vc_t do
+          if j < winner then
+            ahead[o][j][w][winner][chosen[winner]] := true;
+          elsif j > winner then
+            ahead[o][winner][chosen[winner]][j][w] := false;
+          endif;
+        end;
+      end;
+      vc_pointer[winner] := 1 - chosen[winner];
+      granted[winner] := true;
+      if DATA then
+        -- rows are read at g+1 and g+3, beats leave at g+3 .. g+6
+        assert phase = 0 "data grant outside a write slot";
+        output_busy[o] := 3;
+        input_busy[winner] := 3;
+      endif;
+    endif;
     for i: input_t do
       assert found | !request[i].valid | request[i].output != o "output idle while requested";
     end;
@@ -292,15 +329,14 @@ begin
       fifo[i][v].count := fifo[i][v].count + 1;
     endif;
 
-    -- W input VC1 that keeps a usable head and keeps losing
-    if i != IN_W | blocked[i] then
-    elsif granted[i] & chosen[i] = 1 then
-      vc1_wait := 0;
-    elsif vc1_usable[i] then
-      assert vc1_wait < WAIT_LIMIT "VC1 starved while it has credit";
-      vc1_wait := vc1_wait + 1;
-    else
-      vc1_wait := 0;
+    -- the watched head: cycles in which it could request and lost
+    if WATCH & i = WATCH_INPUT then
+      if granted[i] & chosen[i] = WATCH_VC then
+        wait := 0;
+      elsif watch_usable then
+        assert wait < WAIT_LIMIT "head passed over too long";
+        wait := wait + 1;
+      endif;
     endif;
 
     k := (i = IN_W) ? inject_w : ((i = IN_V) ? inject_v : inject_a);

@@ -2,8 +2,9 @@
 // Every input offers one request: a VC picked round-robin among the heads
 // that can leave now, with its output and output VC already chosen (adaptive
 // pair by credit count, or the escape move to VC1). Every output then grants
-// one of the three other inputs round-robin, so an input is never granted
-// twice in one cycle, and both pointers move in the cycle of the grant.
+// the requesting head that it granted least recently, so an input is never
+// granted twice in one cycle, and both the input's pointer and the output's
+// order move in the cycle of the grant.
 module xp_alloc #(
   parameter int LEVELS = 8
 ) (
@@ -34,7 +35,6 @@ module xp_alloc #(
   logic [3:0]      open1;
   logic            prefer_east;
   logic [3:0]      vc_pointer;
-  logic [3:0][3:0] first;
 
   for (genvar o = 0; o < 4; o++) begin : g_open
     assign open0[o] = credit_available[o][0] & output_open[o];
@@ -73,44 +73,66 @@ module xp_alloc #(
     assign request_vc[i] = select_vc[i] | ~adaptive;
   end
 
-  // Output stage: round-robin over the three other inputs. A blocked output
-  // refuses at this stage only, which keeps the block off the request path.
-  function automatic logic [3:0] ahead_of(input logic [3:0] start, input int position);
-    ahead_of = 4'b0000;
-    for (int j = 0; j < 4; j++) begin
-      for (int p = 0; p < 4; p++) begin
-        if (j != position && ((j - p + 4) % 4) < ((position - p + 4) % 4)) begin
-          ahead_of[j] = ahead_of[j] | start[p];
-        end
-      end
-    end
-  endfunction
-
-  logic [3:0][3:0] wants;
-  logic [3:0][3:0] grant;
+  // Output stage. A blocked output refuses at this stage only, which keeps
+  // the block off the request path.
+  // Each output ranks the heads of its three other inputs, two per input, by
+  // their last grant there. older[o][i][j] holds four bits for inputs i < j,
+  // bit {vi, vj} set while head (i, vi) ranks ahead of head (j, vj). A grant
+  // moves the winning head behind every head of the other inputs and leaves
+  // its sibling where it was, so a head is never sent back by its own input's
+  // other head, and one that can request is passed over only a bounded
+  // number of times.
+  logic [3:0][3:0]            wants;
+  logic [3:0][3:0]            grant;
+  logic [3:0][3:0][3:0][3:0]  older;
 
   for (genvar o = 0; o < 4; o++) begin : g_output
     for (genvar i = 0; i < 4; i++) begin : g_input
-      assign wants[o][i] = request[i] & request_mask[i][o];
+      logic [3:0] beaten_by;
+
+      for (genvar j = 0; j < 4; j++) begin : g_other
+        logic [1:0] pair;
+
+        if (i == o || j == o || i == j) begin : g_none
+          assign older[o][i][j] = 4'b0000;
+        end else if (i < j) begin : g_stored
+          logic [3:0] ahead;
+
+          for (genvar k = 0; k < 4; k++) begin : g_bit
+            always_ff @(posedge clk) begin
+              if (!rst_n) begin
+                ahead[k] <= 1'b1;
+              end else if (grant[o][i] && select_vc[i] == 1'(k / 2)) begin
+                ahead[k] <= 1'b0;
+              end else if (grant[o][j] && select_vc[j] == 1'(k % 2)) begin
+                ahead[k] <= 1'b1;
+              end
+            end
+          end
+
+          assign older[o][i][j] = ahead;
+        end else begin : g_mirror
+          // bit {vi, vj} of the pair (j, i) is bit {vj, vi} of (i, j)
+          assign older[o][i][j] = ~{older[o][j][i][3], older[o][j][i][1], older[o][j][i][2], older[o][j][i][0]};
+        end
+
+        // head (j, select_vc[j]) against head (i, select_vc[i])
+        assign pair = {select_vc[j], select_vc[i]};
+        assign beaten_by[j] = wants[o][j] & older[o][j][i][pair];
+      end
 
       if (i == o) begin : g_own
+        assign wants[o][i] = 1'b0;
         assign grant[o][i] = 1'b0;
-      end else begin : g_other
-        assign grant[o][i] = ~output_block[o] & wants[o][i] & ~(|(wants[o] & ahead_of(first[o], i)));
+      end else begin : g_request
+        assign wants[o][i] = request[i] & request_mask[i][o];
+        assign grant[o][i] = ~output_block[o] & wants[o][i] & ~(|beaten_by);
       end
     end
 
     assign output_grant[o] = |grant[o];
     assign output_source[o] = grant[o];
     assign output_vc[o] = |(grant[o] & request_vc);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        first[o] <= 4'b0001;
-      end else if (output_grant[o]) begin
-        first[o] <= {grant[o][2:0], grant[o][3]};
-      end
-    end
   end
 
   assign input_grant_vc = select_vc;

@@ -16,17 +16,23 @@ module xp_credit_counter #(
 );
 
   logic               full;
+  logic               credit;
   logic [MAXIMUM-1:0] level_up;
   logic [MAXIMUM-1:0] level_down;
 
+  // A credit at a full counter still fits when a grant takes one in the same
+  // cycle, so only the untaken case overflows.
   assign full = level[MAXIMUM-1];
-  assign increment = partner_ready & credit_in & ~full;
-  assign overflow = partner_ready & credit_in & full;
-  assign available = level[0];
+  assign credit = partner_ready & credit_in;
+  assign increment = credit & (~full | take);
+  assign overflow = credit & full & ~take;
+
+  // No grant from the first cycle in which the partner's ready is seen low.
+  assign available = level[0] & partner_ready;
 
   // both results ready before the grant arrives
-  assign level_up = increment ? {level[MAXIMUM-2:0], 1'b1} : level;
-  assign level_down = increment ? level : {1'b0, level[MAXIMUM-1:1]};
+  assign level_up = (credit & ~full) ? {level[MAXIMUM-2:0], 1'b1} : level;
+  assign level_down = credit ? level : {1'b0, level[MAXIMUM-1:1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n || !partner_ready) begin

@@ -370,7 +370,9 @@ module xp_input_port #(
     end
   end
 
-  // head line of each VC, refreshed in read slots
+  // Head line of each VC, refreshed in read slots. A grant in a write slot
+  // moves the valid flag and the exit on to the next line at once, because
+  // the agent-output priority reads them in the read slot that follows.
   logic [1:0]       head_valid;
   logic [1:0][19:0] head_header;
   logic [1:0]       head_load_valid;
@@ -381,17 +383,25 @@ module xp_input_port #(
   for (genvar v = 0; v < 2; v++) begin : g_head
     logic        queued;
     logic [19:0] queued_header;
-    logic        gated_clk;
+    logic        next_valid;
+    logic [3:0]  next_destination;
+    logic [3:0]  next_exit;
+    logic        next_dual;
+    logic        header_clk;
+    logic        exit_clk;
     logic        unused_drop;
+    logic        unused_next_drop;
     logic [19:0] header_value;
     logic [3:0]  exit_value;
     logic        dual_value;
 
-    // one-hot read of the header bank
+    // one-hot reads of the header bank, head line and the one after it
     always_comb begin
       queued_header = '0;
+      next_destination = '0;
       for (int k = 0; k < LINES; k++) begin
         queued_header = queued_header | (header[v][k] & {20{head_select[v][k]}});
+        next_destination = next_destination | (header[v][k][3:0] & {4{head_select[v][(k + LINES - 1) % LINES]}});
       end
     end
 
@@ -411,25 +421,52 @@ module xp_input_port #(
       .drop           (unused_drop)
     );
 
+    // next line after a grant: the second queued line, else one starting now
+    assign next_valid = line_level[v][1] | start_store_vc[v];
+
+    xp_route #(
+      .SIDE (SIDE)
+    ) u_next_route (
+      .node_id        (node_id),
+      .route_adaptive (route_adaptive),
+      .destination    (line_level[v][1] ? next_destination : beat[131:128]),
+      .vc             (v[0]),
+      .exit_side      (next_exit),
+      .dual           (next_dual),
+      .drop           (unused_next_drop)
+    );
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head_valid[v] <= 1'b0;
       end else if (!write_slot) begin
         head_valid[v] <= head_load_valid[v];
+      end else if (take_line[v]) begin
+        head_valid[v] <= next_valid;
       end
     end
 
-    pf_clock_gate u_gate (
+    pf_clock_gate u_header_gate (
       .clk         (clk),
       .enable      (~write_slot),
       .test_enable (test_enable),
-      .gated_clk   (gated_clk)
+      .gated_clk   (header_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge header_clk) begin
       header_value <= head_load_header[v];
-      exit_value <= head_load_exit[v];
-      dual_value <= head_load_dual[v];
+    end
+
+    pf_clock_gate u_exit_gate (
+      .clk         (clk),
+      .enable      (~write_slot | take_line[v]),
+      .test_enable (test_enable),
+      .gated_clk   (exit_clk)
+    );
+
+    always_ff @(posedge exit_clk) begin
+      exit_value <= write_slot ? next_exit : head_load_exit[v];
+      dual_value <= write_slot ? next_dual : head_load_dual[v];
     end
 
     assign head_header[v] = header_value;
