@@ -8,7 +8,7 @@ SIGNOFF   ?= signoff
 
 export FLOW_HOME
 
-.PHONY: all test test-function test-flow bench function early model picture signoff clean
+.PHONY: all test test-function test-flow bench function early model picture signoff clean status-skew
 
 all: xp-place mesh-place
 
@@ -19,14 +19,15 @@ include flow/bist_sim.mk
 include flow/reports.mk
 include flow/views.mk
 include flow/ir_maps.mk
+include flow/scan_en.mk
 
 # CI: the function checks and the flow run side by side
 test:
 	$(MAKE) -j 2 test-function test-flow
 
-test-function: function
+test-function: function status-skew
 
-test-flow: xp-place check-floorplan check-floorplan-selftest early flat-spef-test flat-ports-test
+test-flow: xp-place check-floorplan check-floorplan-selftest early flat-spef-test flat-ports-test scan-en-timing
 
 # Flat timing reads the partition's SPEF through scripts/spef_port_caps.py.
 # On a small hierarchy (tests/spef_port_caps) the converted SPEF must give a
@@ -59,6 +60,11 @@ flat-ports-test:
 	@grep -q '^FAIL no hold path listed for b' $(BUILD)/tests/port_hold/endpoint.log \
 	  || { cat $(BUILD)/tests/port_hold/endpoint.log; echo "flat-ports-test: the per-endpoint search failed otherwise than expected"; exit 1; }
 	@echo "flat-ports-test: per-port search lists both inputs of the shared register, per-endpoint search only one"
+
+# BIST_STATUS read over APB while each status synchroniser sees its own skew
+# and resolves its own way (tests/status_skew)
+status-skew:
+	BUILD=$(abspath $(BUILD))/tests/status_skew bash tests/status_skew/run.sh
 
 # Bench at both levels
 bench:
@@ -116,7 +122,7 @@ SIDE_MAKE = $(STEP_MAKE) REPORT_THREADS=3 VIEWS_CHECK_JOBS=3 'REPORT_GATE=$(FLAT
 SIGNOFF_STEPS := step-signoff-xp step-signoff-mesh step-reports step-reports-selftest \
                  step-scan-sim-xp step-scan-sim-mesh step-scan-sim-selftest step-xsim step-xsim-selftest \
                  step-ir-maps step-ir-maps-selftest step-bist-sim step-bist-sim-selftest \
-                 step-views step-views-check step-views-check-selftest
+                 step-views step-views-check step-views-check-selftest step-scan-en-timing
 
 .PHONY: flat-spef-test flat-ports-test
 .PHONY: signoff $(SIGNOFF_STEPS) step-xp step-mesh-synth step-mesh step-mesh-spef
@@ -191,6 +197,9 @@ step-views-check: step-views
 
 step-views-check-selftest: step-views-check
 	$(call SIGNOFF_STEP,$(STEP_MAKE) views-check-selftest)
+
+step-scan-en-timing: step-xp
+	$(call SIGNOFF_STEP,$(STEP_MAKE) scan-en-timing)
 
 step-xsim:
 	$(call SIGNOFF_STEP,$(STEP_MAKE) xsim)

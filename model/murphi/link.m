@@ -431,7 +431,8 @@ rule "clock"
                     & ((deliver & 1) = 0 | rx_line[0].state = FULL)
                     & ((deliver & 2) = 0 | rx_line[1].state = FULL)))
   & (relay_send = 0 | (RELAY & !rx.reset & relay_controller_ready
-                       & relay_fifo[relay_send-1].count > 0
+                       & (relay_fifo[relay_send-1].count > 0
+                          | (relay_pin.valid & relay_pin.vc = relay_send-1))
                        & relay_counter[relay_send-1] > 0))
 ==>
 var
@@ -456,6 +457,7 @@ var
   line_start: array[vc_t] of boolean;
   relay_forward: boolean;
   relay_xp: boolean;
+  bypass: boolean;
 begin
   -- wires
   tx_ready_wire := tx.ready;
@@ -595,20 +597,26 @@ begin
       relay_controller_ready := tx_ready_wire;
       relay_xp_ready := rx_ready_wire;
 
+      -- a flit in the pin register passes an empty FIFO
       if relay_send > 0 then
         v := relay_send - 1;
         relay_flit.valid := true;
         relay_flit.vc := v;
-        relay_flit.tag := relay_fifo[v].entry[0];
+        if relay_fifo[v].count > 0 then
+          relay_flit.tag := relay_fifo[v].entry[0];
+        else
+          relay_flit.tag := relay_pin.tag;
+        endif;
       else
         ClearFlit(relay_flit);
       endif;
 
       for w: vc_t do
         drained := relay_send = w + 1;
-        if drained then Pop(relay_fifo[w]); endif;
         arrival := relay_pin.valid & relay_pin.vc = w;
-        if arrival then Push(relay_fifo[w], relay_pin.tag, RELAY_DEPTH); endif;
+        bypass := drained & relay_fifo[w].count = 0;
+        if drained & !bypass then Pop(relay_fifo[w]); endif;
+        if arrival & !bypass then Push(relay_fifo[w], relay_pin.tag, RELAY_DEPTH); endif;
         free := RELAY_DEPTH - relay_fifo[w].count;
         give := Give(free, relay_outstanding[w], arrival, relay_forward, relay_xp);
         relay_outstanding[w] := Outstanding(relay_outstanding[w], arrival, give,

@@ -1010,6 +1010,7 @@ module mesh (
     .apb_pready     (apb_pready),
     .apb_pslverr    (apb_pslverr),
     .clk            (clk),
+    .core_rst_n     (mbist_rst_n),
     .bist_busy      (bist_busy),
     .bist_done      (mbist_done),
     .bist_fail      (mbist_fail),

@@ -5,13 +5,17 @@
 // through. BIST start and error clear reach the core as
 // four-phase handshakes whose core acknowledge has no reset and always follows
 // the synchronised request, so a reset of either domain alone can never make
-// a request edge. Routing control, status, results and error flags cross as
-// synchronised levels.
+// a request edge. Routing control, results and error flags cross as
+// synchronised levels, and BIST status as a staged word that changes one bit
+// at a time.
 module mesh_apb_regs (
   input  logic        pclk,
   input  logic        apb_rst_n,
   input  logic        test_enable,
+  // The byte within a register is not decoded.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] apb_paddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -21,6 +25,7 @@ module mesh_apb_regs (
   output logic        apb_pready,
   output logic        apb_pslverr,
   input  logic        clk,
+  input  logic        core_rst_n,
   input  logic        bist_busy,
   input  logic        bist_done,
   input  logic        bist_fail,
@@ -43,6 +48,11 @@ module mesh_apb_regs (
   localparam logic [2:0] ADDR_SCRATCH     = 3'd6;
   localparam logic [2:0] ADDR_ERROR_CLEAR = 3'd7;
 
+  localparam int BUSY = 0;
+  localparam int DONE = 1;
+  localparam int FAIL = 2;
+  localparam int HOLD = 3;
+
   logic        mapped;
   logic [2:0]  index;
   logic        access;
@@ -58,6 +68,10 @@ module mesh_apb_regs (
   logic        clear_ack_sync;
   logic        clear_pending;
   logic [3:0]  status_core;
+  logic [3:0]  status_next;
+  logic [3:0]  status_staged;
+  logic        status_moved;
+  logic [6:0]  reset_run;
   logic [3:0]  status_sync;
   logic [31:0] result_sync;
   logic [23:0] error_sync;
@@ -75,7 +89,7 @@ module mesh_apb_regs (
   logic [31:0] read_value;
   logic        load;
 
-  assign mapped     = (apb_paddr[11:5] == 7'd0) && (apb_paddr[1:0] == 2'd0);
+  assign mapped     = apb_paddr[11:5] == 7'd0;
   assign index      = apb_paddr[4:2];
   assign access     = apb_psel && apb_penable && ready;
   assign write      = access && apb_pwrite && mapped && (apb_pstrb != 4'd0);
@@ -190,12 +204,10 @@ module mesh_apb_regs (
     .out (clear_ack_sync)
   );
 
-  assign status_core = {bist_hold, bist_fail, bist_done, bist_busy};
-
   for (genvar i = 0; i < 4; i++) begin : g_status_sync
     pf_sync u_sync (
       .clk (pclk),
-      .in  (status_core[i]),
+      .in  (status_staged[i]),
       .out (status_sync[i])
     );
   end
@@ -243,6 +255,62 @@ module mesh_apb_regs (
 
   assign bist_start  = start_req_sync && !start_ack;
   assign error_clear = clear_req_sync && !clear_ack;
+
+  // BIST status staging
+  // The controller sets done and fail and clears busy at one edge, and four
+  // separate synchronisers could then read a mix of old and new bits. We move
+  // the staged word one bit per step with an idle cycle between steps, in an
+  // order in which every word is valid: busy rises before hold, fail (the
+  // results are final by then) rises before done, and busy falls last.
+  // common.sdc bounds each status path to 1,066.7 ps, so a bit launched two cycles later cannot overtake.
+  assign status_core = {bist_hold, bist_fail, bist_done, bist_busy};
+
+  always_comb begin
+    status_next = status_staged;
+    if (status_core[BUSY] && !status_staged[BUSY]) begin
+      status_next[BUSY] = 1'b1;
+    end else if (status_core[HOLD] && !status_staged[HOLD]) begin
+      status_next[HOLD] = 1'b1;
+    end else if (status_core[FAIL] && !status_staged[FAIL]) begin
+      status_next[FAIL] = 1'b1;
+    end else if (status_core[DONE] && !status_staged[DONE]) begin
+      status_next[DONE] = 1'b1;
+    end else if (!status_core[BUSY] && status_staged[BUSY]) begin
+      status_next[BUSY] = 1'b0;
+    end
+  end
+
+  // reset_run[i] is set once the core reset has been seen at i + 1 edges in a
+  // row. It needs no reset of its own.
+  always_ff @(posedge clk) begin
+    reset_run <= {reset_run[5:0], 1'b1} & {7{!core_rst_n}};
+  end
+
+  // Done, fail and hold fall only in a core reset, which clears the staged
+  // bits in that order and busy last, two cycles apart, so the word read
+  // across a core reset is never torn either.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      status_moved <= 1'b1;
+      if (reset_run[0]) begin
+        status_staged[DONE] <= 1'b0;
+      end
+      if (reset_run[2]) begin
+        status_staged[FAIL] <= 1'b0;
+      end
+      if (reset_run[4]) begin
+        status_staged[HOLD] <= 1'b0;
+      end
+      if (reset_run[6]) begin
+        status_staged[BUSY] <= 1'b0;
+      end
+    end else if (status_moved) begin
+      status_moved <= 1'b0;
+    end else begin
+      status_moved  <= status_next != status_staged;
+      status_staged <= status_next;
+    end
+  end
 
   // routing control toward the columns
   always_ff @(posedge clk) begin

@@ -1,7 +1,8 @@
 // Inbound relay for one narrow class of a memory link.
 // Flits from the controller are registered at the pins and queued per VC in
-// four-entry FIFOs. The relay grants the controller its own credits from those
-// FIFOs and forwards to the crosspoint against credit counters fed by the
+// four-entry FIFOs, except that a flit whose FIFO is empty goes straight on
+// when a credit allows. The relay grants the controller its own credits from
+// those FIFOs and forwards to the crosspoint against credit counters fed by the
 // crosspoint's returns, so neither credit loop grows by the edge registers.
 // Both sides are held (counters and outstanding at zero) unless the controller
 // and the crosspoint both show ready. Queued flits stay in the FIFOs.
@@ -27,14 +28,19 @@ module mesh_relay #(
   logic             in_vc;
   logic [WIDTH-1:0] in_flit;
   logic             link_up;
+  logic [1:0]       arrive;
+  logic [1:0]       accept;
+  logic [1:0]       queued;
   logic [1:0]       push;
   logic [1:0]       pop;
   logic [1:0]       can_send;
+  logic [1:0]       sent;
   logic             send;
   logic             send_vc;
   logic             last_vc;
   logic [2:0]       count [2];
   logic [WIDTH-1:0] head [2];
+  logic [WIDTH-1:0] source [2];
   logic [3:0]       tx_credits [2];
   logic [2:0]       outstanding [2];
   logic [2:0]       owed [2];
@@ -57,11 +63,17 @@ module mesh_relay #(
 
   assign link_up = mem_ready && xp_ready;
 
-  // queues
+  // queues and bypass
   // A flit that arrives at a full queue broke the credit rule upstream, so we
-  // drop it rather than overwrite the oldest entry.
+  // drop it rather than overwrite the oldest entry. The pin register bypasses
+  // only an empty queue, which keeps each VC in order. Every accepted flit is
+  // written to a free entry, which keeps the VC choice off the entry clock
+  // gates' enables, and a bypassed flit is not pushed.
   for (genvar v = 0; v < 2; v++) begin : g_vc
-    assign push[v] = in_valid && (in_vc == 1'(v)) && (count[v] != 3'd4);
+    assign arrive[v] = in_valid && (in_vc == 1'(v));
+    assign accept[v] = arrive[v] && (count[v] != 3'd4);
+    assign queued[v] = count[v] != 3'd0;
+    assign push[v]   = accept[v] && (queued[v] || !sent[v]);
 
     mesh_relay_fifo #(
       .WIDTH (WIDTH)
@@ -69,6 +81,7 @@ module mesh_relay #(
       .clk         (clk),
       .rst_n       (rst_n),
       .test_enable (test_enable),
+      .write       (accept[v]),
       .push        (push[v]),
       .push_flit   (in_flit),
       .pop         (pop[v]),
@@ -76,8 +89,10 @@ module mesh_relay #(
       .count       (count[v])
     );
 
-    assign can_send[v] = link_up && (count[v] != 3'd0) && (tx_credits[v] != 4'd0);
-    assign pop[v]      = send && (send_vc == 1'(v));
+    assign can_send[v] = link_up && (tx_credits[v] != 4'd0) && (queued[v] || arrive[v]);
+    assign sent[v]     = send && (send_vc == 1'(v));
+    assign pop[v]      = sent[v] && queued[v];
+    assign source[v]   = queued[v] ? head[v] : in_flit;
   end
 
   // VC choice, round robin
@@ -103,7 +118,7 @@ module mesh_relay #(
 
   always_ff @(posedge clk) begin
     xp_vc   <= send_vc;
-    xp_flit <= head[send_vc];
+    xp_flit <= source[send_vc];
   end
 
   // credits from the crosspoint, 0..8 per VC
@@ -112,10 +127,10 @@ module mesh_relay #(
     always_ff @(posedge clk) begin
       if (!rst_n || !link_up) begin
         tx_credits[v] <= 4'd0;
-      end else if (xp_credit[v] && (tx_credits[v] != 4'd8 || pop[v])) begin
-        tx_credits[v] <= tx_credits[v] + 4'd1 - {3'b000, pop[v]};
+      end else if (xp_credit[v] && (tx_credits[v] != 4'd8 || sent[v])) begin
+        tx_credits[v] <= tx_credits[v] + 4'd1 - {3'b000, sent[v]};
       end else begin
-        tx_credits[v] <= tx_credits[v] - {3'b000, pop[v]};
+        tx_credits[v] <= tx_credits[v] - {3'b000, sent[v]};
       end
     end
   end
@@ -123,10 +138,11 @@ module mesh_relay #(
   // credits to the controller
   // We grant while the entries in use after this cycle plus the credits still
   // owed stay below four, so the controller never holds more than the FIFO
-  // can take.
+  // can take. A bypassed flit is accepted and sent in one cycle, so it leaves
+  // its entry free.
   for (genvar v = 0; v < 2; v++) begin : g_rx_credits
-    assign owed[v]     = outstanding[v] - {2'b00, push[v] && (outstanding[v] != 3'd0)};
-    assign reserved[v] = {1'b0, count[v]} + {3'b000, push[v]} - {3'b000, pop[v]} + {1'b0, owed[v]};
+    assign owed[v]     = outstanding[v] - {2'b00, accept[v] && (outstanding[v] != 3'd0)};
+    assign reserved[v] = {1'b0, count[v]} + {3'b000, accept[v]} - {3'b000, sent[v]} + {1'b0, owed[v]};
     assign grant[v]    = link_up && (reserved[v] < 4'd4);
 
     always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module mesh_relay_fifo #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_enable,
+  input  logic             write,
   input  logic             push,
   input  logic [WIDTH-1:0] push_flit,
   input  logic             pop,
@@ -32,8 +33,10 @@ module mesh_relay_fifo #(
   end
 
   // entries, one clock gate each
+  // A write fills the free entry at the write pointer, and only a push with
+  // it moves the pointer on and keeps the flit.
   for (genvar i = 0; i < 4; i++) begin : g_entry
-    assign write_enable[i] = push && (write_pointer == 2'(i));
+    assign write_enable[i] = write && (write_pointer == 2'(i));
 
     pf_clock_gate u_gate (
       .clk         (clk),
