@@ -49,9 +49,16 @@ module mesh_link_checker
   // controller's ready and what the corner crosspoint does with it.
   localparam bit MEMORY = PORT >= NUM_AGENTS;
   localparam int PARTNER_GRACE = MEMORY ? 5 : 3;
-  localparam int PARTNER_LINE_GRACE = PARTNER_GRACE + 3;
   localparam int NARROW_GRACE = 2;
   localparam int DATA_GRACE = 5;
+
+  // The mesh's transmit counters are followed in the crosspoint's own cycles.
+  // A grant in cycle x puts a flit on the crosspoint pin in x+1 and beat 0 of
+  // a line in x+3. In x the counter adds the credit that was on the
+  // crosspoint pin in x, and the partner's ready as registered in x is its pin
+  // in x-1. A memory link's edge stage adds one register to each of these.
+  localparam int EDGE = MEMORY ? 1 : 0;
+  localparam int HISTORY = 8;
 
   logic         mesh_valid [NUM_CLASSES];
   logic         mesh_vc [NUM_CLASSES];
@@ -105,11 +112,18 @@ module mesh_link_checker
   int mesh_low;
   int mesh_low_previous;
 
+  // pins of the last samples, index 0 the current one
+  logic [HISTORY-1:0] partner_ready_seen;
+  logic [HISTORY-1:0] mesh_ready_seen;
+  logic [1:0]         credit_seen [NUM_CLASSES][HISTORY];
+
   // line being received from the mesh, and line being sent by the partner
   int beat;
   int line_vc;
   logic [4*DATA_WIDTH-1:0] beats;
   longint first_beat_cycle;
+  bit line_granted_ready;
+  bit line_in_partner_reset;
   int partner_beat;
 
   // credits of dropped flits and lines, one place per cycle since the flit
@@ -133,15 +147,44 @@ module mesh_link_checker
     partner_low = 1;
     mesh_low = 1;
     mesh_low_previous = 1;
+    partner_ready_seen = '0;
+    mesh_ready_seen = '0;
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      for (int age = 0; age < HISTORY; age++) begin
+        credit_seen[class_index][age] = 2'b00;
+      end
+    end
     beat = 0;
     line_vc = 0;
     beats = '0;
     first_beat_cycle = 0;
+    line_granted_ready = 1'b1;
+    line_in_partner_reset = 1'b0;
     partner_beat = 0;
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
       drop_credit_due[class_index][0] = '0;
       drop_credit_due[class_index][1] = '0;
     end
+  endfunction
+
+  // Samples from a grant to its flit or beat 0 on these pins, and from the
+  // pins of the ready and the credit that the counter uses in the grant cycle.
+  function automatic int grant_lag(int class_index);
+    return ((class_index == CLASS_DAT) ? 3 : 1) + EDGE;
+  endfunction
+
+  function automatic int ready_age(int class_index);
+    return grant_lag(class_index) + 1 + EDGE;
+  endfunction
+
+  function automatic int credit_age(int class_index);
+    return grant_lag(class_index) + EDGE;
+  endfunction
+
+  // Rules 5 and 6: nothing new starts toward a partner whose ready, as
+  // registered on entry, is low.
+  function automatic bit granted_with_ready(int class_index);
+    return partner_ready_seen[ready_age(class_index)];
   endfunction
 
   // mesh sends: credit, ready and framing rules, then the scoreboard
@@ -156,16 +199,24 @@ module mesh_link_checker
   endfunction
 
   function automatic void check_mesh_flit(int class_index, int vc);
+    bit ready_at_grant = granted_with_ready(class_index);
     transfers_seen[PORT][class_index]++;
     assert (mesh_low <= NARROW_GRACE)
     else bench_error($sformatf("%s: %s flit sent while the mesh's tx_ready is low", link, class_name(class_index)));
+    assert (ready_at_grant)
+    else bench_error($sformatf("%s: %s flit on VC%0d granted while the partner's registered ready was low (rx_ready low %0d cycles before it reached the pin)",
+                               link, class_name(class_index), vc, ready_age(class_index)));
     assert (mesh_avail[class_index][vc] > 0)
     else bench_error($sformatf("%s: %s flit sent on VC%0d without credit (partner not ready for %0d cycles)", link,
                                class_name(class_index), vc, partner_low));
     if (mesh_avail[class_index][vc] > 0) begin
       mesh_avail[class_index][vc]--;
     end
-    deliver_narrow(PORT, class_index, mesh_flit[class_index][51:0], vc, cycle);
+    if (partner_reset[PORT]) begin
+      discard_narrow(PORT, class_index, mesh_flit[class_index][51:0], ready_at_grant);
+    end else begin
+      deliver_narrow(PORT, class_index, mesh_flit[class_index][51:0], vc, cycle);
+    end
   endfunction
 
   function automatic void check_mesh_line();
@@ -174,8 +225,13 @@ module mesh_link_checker
       if (beat == 0) begin
         line_vc = int'(mesh_vc[CLASS_DAT]);
         first_beat_cycle = cycle;
+        line_granted_ready = granted_with_ready(CLASS_DAT);
+        line_in_partner_reset = 1'b0;
         assert (mesh_low <= DATA_GRACE)
         else bench_error($sformatf("%s: line started while the mesh's tx_ready is low", link));
+        assert (line_granted_ready)
+        else bench_error($sformatf("%s: line on VC%0d granted while the partner's registered ready was low (rx_ready low %0d cycles before beat 0)",
+                                   link, line_vc, ready_age(CLASS_DAT)));
         assert (mesh_avail[CLASS_DAT][line_vc] > 0)
         else bench_error($sformatf("%s: line sent on VC%0d without credit (partner not ready for %0d cycles)", link,
                                  line_vc, partner_low));
@@ -187,9 +243,13 @@ module mesh_link_checker
         else bench_error($sformatf("%s: beat %0d of a line on VC%0d came on VC%0d", link, beat, line_vc,
                                    mesh_vc[CLASS_DAT]));
       end
+      line_in_partner_reset |= partner_reset[PORT];
       beats[beat*DATA_WIDTH +: DATA_WIDTH] = mesh_flit[CLASS_DAT];
       beat++;
-      if (beat == BEATS_PER_LINE) begin
+      if (beat == BEATS_PER_LINE && line_in_partner_reset) begin
+        discard_line(PORT, beats, line_granted_ready);
+        beat = 0;
+      end else if (beat == BEATS_PER_LINE) begin
         deliver_line(PORT, beats, line_vc, first_beat_cycle);
         beat = 0;
       end
@@ -201,25 +261,33 @@ module mesh_link_checker
     end
   endfunction
 
-  // Credits that the partner grants, counted as the mesh counts them (rule 4
-  // cap). A data grant takes its credit three cycles before beat 0 reaches the
-  // pins, so line credits are dropped later than narrow ones after the partner
-  // leaves ready.
+  // The mesh's counters one grant cycle later, as the crosspoint keeps them:
+  // held at zero while the partner's registered ready or the mesh's own
+  // tx_ready is low, and a credit counted after the grant of its cycle, so
+  // it is ignored only if the counter is still at the maximum (rule 4).
   function automatic void count_partner_credits();
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-      int grace = (class_index == CLASS_DAT) ? PARTNER_LINE_GRACE : PARTNER_GRACE;
-      if (partner_low == grace || mesh_low == DATA_GRACE + 1) begin
-        mesh_avail[class_index][0] = 0;
-        mesh_avail[class_index][1] = 0;
-      end
-    end
-    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
       int limit = (class_index == CLASS_DAT) ? CREDIT_MAX_LINES : CREDIT_MAX_NARROW;
+      bit link_up = partner_ready_seen[ready_age(class_index)] && mesh_ready_seen[grant_lag(class_index) - EDGE];
+      logic [1:0] credit = credit_seen[class_index][credit_age(class_index)];
       for (int vc = 0; vc < 2; vc++) begin
-        if (partner_credit[class_index][vc] && mesh_avail[class_index][vc] < limit) begin
+        if (!link_up) begin
+          mesh_avail[class_index][vc] = 0;
+        end else if (credit[vc] && mesh_avail[class_index][vc] < limit) begin
           mesh_avail[class_index][vc]++;
         end
       end
+    end
+  endfunction
+
+  function automatic void shift_history();
+    partner_ready_seen = {partner_ready_seen[HISTORY-2:0], rx_ready};
+    mesh_ready_seen = {mesh_ready_seen[HISTORY-2:0], tx_ready};
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      for (int age = HISTORY - 1; age > 0; age--) begin
+        credit_seen[class_index][age] = credit_seen[class_index][age - 1];
+      end
+      credit_seen[class_index][0] = partner_credit[class_index];
     end
   endfunction
 
@@ -296,6 +364,7 @@ module mesh_link_checker
       mesh_low_previous = mesh_low;
       partner_low = rx_ready ? 0 : partner_low + 1;
       mesh_low = tx_ready ? 0 : mesh_low + 1;
+      shift_history();
 
       check_mesh_sends();
       count_partner_credits();

@@ -97,6 +97,7 @@ module mesh_link_model
 
   // transmit state
   int credits [NUM_CLASSES][2];
+  bit credit_counted [NUM_CLASSES][2];
   bit mesh_ready_q;
   bit in_reset;
   bit vc_toggle [NUM_CLASSES];
@@ -106,8 +107,11 @@ module mesh_link_model
   longint line_cycle;
 
   // receive state
-  int capacity [NUM_CLASSES];
+  localparam int ARRIVAL_DEPTH = 16;
+  int capacity [NUM_CLASSES][2];
   int occupied [NUM_CLASSES][2];
+  longint arrival [NARROW_CLASSES][2][ARRIVAL_DEPTH];
+  int arrival_head [NARROW_CLASSES][2];
   int outstanding [NUM_CLASSES][2];
   int complete_lines [2];
   int receive_beat;
@@ -116,11 +120,15 @@ module mesh_link_model
 
   function automatic void clear_state();
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-      capacity[class_index] = (class_index == CLASS_DAT) ? grant_lines[PORT] : grant_narrow[PORT];
       vc_toggle[class_index] = 1'b0;
       for (int vc = 0; vc < 2; vc++) begin
+        capacity[class_index][vc] = partner_grant(PORT, class_index, vc);
         credits[class_index][vc] = 0;
+        credit_counted[class_index][vc] = 1'b0;
         occupied[class_index][vc] = 0;
+        if (class_index < NARROW_CLASSES) begin
+          arrival_head[class_index][vc] = 0;
+        end
         outstanding[class_index][vc] = 0;
         extra_pending[class_index][vc] = 1'b0;
       end
@@ -195,24 +203,39 @@ module mesh_link_model
       bit data = class_index == CLASS_DAT;
       int waiting = data ? line_count[PORT] : narrow_count[PORT][class_index];
       int destination = -1;
+      int vc = vc_choice[PORT];
       if (traffic_pct[PORT][class_index] > $urandom_range(99) && waiting < 2) begin
         destination = random_destination();
       end
+      if (destination >= 0 && vc1_pct[PORT] >= 0) begin
+        vc = ($urandom_range(99) < vc1_pct[PORT]) ? 1 : 0;
+      end
       if (destination >= 0 && data) begin
-        push_line(PORT, new_line(destination, header_noise[PORT], 1'b0), vc_choice[PORT]);
+        push_line(PORT, new_line(destination, header_noise[PORT], 1'b0), vc);
       end
       if (destination >= 0 && !data) begin
-        push_narrow(PORT, class_index, new_narrow_flit(class_index, destination), vc_choice[PORT]);
+        push_narrow(PORT, class_index, new_narrow_flit(class_index, destination), vc);
       end
     end
   endfunction
 
+  // With credit_use_cycles at 2, a credit is counted at the end of its cycle
+  // and used from the next.
   function automatic void update_credits(bit mesh_ready_old);
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
       int limit = (class_index == CLASS_DAT) ? CREDIT_MAX_LINES : CREDIT_MAX_NARROW;
       for (int vc = 0; vc < 2; vc++) begin
         if (!mesh_ready_old) begin
           credits[class_index][vc] = 0;
+          credit_counted[class_index][vc] = 1'b0;
+          continue;
+        end
+        if (credit_counted[class_index][vc]) begin
+          credits[class_index][vc]++;
+          credit_counted[class_index][vc] = 1'b0;
+        end
+        if (credit_in[class_index][vc] && credits[class_index][vc] < limit && credit_use_cycles[PORT] > 1) begin
+          credit_counted[class_index][vc] = 1'b1;
         end else if (credit_in[class_index][vc] && credits[class_index][vc] < limit) begin
           credits[class_index][vc]++;
         end
@@ -293,10 +316,13 @@ module mesh_link_model
   endfunction
 
   function automatic void take_entry(int class_index, int vc);
-    if (occupied[class_index][vc] >= capacity[class_index]) begin
+    if (occupied[class_index][vc] >= capacity[class_index][vc]) begin
       bench_error($sformatf("%s: %s receive buffer on VC%0d overflows (%0d entries)", port_name(PORT),
-                            class_name(class_index), vc, capacity[class_index]));
+                            class_name(class_index), vc, capacity[class_index][vc]));
     end else begin
+      if (class_index < NARROW_CLASSES) begin
+        arrival[class_index][vc][(arrival_head[class_index][vc] + occupied[class_index][vc]) % ARRIVAL_DEPTH] = cycle;
+      end
       occupied[class_index][vc]++;
     end
     if (outstanding[class_index][vc] > 0) begin
@@ -327,14 +353,20 @@ module mesh_link_model
     end
   endfunction
 
+  // the oldest flit of a class and VC may leave once it has been kept long enough
+  function automatic bit oldest_due(int class_index, int vc);
+    return arrival[class_index][vc][arrival_head[class_index][vc]] + sink_cycles[PORT] <= cycle;
+  endfunction
+
   function automatic void drain();
     for (int vc = 0; vc < 2; vc++) begin
       for (int class_index = 0; class_index < NARROW_CLASSES; class_index++) begin
-        if (occupied[class_index][vc] > 0 && $urandom_range(99) < drain_pct[PORT]) begin
+        if (occupied[class_index][vc] > 0 && oldest_due(class_index, vc) && $urandom_range(99) < drain_pct[PORT]) begin
           occupied[class_index][vc]--;
+          arrival_head[class_index][vc] = (arrival_head[class_index][vc] + 1) % ARRIVAL_DEPTH;
         end
       end
-      if (complete_lines[vc] > 0 && $urandom_range(99) < drain_pct[PORT]) begin
+      if (complete_lines[vc] > 0 && !hold_lines[PORT] && $urandom_range(99) < drain_pct[PORT]) begin
         complete_lines[vc]--;
         if (occupied[CLASS_DAT][vc] > 0) begin
           occupied[CLASS_DAT][vc]--;
@@ -356,7 +388,7 @@ module mesh_link_model
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
       logic [1:0] pulse = 2'b00;
       for (int vc = 0; vc < 2; vc++) begin
-        int free = capacity[class_index] - occupied[class_index][vc];
+        int free = capacity[class_index][vc] - occupied[class_index][vc];
         if (!rx_ready || !mesh_ready_old) begin
           outstanding[class_index][vc] = 0;
         end else if (hold_credits[PORT]) begin
@@ -368,6 +400,9 @@ module mesh_link_model
           pulse[vc] = 1'b1;
           extra_pending[class_index][vc] = 1'b0;
         end
+      end
+      if (extra_credit_cycle[PORT] == cycle + 1 && extra_credit_class[PORT] == class_index) begin
+        pulse[extra_credit_vc[PORT]] = 1'b1;
       end
       next_credit[class_index] = pulse;
     end

@@ -34,11 +34,17 @@ package mesh_scoreboard_pkg;
   line_entry_t line_expected [logic [127:0]];
 
   longint delivered [NUM_PORTS][NUM_CLASSES];
+  longint discarded_in_reset;
   longint discarded_lines;
   longint dropped_at_entry;
   longint partial_lines;
 
   // latency of uncontended traffic, in cycles per crosspoint
+  localparam int HOP_NARROW_CYCLES = 2;
+  localparam int HOP_DATA_CYCLES = 6;
+  localparam int EDGE_INBOUND_NARROW = 2;
+  localparam int EDGE_INBOUND_DATA = 1;
+  localparam int EDGE_OUTBOUND = 1;
   bit latency_check;
   real worst_narrow_per_xp;
   real worst_data_per_xp;
@@ -222,6 +228,7 @@ package mesh_scoreboard_pkg;
         delivered[port][class_index] = 0;
       end
     end
+    discarded_in_reset = 0;
     discarded_lines = 0;
     dropped_at_entry = 0;
     partial_lines = 0;
@@ -324,11 +331,30 @@ package mesh_scoreboard_pkg;
     end
   endfunction
 
+  // Cycles that a memory link's edge stage adds:
+  // two on inbound narrow flits, one on inbound lines and one outbound.
+  function automatic int edge_cycles(int source, int port, bit is_data);
+    int count = 0;
+    if (source >= NUM_AGENTS) begin
+      count += is_data ? EDGE_INBOUND_DATA : EDGE_INBOUND_NARROW;
+    end
+    if (port >= NUM_AGENTS) begin
+      count += EDGE_OUTBOUND;
+    end
+    return count;
+  endfunction
+
+  // Uncontended traffic must arrive within the hop times of the crosspoint
+  // (2 cycles narrow, at most 6 for a line) plus the edge stages, which also
+  // keeps it inside the specification's limit per crosspoint.
   function automatic void note_latency(int source, int port, bit is_data, longint sent_cycle, longint received_cycle);
     int hops = crosspoints_on_path(source, port);
-    real per_xp = real'(received_cycle - sent_cycle) / real'(hops);
+    int edge_count = edge_cycles(source, port, is_data);
+    longint taken = received_cycle - sent_cycle;
+    real per_xp = real'(taken - edge_count) / real'(hops);
     int limit = is_data ? LATENCY_DATA_PER_XP : LATENCY_NARROW_PER_XP;
-    if (!latency_check || source >= NUM_AGENTS || port >= NUM_AGENTS) begin
+    int hop = is_data ? HOP_DATA_CYCLES : HOP_NARROW_CYCLES;
+    if (!latency_check) begin
       return;
     end
     if (is_data && per_xp > worst_data_per_xp) begin
@@ -337,10 +363,13 @@ package mesh_scoreboard_pkg;
     if (!is_data && per_xp > worst_narrow_per_xp) begin
       worst_narrow_per_xp = per_xp;
     end
-    if (received_cycle - sent_cycle > limit * hops) begin
-      bench_error($sformatf("%s from %s to %s took %0d cycles over %0d crosspoints, limit %0d per crosspoint",
-                            is_data ? "line" : "flit", port_name(source), port_name(port),
-                            received_cycle - sent_cycle, hops, limit));
+    if (taken > limit * hops + edge_count) begin
+      bench_error($sformatf("%s from %s to %s took %0d cycles over %0d crosspoints and %0d edge cycles, limit %0d per crosspoint",
+                            is_data ? "line" : "flit", port_name(source), port_name(port), taken, hops, edge_count, limit));
+    end else if (taken > hop * hops + edge_count) begin
+      bench_error($sformatf("%s from %s to %s took %0d cycles, expected at most %0d (%0d crosspoints of %0d cycles and %0d edge cycles)",
+                            is_data ? "line" : "flit", port_name(source), port_name(port), taken, hop * hops + edge_count,
+                            hops, hop, edge_count));
     end
   endfunction
 
@@ -407,6 +436,38 @@ package mesh_scoreboard_pkg;
     note_latency(entry.source, port, 1'b1, entry.sent_cycle, first_beat_cycle);
     note_path(entry.source, port, entry.vc, 1'b1);
     note_order(port, CLASS_DAT, entry.source, entry.vc, vc);
+    line_expected.delete(key);
+  endfunction
+
+  // What lands in a partner while it is reset is discarded there. A flit or
+  // line granted before the partner's ready fell may be lost that way; one
+  // granted after it should have waited in the mesh.
+  function automatic void discard_narrow(int port, int class_index, logic [51:0] flit, bit granted_with_ready);
+    logic [53:0] key = narrow_key(class_index, flit);
+    if (!narrow_expected.exists(key)) begin
+      bench_error($sformatf("%s: unexpected %s flit %h (corrupt, duplicated or dropped traffic)", port_name(port),
+                            class_name(class_index), flit));
+      return;
+    end
+    if (!granted_with_ready && !narrow_expected[key].optional) begin
+      bench_error($sformatf("%s: %s flit %h from %s lost, granted after the partner's ready fell and discarded by its reset",
+                            port_name(port), class_name(class_index), flit, port_name(narrow_expected[key].source)));
+    end
+    discarded_in_reset++;
+    narrow_expected.delete(key);
+  endfunction
+
+  function automatic void discard_line(int port, logic [4*DATA_WIDTH-1:0] beats, bit granted_with_ready);
+    logic [127:0] key = beats[127:0];
+    if (!line_expected.exists(key)) begin
+      bench_error($sformatf("%s: unexpected line, beat 0 %h", port_name(port), line_beat(beats, 0)));
+      return;
+    end
+    if (!granted_with_ready && !line_expected[key].optional) begin
+      bench_error($sformatf("%s: line %h from %s lost, granted after the partner's ready fell and discarded by its reset",
+                            port_name(port), key, port_name(line_expected[key].source)));
+    end
+    discarded_in_reset++;
     line_expected.delete(key);
   endfunction
 

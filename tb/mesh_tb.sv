@@ -267,6 +267,75 @@ module mesh_tb;
     end
   end
 
+  // VC1 requests of one source at one agent output. The source's head at the
+  // agent's node counts from the cycle in which it can first be granted there
+  // (two cycles per crosspoint before it, one into the input register) and
+  // once the request before it has gone. Cycles in which it waits while the
+  // agent output holds a VC1 request credit are counted.
+  bit head_watch = 1'b0;
+  int head_source;
+  int head_agent;
+  longint head_sent [$];
+  longint head_since;
+  int head_wait;
+  int head_wait_worst;
+  longint vc1_from_source;
+  longint vc1_total;
+
+  function automatic void watch_head_start(int source, int agent);
+    head_source = source;
+    head_agent = agent;
+    head_sent.delete();
+    head_since = 0;
+    head_wait = 0;
+    head_wait_worst = 0;
+    vc1_from_source = 0;
+    vc1_total = 0;
+    head_watch = 1'b1;
+  endfunction
+
+  // At a falling edge the agent pins show a grant of the cycle before, and
+  // the checker's count is the credit level of that cycle.
+  function automatic void watch_head_step();
+    longint granted_cycle = cycle - 1;
+    int first_cycle = 2 * crosspoints_on_path(head_source, head_agent) - 1;
+    bit vc1_grant = tx_req_valid[head_agent] && tx_req_vc[head_agent];
+    logic [53:0] key = narrow_key(CLASS_REQ, tx_req_flit[head_agent]);
+    bit from_source = 1'b0;
+    bit at_head = 1'b0;
+    if (vc1_grant && narrow_expected.exists(key)) begin
+      from_source = narrow_expected[key].source == head_source;
+    end
+    if (head_sent.size() != 0) begin
+      at_head = head_sent[0] + first_cycle <= granted_cycle && head_since <= granted_cycle;
+    end
+    if (vc1_grant) begin
+      vc1_total++;
+    end
+    if (from_source) begin
+      vc1_from_source++;
+      if (head_sent.size() != 0) begin
+        void'(head_sent.pop_front());
+      end
+      head_since = granted_cycle + 1;
+      head_wait = 0;
+    end else if (at_head && mesh_credits_seen[head_agent][CLASS_REQ][1] > 0) begin
+      head_wait++;
+      if (head_wait > head_wait_worst) begin
+        head_wait_worst = head_wait;
+      end
+    end
+    if (rx_req_valid[head_source] && rx_req_vc[head_source]) begin
+      head_sent.push_back(cycle);
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (head_watch) begin
+      watch_head_step();
+    end
+  end
+
   // run control
   localparam int WATCHDOG_CYCLES = 60000;
 
@@ -401,9 +470,9 @@ module mesh_tb;
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
         bit data = class_index == CLASS_DAT;
         int mesh_side = data ? MESH_LINE_CREDITS : MESH_NARROW_CREDITS;
-        int partner_side = data ? grant_lines[port] : grant_narrow[port];
         /*verilator unroll_disable*/
         for (int vc = 0; vc < 2; vc++) begin
+          int partner_side = partner_grant(port, class_index, vc);
           if (partner_credits_seen[port][class_index][vc] != mesh_side) begin
             bench_error($sformatf("%s: %s holds %0d %s credits on VC%0d from the mesh, expected %0d", what,
                                   port_name(port), partner_credits_seen[port][class_index][vc],
@@ -514,6 +583,7 @@ module mesh_tb;
     end
     $display("delivered %0d narrow flits and %0d lines, %0d dropped at entry, %0d lines discarded", narrow,
              data_beats / BEATS_PER_LINE, dropped_at_entry, discarded_lines);
+    $display("%0d flits and lines in flight to a partner discarded by its reset", discarded_in_reset);
     $display("%0d credits of dropped flits and lines checked", drop_credits_checked);
   endfunction
 
@@ -711,9 +781,15 @@ module mesh_tb;
     quiesce_and_check($sformatf("hotspot at %s", port_name(destination)));
   endtask
 
+  // Memory controllers use a credit two cycles after it is on their pin, as
+  // a crosspoint does, so the rates through the edge stage show its loop.
   task automatic test_stream();
     real lowest = 100.0;
     real lowest_vc = 100.0;
+    /*verilator unroll_disable*/
+    for (int port = NUM_AGENTS; port < NUM_PORTS; port++) begin
+      credit_use_cycles[port] = 2;
+    end
     power_on();
     /*verilator unroll_disable*/
     for (int destination = 0; destination < NUM_AGENTS; destination++) begin
@@ -796,6 +872,7 @@ module mesh_tb;
   // Every VC0 output then has credit, so none may escape to VC1.
   task automatic test_latency();
     first_grants_after_reset();
+    requests_across_last_line_credit();
     latency_check = 1'b1;
     /*verilator unroll_disable*/
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
@@ -857,6 +934,55 @@ module mesh_tb;
     end
     hold_credits[0] = 1'b0;
     quiesce_and_check("requests beside full data credits");
+  endtask
+
+  // Agent 0 grants one line credit per VC, keeps its lines and sinks requests
+  // at once, while agent 1 streams requests to it. mem0 sends it two lines on
+  // VC0: the first takes the VC0 line credit and the second escapes to VC1 and
+  // takes the last one. No other line waits for agent 0 then, so no data head
+  // holds the requests back, and they must arrive in every cycle.
+  task automatic requests_across_last_line_credit();
+    localparam int WINDOW = 80;
+    longint beats_before;
+    int gaps = 0;
+    grant_lines[0] = 1;
+    partner_reset[0] = 1'b1;
+    cycles(30);
+    partner_reset[0] = 1'b0;
+    cycles(30);
+    hold_lines[0] = 1'b1;
+    traffic_pct[1][CLASS_REQ] = 100;
+    destination_mask[1] = 16'h1 << 0;
+    cycles(40);
+
+    beats_before = transfers_seen[0][CLASS_DAT];
+    send_line(8, 0, 0);
+    send_line(8, 0, 0);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < WINDOW; index++) begin
+      cycles(1);
+      if (!tx_req_valid[0]) begin
+        gaps++;
+      end
+    end
+    if (transfers_seen[0][CLASS_DAT] != beats_before + 2 * BEATS_PER_LINE) begin
+      bench_error($sformatf("%0d of 2 lines from mem0 reached agent0 on its two line credits",
+                            (transfers_seen[0][CLASS_DAT] - beats_before) / BEATS_PER_LINE));
+    end
+    if (gaps != 0) begin
+      bench_error($sformatf("agent0 got no request in %0d of %0d cycles while mem0's lines took its last line credit, expected a request in every cycle",
+                            gaps, WINDOW));
+    end
+
+    stop_traffic();
+    hold_lines[0] = 1'b0;
+    quiesce_and_check("requests across the last line credit");
+    destination_mask[1] = 16'h0FFF & ~16'h0002;
+    grant_lines[0] = CREDIT_MAX_LINES;
+    partner_reset[0] = 1'b1;
+    cycles(30);
+    partner_reset[0] = 1'b0;
+    cycles(30);
   endtask
 
   // BIST start request against an APB reset asserted offset_ps after the write
@@ -1065,6 +1191,38 @@ module mesh_tb;
     quiesce_and_check($sformatf("VC0 stream from %s", port_name(source)));
   endtask
 
+  // The senders stream to one partner at full rate in every class, so flits
+  // and lines wait toward it whenever it is reset. The link checker holds the
+  // mesh to rules 5 and 6 at every reset and the scoreboard to no loss. The
+  // reset lengths step by one cycle to meet the line grants in every phase.
+  task automatic resets_behind_queue(int partner, bit [15:0] senders, int vc, int resets);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (senders[port]) begin
+        /*verilator unroll_disable*/
+        for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+          traffic_pct[port][class_index] = 100;
+        end
+        destination_mask[port] = 16'h1 << partner;
+        vc_choice[port] = vc;
+      end
+    end
+    cycles(60);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < resets; index++) begin
+      partner_reset[partner] = 1'b1;
+      cycles(CORE_RESET_MIN_CYCLES + 4 + index % 5);
+      partner_reset[partner] = 1'b0;
+      cycles(30);
+    end
+    stop_traffic();
+    /*verilator unroll_disable*/
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      vc_choice[port] = VC_ANY;
+    end
+    quiesce_and_check($sformatf("%s reset with traffic queued for it", port_name(partner)));
+  endtask
+
   // each partner reset alone, and all partners released after the mesh
   task automatic test_partner_reset();
     power_on();
@@ -1132,6 +1290,11 @@ module mesh_tb;
     destination_mask[10] = 16'h00FF;
     cycles(300);
     quiesce_and_check("mem2 reset while idle");
+
+    // agent 5 behind VC1 queues from its three neighbours, and mem3 behind
+    // queued writes
+    resets_behind_queue(5, 16'h0052, 1, 6);
+    resets_behind_queue(11, 16'h00C8, VC_ANY, 10);
 
     // core reset with every partner released later than the mesh
     all_to_all(40);
@@ -1236,6 +1399,53 @@ module mesh_tb;
                                 port_name(second)));
   endtask
 
+  // Agent 1 grants 8 VC0 and one VC1 request credit and returns each credit
+  // three cycles after its request. At node 1's agent output, agent 0's VC1
+  // requests (input w) meet agent 2's VC0 requests (e) and agent 5's (v), a
+  // fifth of them on VC1. Every head that can request must be granted within
+  // a bounded wait, so agent 0 gets a fair part of the VC1 credit.
+  task automatic escape_heads_at_agent_output();
+    localparam int WINDOW = 2500;
+    localparam int SHARE_PCT = 25;
+    localparam int WAIT_LIMIT = 16;
+    grant_narrow[1] = CREDIT_MAX_NARROW;
+    grant_requests_vc1[1] = 1;
+    sink_cycles[1] = 3;
+    partner_reset[1] = 1'b1;
+    cycles(30);
+    partner_reset[1] = 1'b0;
+    cycles(30);
+
+    traffic_pct[0][CLASS_REQ] = 100;
+    destination_mask[0] = 16'h1 << 1;
+    vc_choice[0] = 1;
+    traffic_pct[2][CLASS_REQ] = 100;
+    destination_mask[2] = 16'h1 << 1;
+    vc_choice[2] = 0;
+    traffic_pct[5][CLASS_REQ] = 100;
+    destination_mask[5] = 16'h1 << 1;
+    vc1_pct[5] = 20;
+    watch_head_start(0, 1);
+    cycles(WINDOW);
+    head_watch = 1'b0;
+    stop_traffic();
+
+    $display("agent1 took %0d VC1 requests, %0d of them from agent0; agent0's head waited at most %0d cycles with a VC1 credit at hand",
+             vc1_total, vc1_from_source, head_wait_worst);
+    if (vc1_from_source * 100 < SHARE_PCT * vc1_total) begin
+      bench_error($sformatf("%0d of the %0d VC1 requests that agent1 took came from agent0, expected at least %0d%%",
+                            vc1_from_source, vc1_total, SHARE_PCT));
+    end
+    if (head_wait_worst > WAIT_LIMIT) begin
+      bench_error($sformatf("agent0's VC1 head at node 1 waited %0d cycles in which it could request, limit %0d",
+                            head_wait_worst, WAIT_LIMIT));
+    end
+    vc_choice[0] = VC_ANY;
+    vc_choice[2] = VC_ANY;
+    vc1_pct[5] = -1;
+    quiesce_and_check("VC1 heads at agent1's output");
+  endtask
+
   // The held partners grant one credit per class and VC, so that a few flits
   // are enough to back up to the input under test.
   task automatic test_two_heads();
@@ -1259,6 +1469,7 @@ module mesh_tb;
     all_to_all(50);
     cycles(400);
     quiesce_and_check("two heads with background traffic");
+    escape_heads_at_agent_output();
     expect_error_flags(32'h0, "ERROR after two heads");
   endtask
 
@@ -1454,6 +1665,18 @@ module mesh_tb;
     u_apb.write(REG_ERROR_CLEAR, 32'h0);
     u_apb.read_expect(REG_ERROR_CLEAR, 32'h0, "ERROR_CLEAR read");
 
+    // apb_paddr[1:0] is ignored
+    /*verilator unroll_disable*/
+    for (int offset = 1; offset < 4; offset++) begin
+      u_apb.read_expect(REG_ID | 12'(offset), ID_VALUE, $sformatf("ID at byte offset %0d", offset));
+    end
+    /*verilator unroll_disable*/
+    for (int offset = 1; offset < 4; offset++) begin
+      logic [31:0] pattern = $urandom;
+      u_apb.write(REG_SCRATCH | 12'(offset), pattern);
+      u_apb.read_expect(REG_SCRATCH, pattern, $sformatf("SCRATCH written at byte offset %0d", offset));
+    end
+
     // SCRATCH and strobes
     /*verilator unroll_disable*/
     for (int index = 0; index < 4; index++) begin
@@ -1514,6 +1737,52 @@ module mesh_tb;
     expect_error_flags(32'h0, "ERROR at the end");
   endtask
 
+  // Agent 6 has handed out its 8 VC1 request credits and holds its sink. One
+  // VC1 request from agent 5 is granted at node 6, and agent 6 puts one more
+  // credit on its pin in the cycle of that grant. Rule 4 counts the credit
+  // after the grant, so the counter stays at 8 without err_credit, and 8 more
+  // requests pass before agent 6 returns anything. VC1 keeps them off the
+  // escape move.
+  task automatic credit_with_grant_at_maximum();
+    longint seen_before;
+    longint grant_cycle;
+    int waited = 0;
+    hold_credits[6] = 1'b1;
+    cycles(20);
+    seen_before = transfers_seen[6][CLASS_REQ];
+
+    // on agent 5's pin in the next cycle, granted at node 5 one cycle later
+    // and at node 6 two cycles after that
+    extra_credit_class[6] = CLASS_REQ;
+    extra_credit_vc[6] = 1;
+    extra_credit_cycle[6] = cycle + 4;
+    send_narrow(5, CLASS_REQ, 6, 1);
+    while (!tx_req_valid[6] && waited < 40) begin
+      cycles(1);
+      waited++;
+    end
+    grant_cycle = cycle - 1;
+    if (grant_cycle != extra_credit_cycle[6]) begin
+      bench_error($sformatf("credit with a grant: node 6 granted the request in cycle %0d, the credit came in cycle %0d",
+                            grant_cycle, extra_credit_cycle[6]));
+    end
+    extra_credit_cycle[6] = -1;
+
+    /*verilator unroll_disable*/
+    for (int index = 0; index <= CREDIT_MAX_NARROW; index++) begin
+      send_narrow(5, CLASS_REQ, 6, 1);
+    end
+    cycles(80);
+    if (transfers_seen[6][CLASS_REQ] != seen_before + 1 + CREDIT_MAX_NARROW) begin
+      bench_error($sformatf("%0d of %0d VC1 requests reached agent6 on the credits left after a credit that came with a grant, expected %0d",
+                            transfers_seen[6][CLASS_REQ] - seen_before - 1, CREDIT_MAX_NARROW + 1, CREDIT_MAX_NARROW));
+    end
+    expect_error_flags(32'h0, "ERROR after a credit that came with a grant at the maximum");
+    clear_error_flags();
+    hold_credits[6] = 1'b0;
+    quiesce_and_check("credit with a grant at the maximum");
+  endtask
+
   // partners at the credit maximum, and one credit above it
   task automatic test_credit_max();
     grant_narrow[2] = 1;
@@ -1543,6 +1812,7 @@ module mesh_tb;
     quiesce_and_check("traffic after one credit too many");
     clear_error_flags();
     expect_error_flags(32'h0, "ERROR after the clear");
+    credit_with_grant_at_maximum();
 
     // A request into a full buffer (rule 10). Agent 1 stops returning credits,
     // so agent 0's VC0 requests back up into its own input, and one flit more

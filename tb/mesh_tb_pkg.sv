@@ -26,6 +26,24 @@ package mesh_tb_pkg;
   bit partner_reset [NUM_PORTS];
   bit extra_credit [NUM_PORTS];
   bit header_noise [NUM_PORTS];
+  bit hold_lines [NUM_PORTS];
+
+  // VC1 request credits granted, or -1 for grant_narrow
+  int grant_requests_vc1 [NUM_PORTS];
+
+  // Percentage of new flits and lines sent on VC1, or -1 for vc_choice
+  int vc1_pct [NUM_PORTS];
+
+  // Cycles that a partner keeps a narrow flit after it arrives (0 sinks it
+  // at once, and its credit is on the pins in the next cycle), and cycles from
+  // a credit on the pins to the first flit that uses it (1 or 2).
+  int sink_cycles [NUM_PORTS];
+  int credit_use_cycles [NUM_PORTS];
+
+  // One credit beyond the granted ones, on the pins in the given cycle
+  longint extra_credit_cycle [NUM_PORTS];
+  int extra_credit_class [NUM_PORTS];
+  int extra_credit_vc [NUM_PORTS];
 
   // Values a partner drives on the flit pins of its idle classes, by default the
   // last flit sent. With idle_alternate set, the pins swap between the two
@@ -111,6 +129,16 @@ package mesh_tb_pkg;
   int mesh_credits_seen [NUM_PORTS][NUM_CLASSES][2];
   int partner_credits_seen [NUM_PORTS][NUM_CLASSES][2];
 
+  function automatic int partner_grant(int port, int class_index, int vc);
+    if (class_index == CLASS_DAT) begin
+      return grant_lines[port];
+    end
+    if (class_index == CLASS_REQ && vc == 1 && grant_requests_vc1[port] >= 0) begin
+      return grant_requests_vc1[port];
+    end
+    return grant_narrow[port];
+  endfunction
+
   function automatic logic [DATA_WIDTH-1:0] line_beat(logic [4*DATA_WIDTH-1:0] beats, int index);
     return beats[index*DATA_WIDTH +: DATA_WIDTH];
   endfunction
@@ -128,6 +156,14 @@ package mesh_tb_pkg;
       hold_credits[port] = 1'b0;
       extra_credit[port] = 1'b0;
       header_noise[port] = 1'b0;
+      hold_lines[port] = 1'b0;
+      grant_requests_vc1[port] = -1;
+      vc1_pct[port] = -1;
+      sink_cycles[port] = 0;
+      credit_use_cycles[port] = 1;
+      extra_credit_cycle[port] = -1;
+      extra_credit_class[port] = CLASS_REQ;
+      extra_credit_vc[port] = 0;
       idle_pins_on[port] = 1'b0;
       idle_alternate[port] = 1'b0;
       overflow_destination[port] = -1;
