@@ -35,7 +35,7 @@ MESH_SDC := $(MESH_FLOW)/flow.sdc $(MESH_FLOW)/common.sdc
 
 # Partition views, written from the partition's placed database
 MESH_XP_ODB ?= build/xp/3_place.odb
-MESH_XP_SDC ?= flow/xp/flow.sdc
+MESH_XP_SDC ?= flow/xp/views.sdc
 MESH_XP_VIEW_FILES := xp.lef xp_slow.lib xp_typical.lib xp_fast.lib
 
 # A routed partition may come with views of its own, which are then read

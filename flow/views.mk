@@ -116,7 +116,7 @@ $(VIEWS)/work/xp_clock_%.txt: $(VIEWS)/mesh.v $(VIEWS)/mesh.spef $(VIEWS_FLOW_XP
 
 $(VIEWS_XP_LIBS): $(VIEWS)/xp/xp_%.lib: $(VIEWS)/xp/xp.v $(VIEWS)/xp/xp.spef $(VIEWS)/work/xp_clock_%.txt \
     flow/handoff/liberty.tcl flow/handoff/slew_table.py flow/handoff/boundary.py scripts/asap7_corner.tcl \
-    flow/xp/flow.sdc flow/xp/common.sdc
+    flow/xp/views.sdc flow/xp/common.sdc
 	$(call views_run,xp_$*,VIEW_LEVEL=xp VIEW_CORNER=$* VIEW_INPUT_SLEWS='$(VIEWS_SLEWS)' VIEW_DIR=$(VIEWS) \
 	  VIEW_REFERENCE_SLEW=$(VIEWS_SLEW_$*) VIEW_CLOCK_FILE=$(VIEWS)/work/xp_clock_$*.txt \
 	  $(VIEWS_TIME) $(VIEWS_STA) flow/handoff/liberty.tcl)

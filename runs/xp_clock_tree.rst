@@ -127,3 +127,43 @@ cells on those paths (13,658 µm² against 13,705 µm², WNS +0.61 ps), and run 
 is ``make xp`` from that placement. Its SRAM clocks lead the register mean
 (369 ps) by 50 to 58 ps. Utilisation rose from 54% to 57% with the repair and
 hold buffers.
+
+Note on the test pins
+---------------------
+
+Run 2 says that the shift mode of sign-off times ``scan_en`` and
+``test_mode``. It did not. Every sign-off mode, shift among them, held both
+pins by case analysis, so together with the setup that ``flow/xp/flow.sdc``
+drops, no run timed the scan enable network. The shift mode now holds only
+``test_mode`` and times ``scan_en`` as an input with 5 ns outside the
+partition (``flow/xp/shift.sdc``). The flow's own constraint is unchanged, so
+the runs above stand as they were.
+
+``make scan-en-timing`` reads the placed partition with the shift SDC and
+fails if any scan flop's enable lacks a setup or hold check from the pin, or
+if either slack is negative. Setup is read at SS and hold at FF, with
+placement parasitics and an ideal clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift SDC
+     - Setup from ``scan_en`` (ps)
+     - Hold from ``scan_en`` (ps)
+     - Enables timed
+   * - pin held, as before
+     - no path
+     - no path
+     - none
+   * - pin timed, 5 ns outside
+     - +1,672.5
+     - +32.6
+     - 12,171 of 12,171
+
+The worst setup path ends at ``u_port_a.beat[102]$_DFF_P_/SE`` after the port
+buffer and a chain of 27 placement buffers, 3.24 ns at SS. The worst hold path
+ends at ``node_position[2]$_DFF_P_/SE`` right behind the port buffer. With
+``test_mode`` at 1 the 240 clock gates pass only a falling edge in the timer,
+so 7,619 of the enables have no clock until the script gives the gates'
+outputs a generated copy of ``clk``. Nothing here was measured on the routed
+partition or at the top.

@@ -24,7 +24,7 @@ if {$level eq "mesh"} {
   read_verilog $views/xp/xp.v
   link_design xp
   read_spef $views/xp/xp.spef
-  set sdc flow/xp/flow.sdc
+  set sdc flow/xp/views.sdc
   set name xp_$corner
   set output $views/xp/$name.lib
 }

@@ -6,10 +6,11 @@ create_clock -name clk -period 1066.7 [get_ports clk]
 # of every mode at once, the scan shift paths among them.
 source flow/xp/common.sdc
 
-# Scan enable and test mode are constant in func and bist, and shift runs
-# at 10 ns, where signoff's shift mode times them. Their setup at the core
-# period would only size the clock gates' test-enable paths for nothing,
-# while their hold is still repaired here.
+# Setup from scan_en and test_mode is dropped, because at the core period it
+# would only size the clock gates' test-enable paths: test_mode is static in
+# every mode, and scan_en switches at the 10 ns shift rate, where sign-off's
+# shift mode times it against its own budget (flow/xp/shift.sdc). Their hold
+# is still repaired here.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # Fanout bound for the layout's electrical repair. In the fourth run one
