@@ -102,6 +102,10 @@ SIGNOFF_XP_JOBS   := 4
 SIGNOFF_MESH_JOBS := 10
 SIGNOFF_STEPS_JOBS := 10
 SIGNOFF_LOG  := $(BUILD)/signoff
+
+# make signoff SIGNOFF_RECORD=--record writes the main figures of both
+# levels' sign-off to runs/signoff.csv, after a change that moves them.
+SIGNOFF_RECORD ?=
 SIGNOFF_STEP = mkdir -p $(SIGNOFF_LOG); start=$$(date +%s); status=0; $(1) || status=$$?; \
   echo "$@ $$(( $$(date +%s) - start )) s, exit $$status" >> $(SIGNOFF_LOG)/steps.txt; exit $$status
 STEP_MAKE := $(MAKE) --no-print-directory MESH_XP_ODB=build/xp/final.odb
@@ -155,11 +159,11 @@ step-mesh-spef: step-mesh
 
 # Whole sign-off of each level
 step-signoff-xp: step-xp
-	$(call SIGNOFF_STEP,$(SIGNOFF) run signoff/xp.toml -j $(SIGNOFF_XP_JOBS))
+	$(call SIGNOFF_STEP,$(SIGNOFF) run signoff/xp.toml -j $(SIGNOFF_XP_JOBS) $(SIGNOFF_RECORD))
 
 # The top's check of levels reads the partition's finished run.
 step-signoff-mesh: step-mesh step-signoff-xp
-	$(call SIGNOFF_STEP,$(SIGNOFF) run signoff/mesh.toml -j $(SIGNOFF_MESH_JOBS))
+	$(call SIGNOFF_STEP,$(SIGNOFF) run signoff/mesh.toml -j $(SIGNOFF_MESH_JOBS) $(SIGNOFF_RECORD))
 
 # Own scripts
 step-reports: step-mesh-spef step-signoff-xp

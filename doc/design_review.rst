@@ -13,7 +13,8 @@ were not shown to fail.
 The state column gives the result of the covering run at the commit named in
 the README. Rows M1 to M3 came from the link model (model_check.rst) after the
 fixes above, and were reviewed the same way. Rows P1 and P2 came from a later
-look at the power basis of the IR check.
+look at the power basis of the IR check, and row S1 from a case run at the
+ports of the laid-out design, which changed the allocation rule.
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +252,26 @@ look at the power basis of the IR check.
        beats in the window against 20,659 and 12,984 at ``u_xp0``, and its
        power is the partition's in ``xp signoff 7``; the top counts every
        copy at it
+   * - S1
+     - Node 1, ``a`` output, ``req`` class. Agent 1 grants 8 VC0 request
+       credits and 1 VC1 credit. Agent 0 sends only VC1 requests to agent 1,
+       agent 2 VC0 ones, and agent 5 both. Each output's pointer moved on
+       every grant whatever its VC, so when the VC1 credit came back, agent
+       5's input was ahead of agent 0's and took it, and agent 2's VC0 grants
+       put the pointer back in front of agent 0. Agent 0 received 1 of 416
+       VC1 requests in 2,500 cycles. A per-input order alone is not enough:
+       in alloc.m an input's other head, granted at the same output while the
+       waiting head has no credit, sends the input to the back each time.
+     - serious
+     - Each output ranks the two heads of each other input by their last
+       grant there, and a grant moves only the winning head behind the heads
+       of the other inputs. A head is passed over in at most 6 of the
+       cycles in which it can request (spec.rst, Switch allocation).
+     - ``test=two_heads`` (agent 0's share and its head's longest wait),
+       alloc.m (the wait bound, with credits that come and go)
+     - passed: ``test=two_heads`` (agent 0 supplies 139 of 416, its head
+       loses at most 2 cycles) and ``alloc_narrow`` (6, the run with 5
+       fails); the data class's bound run has not finished
 
 Rules are numbered as in interface.rst. The Murphi models link.m and alloc.m
 are in model/murphi/, and model_check.rst describes them.

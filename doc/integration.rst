@@ -206,14 +206,15 @@ release is synchronous to its clock.
        registers keep their values.
    * - ``presetn``
      - 4 ``pclk`` cycles (40 ns)
-     - APB registers return to their reset values. Core traffic continues
-       without loss.
+     - ROUTE_CTRL and SCRATCH return to their reset values. The status,
+       result and error copies keep following the core. Core traffic
+       continues without loss.
 
 Every register except the reset synchronisers uses synchronous reset
 (spec.rst, DFT), and ``rst_n`` also passes a 3-stage reset tree, so ``clk``
 must run while ``rst_n`` is low and ``pclk`` while ``presetn`` is low. Every
 link's ``tx_ready`` is low while the core is in reset and rises one cycle after
-the core leaves it.
+the core leaves it on agent links, and two cycles after on memory links.
 ``apb_pready`` is 0 from the first ``pclk`` edge with ``presetn`` low until one
 cycle after its synchroniser releases. Note that 40 ns is also longer than 16
 ``clk`` cycles, so a reset of both domains at the ``presetn`` minimum covers the
@@ -258,9 +259,10 @@ Memory BIST
 ===========
 
 BIST tests all 32 SRAMs in parallel with March C- and a checkerboard, 640 and
-256 commands, and a run takes a little under 1 µs (spec.rst, Memory BIST
-controller). It runs once per core reset, and further starts are ignored until
-then. It can be started from APB in functional operation or from the pin.
+256 commands (956 ns), and with no traffic a run takes about 1.01 µs from the
+start to ``mbist_done`` (spec.rst, Memory BIST controller). It runs once per
+core reset, and further starts are ignored until then. It can be started from
+APB in functional operation or from the pin.
 
 From APB (registers in interface.rst, APB registers):
 
@@ -279,12 +281,14 @@ From the pin, in ``bist`` mode (``test_mode = 0``, ``clk`` at 937.5 MHz):
    synchronised, and its rising edge starts BIST.
 2. Wait for ``mbist_done`` to rise. It stays high until the core reset.
 3. Read ``mbist_fail``, the OR of the 32 fail bits, which is 0 until done.
-4. Assert ``rst_n`` for at least 16 ``clk`` cycles.
+4. Lower ``mbist_en``, then assert ``rst_n`` for at least 16 ``clk`` cycles.
+   If ``mbist_en`` is still 1 when the core leaves reset, BIST runs again.
 
 A start from the pin and one from APB at about the same time give one run. A
-core reset during BIST stops it. An APB reset during BIST does not, and
-BIST_STATUS reads its reset value until the core's status has passed the
-synchronisers again. The APB registers keep their values through the core
+core reset during BIST stops it. An APB reset during BIST does not. The
+status, result and error copies are synchronisers with no reset, so they keep
+following the core, and the first transfer after the APB reset reads the core's
+current values. The APB registers keep their values through the core
 reset, and BIST_STATUS and BIST_RESULT read 0 again once the core is out of
 reset.
 

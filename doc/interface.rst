@@ -156,7 +156,8 @@ the other side sees it after registering it.
 9. A flit or line with an illegal destination (12 to 15), or whose route would
    leave by the side it came in on (a U-turn, such as an agent addressing
    itself), is dropped at the input. Nothing is stored, its credit comes back
-   as usual, and ``err_route`` pulses once for the flit or line. The credit is
+   as usual, and ``err_route`` pulses once for the flit or line. A dropped
+   line that stops before beat 3 raises no ``err_frame``. The credit is
    on the crosspoint's credit pin exactly two cycles after the flit or beat 0
    was on its input pin, however full the input is, as long as both readies
    stay high. On an agent link these are the mesh pins. A memory link's edge
@@ -341,7 +342,7 @@ Other ports
      - in
      - 1
      - ``clk``
-     - every ``tx_ready`` low and no new grant while 1
+     - every ``tx_ready`` low and no new grant from the cycle after it rises
    * - ``mbist_idle``
      - out
      - 1
@@ -382,6 +383,10 @@ Other ports
      - 4
      - ``clk``
      - sticky fail per macro, bit 0 ``w``, 1 ``e``, 2 ``v``, 3 ``a``
+
+``err_route``, ``err_frame`` and ``err_credit`` pulse two cycles after the
+flit, beat or credit is on the pin (for ``err_frame``, after the cycle in which
+the missing beat was due).
 
 The BIST data is the base pattern XORed with ``{256{mbist_invert}}``. The solid
 base is all zeros, and in the checkerboard base bit ``i`` is
@@ -499,7 +504,8 @@ Top ports
      - in
      - 1
      - async
-     - a rising edge starts BIST
+     - a rising edge starts BIST, and so does leaving core reset with
+       ``mbist_en`` at 1
    * - ``mbist_done``
      - out
      - 1
@@ -523,7 +529,8 @@ mode only, and its hold check in every mode.
 An agent link is wired straight to its crosspoint, so it behaves exactly as an
 ``xp`` side. A memory link passes through an edge stage, which adds one cycle
 each way on data and outbound narrow flits and two cycles on inbound narrow
-flits, and makes the controller's narrow credit loop six cycles long. The
+flits. The controller's receive credit loop for narrow flits is six cycles
+long, and its transmit loop stays at four. The
 controller's ready is forwarded to the crosspoint, and while it is low the
 edge stage keeps the flits it holds.
 
@@ -613,7 +620,8 @@ Bits not listed below read 0 and ignore writes.
      - 0
      - ``busy``
      - 0
-     - from the start until done, including the drain
+     - from the start, including the drain, until two ``clk`` cycles after
+       ``done`` rises
    * - BIST_STATUS
      - 1
      - ``done``
@@ -663,10 +671,13 @@ Bits not listed below read 0 and ignore writes.
 ROUTE_CTRL reaches every crosspoint's ``route_adaptive`` through a 2-flop
 synchroniser and registers. BIST_STATUS, BIST_RESULT and ERROR are core-side
 levels read through 2-flop synchronisers, so a change in the core is visible
-to a read within 3 ``pclk`` cycles. The BIST results are stable before
+to a read within 3 ``pclk`` cycles. BIST_STATUS is staged in the core first,
+where its bits change one at a time and at least two ``clk`` cycles apart, so a
+status change is visible within 3 ``pclk`` cycles plus 5 ``clk`` cycles. The BIST results are stable before
 ``done`` rises. BIST_CTRL and ERROR_CLEAR pass to the core as 4-phase
 handshakes. Their effect (``busy`` set, or the flags cleared) is visible to a
-read within 4 ``pclk`` cycles of the write. The ERROR flags are kept in the
+read within 4 ``pclk`` cycles of the write. An error sets its ERROR flag two
+``clk`` cycles after the partition's pulse. The ERROR flags are kept in the
 core and are reset only by the core reset or a clear.
 
 
@@ -679,12 +690,14 @@ Where requests meet
    * - Case
      - Outcome
    * - Two or three inputs request one output in one class and cycle
-     - The output's round-robin pointer decides. The inputs are ordered ``w``,
-       ``e``, ``v``, ``a`` cyclically, leaving out the output's own side. The
-       first requesting input at or after the pointer wins, and the pointer
-       then moves to the input after the winner. The pointer resets to the
-       first of the three in that order. Losers keep their request for the
-       next cycle.
+     - The output's order decides, whatever the VCs. Each output keeps the
+       heads (input and VC) of its three other inputs in the order of their
+       last grant there. The first requesting head in that order wins and
+       moves behind every head of the other inputs, and the other head of its
+       input keeps its place. The order resets to ``w``, ``e``, ``v``, ``a``,
+       leaving out the output's own side. Losers keep their request for the
+       next cycle. A head is granted within 7 of the cycles in which it can
+       request.
    * - Both VC heads of one input are eligible in one class and cycle
      - The input's pointer for that class picks the VC it points to, and moves
        to the other VC when the input is granted. It resets to VC0. Only the
@@ -718,10 +731,15 @@ Where requests meet
        cycle
      - The set wins, and the flag reads 1.
    * - An ERROR_CLEAR write while an earlier clear is still in its handshake
-     - Ignored. A flag set after the earlier clear took effect stays set, so
-       software reads ERROR again and repeats the clear.
+     - Ignored. At the rated clocks, a clear whose write completes fewer than
+       6 ``pclk`` cycles after the previous one's is inside that handshake. A
+       flag set after the earlier clear took effect stays set, so software
+       reads ERROR again and repeats the clear.
    * - A read of a status register in the cycle in which the core changes it
-     - Order is free. The read returns the old or the new value.
+     - Order is free. The read returns the old or the new value. BIST_STATUS
+       steps through valid words one bit at a time (0x9, 0xD, 0xF, 0xE at the
+       end of a failing run), so a read with ``done`` at 1 has the run's
+       ``fail``.
    * - A ROUTE_CTRL write during traffic
      - Order is free. Flits near the change may be routed either way, and both
        routings are deadlock free together.
@@ -743,11 +761,13 @@ Where requests meet
    * - A start from ``mbist_en`` and one from APB at about the same time
      - One BIST run.
    * - A core reset while BIST runs
-     - BIST stops, the links are released after the reset, and ``done`` and
-       the results read 0.
+     - BIST stops, and ``done`` and the results read 0. The links are
+       released after the reset, unless ``mbist_en`` is 1 as the core leaves
+       reset, which starts BIST again.
    * - An APB reset while BIST runs
-     - BIST continues. BIST_STATUS reads its reset value until the core's
-       status has passed the synchronisers again.
+     - BIST continues. The status, result and error copies are synchronisers
+       with no reset, so they keep following the core, and the first transfer
+       after the reset reads the core's current values.
    * - A partner's ready falls while the crosspoint is sending it a line
      - The line is finished (rule 6).
    * - The core is reset while the crosspoint is sending a line

@@ -65,7 +65,9 @@ In the relay configuration the relay follows the top-level description: it
 registers the controller's ready once and forwards it to the xp, holds its
 xp-side counters at zero while that copy is low, and grants its own FIFO
 entries to the controller only while both the controller's ready and the
-xp's ready (its ``mem_tx_ready`` copy) are high. The relay and the outbound
+xp's ready (its ``mem_tx_ready`` copy) are high. A flit in the relay's pin
+register whose FIFO is empty may go straight to the xp if the relay holds a
+credit. The relay and the outbound
 edge registers are reset with the xp.
 
 Each side holds reset for at least ``MIN_RESET`` cycles, which is 2 on a
@@ -113,8 +115,9 @@ the FIFO is empty. Each output has a credit counter of one per VC.
 Allocation is exactly the one-cycle, input-first scheme: each input picks
 one VC by its pointer among the VCs whose head has a usable output (VC0
 takes the output with more VC0 credits, E on a tie, or escapes), each
-output picks one requesting input by its pointer, and both pointers move in
-the same cycle. Upstream senders and downstream credit returns are free to
+output grants the requesting head (input and VC) that it granted least
+recently, and the input's pointer and the output's order move in the same
+cycle. Upstream senders and downstream credit returns are free to
 act in any cycle that their buffers allow.
 
 With ``DATA`` set, the model becomes the data class: a free-running phase
@@ -137,8 +140,10 @@ The checked properties are:
    * - An output with a request always grants, so a winner can win again
        the next cycle
      - assertion
-   * - A VC1 head at W that keeps a usable output loses at most 4 cycles
-       in a row (``WAIT_LIMIT``)
+   * - The watched head at W (VC1, or VC0 with its adaptive pair and
+       escape) loses at most 6 of the cycles in which it can request,
+       counted until its grant, whether its credit stays or comes and goes
+       (``WAIT_LIMIT``)
      - assertion
    * - No flit arrives at a full FIFO
      - assertion
@@ -149,8 +154,10 @@ The checked properties are:
 Results
 -------
 
-Run times are wall-clock on two threads of a busy host, most of it spent
-proving the liveness property. The whole set takes about six minutes.
+Run times are wall-clock on a busy host, on two threads for the link checks
+and on one for the allocation. The link checks take about six minutes, most
+of it spent proving the liveness property. Each allocation bound explores
+about twenty million states and takes about an hour.
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +176,8 @@ proving the liveness property. The whole set takes about six minutes.
      - 13 s
    * - ``link_relay``
      - 623,826
-     - 1,738,619
-     - 86 s
+     - 1,786,891
+     - 107 s
    * - ``link_edge_narrow``
      - 190,402
      - 546,179
@@ -180,13 +187,29 @@ proving the liveness property. The whole set takes about six minutes.
      - 168,463
      - 8 s
    * - ``alloc_narrow``
-     - 154,129
-     - 2,537,709
-     - 87 s
+     - 19,085,405
+     - 272,338,026
+     - 4,288 s
+   * - ``alloc_narrow_vc0``
+     - running
+     -
+     -
    * - ``alloc_data``
-     - 491,223
-     - 1,662,355
-     - 119 s
+     - running
+     -
+     -
+   * - ``alloc_data_vc0``
+     - not run
+     -
+     -
+   * - ``alloc_narrow_drain``
+     - 9,470,000 explored, liveness not proved
+     - 153,306,693
+     - stopped
+   * - ``alloc_data_drain``
+     - not run
+     -
+     -
 
 Findings
 --------
@@ -219,11 +242,19 @@ reset rule holds.
 
 The allocator held every property. Removing the input stage reproduces
 design review finding R1 at once: an A flit with candidates {E, V} is
-granted by both outputs in one cycle. A VC1 head can lose four cycles in a
-row while it keeps its credit. In the trace the input's pointer sits on VC0,
-whose head loses twice and then wins, and in the fourth cycle another
-input's VC0 flit escapes to VC1 of the same output and wins it. So
-``WAIT_LIMIT`` is 4.
+granted by both outputs in one cycle. A head can be passed over in 6 of
+the cycles in which it can request, so ``WAIT_LIMIT`` is 6, and the run with
+5 fails. In the trace W's VC1 head loses once to each head of A and of V,
+and twice while W's input pointer offers W's own VC0 head, which first loses
+at V and then wins at E.
+
+Two simpler rules failed the same check on the way. With one round-robin
+pointer per output that every grant moved, W's VC1 head lost 40 cycles in
+which it could request (design_review.rst, S1). With the order kept per
+input rather than per head, W's own VC0 head, granted at E in the cycles in
+which the VC1 credit was away, sent W to the back each time. That run failed
+with a limit of 6, and with a losing head also keeping its input's offer
+until it won, with a limit of 8.
 
 We also checked that the link model is not vacuous. A transmitter that
 keeps its counters while the partner's ready is low fails the ownership

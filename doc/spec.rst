@@ -162,8 +162,9 @@ line. Each input port stores lines in one single-port 64x256 SRAM. Beats are
 gathered in pairs, so one SRAM row holds two beats (row 0 holds beats 0 and 1
 in bits [127:0] and [255:128], row 1 holds beats 2 and 3). The macro sees one
 access a cycle: a free-running phase bit toggles every cycle from reset, and
-phase 0 is a write slot while phase 1 is a read slot. All crosspoints leave
-reset in the same cycle, so they share one phase.
+phase 0 is a write slot while phase 1 is a read slot. The first cycle after
+reset, the cycle before ``tx_ready`` rises, is a write slot. All crosspoints
+leave reset in the same cycle, so they share one phase.
 
 The rules are:
 
@@ -180,8 +181,9 @@ The rules are:
   earliest, which is one line every four cycles, the full rate of a port.
 
 The SRAM address is ``{vc, line[3:0], row}``. Each VC has 16 lines, used as a
-circular queue, so lines leave in order within a VC. The 20-bit headers and a
-fill and error bit per line are kept in flops.
+circular queue, so lines leave in order within a VC. A line's slot is free from
+its grant ``g``, so its line credit can be on the credit pin in ``g+1``. The
+20-bit headers and a fill and error bit per line are kept in flops.
 
 Example with the phase matching (cycle 2 is a write slot):
 
@@ -337,8 +339,9 @@ At the destination node the flit takes its exit side. Elsewhere, with
   ``dy = 0``, and ``v`` if ``dx = 0``.
 
 Among its candidates that have a VC0 credit (and, for data, are not busy), a
-VC0 flit takes the one with more VC0 credits, and ``e`` on a tie. If none has a
-VC0 credit, the flit may leave on VC1 of its dimension-ordered output if that
+VC0 flit takes the one with more VC0 credits, and ``e`` on a tie. If none is
+usable (a VC0 credit and, for data, not busy), the flit may leave on VC1 of its
+dimension-ordered output if that
 has a VC1 credit. This is the escape move, and the flit then stays on VC1 at
 every later hop. A VC1 flit uses VC1 of its dimension-ordered output only.
 
@@ -361,18 +364,25 @@ completes in one cycle so that a winner can win again in the next cycle.
    is eligible when its output has a credit for the chosen VC, and for data
    when its row 0 is written, its output is not busy and its input is not busy.
    If both are eligible, a round-robin pointer per input and class picks one.
-2. Each output picks one of the three other inputs that request it, by a
-   round-robin pointer per output and class.
-3. A grant takes one credit of the chosen VC at that output and moves both
-   pointers past the winner.
+2. Each output grants, of the heads that the three other inputs offer it,
+   the one that it granted least recently, whatever the VCs. It keeps the two
+   heads of each of those inputs in the order of their last grant there.
+3. A grant takes one credit of the chosen VC at that output, moves the input's
+   pointer, and moves the winning head behind every head of the other inputs.
+   The other head of the same input keeps its place.
 
 So an input gets at most one grant per class per cycle, and two outputs can
-never take the same input. The pointer rules are given in interface.rst.
+never take the same input. A head is passed over in at most 6 of the cycles
+in which it can request, whether its credit stays or comes and goes, so it is
+granted by the seventh (alloc.m). The pointer rules are given in
+interface.rst.
 
 At the agent output, responses and data go ahead of requests. A request is not
 granted to the ``a`` output in a cycle in which a response or data head for that
-output is waiting without a credit. An agent must always sink responses and
-data, so requests wait behind them and never block them.
+output is waiting without a credit. A data head waits for the ``a`` output
+from the cycle in which its row 0 is written until its grant. An agent must
+always sink responses and data, so requests wait behind them and never block
+them.
 
 
 Top level
@@ -399,7 +409,10 @@ edge.
 * Inbound narrow classes: a pin register, then per class and VC a 4-entry FIFO
   that returns its own credits to the controller, and a transmit side toward
   the crosspoint with its own counters (0 to 8) fed by the crosspoint's
-  credits. Both credit loops stay at four cycles.
+  credits. A flit whose FIFO is empty passes from the pin register to the
+  output register in one cycle when the relay holds a credit, and its entry's
+  credit goes back at once. Both credit loops stay at four cycles. When both VCs of a class can
+  send, the relay alternates between them.
 * Ready: ``memN_tx_ready`` is a registered copy of the crosspoint side's
   ``tx_ready``, and the crosspoint side's ``rx_ready`` is a registered copy of
   ``memN_rx_ready``. While the forwarded controller ready is low, the relay
@@ -434,7 +447,7 @@ start, and then:
 
 1. It raises ``mbist_hold`` to every crosspoint, which drops ``tx_ready`` on
    every side and stops new grants while lines in progress finish.
-2. It waits at least 16 cycles and until every crosspoint reports
+2. It waits 32 cycles and until every crosspoint reports
    ``mbist_idle`` (through a pipelined AND).
 3. It raises ``mbist_active``, which hands the SRAMs to the collars and clears
    their sticky fail bits.
@@ -444,8 +457,10 @@ start, and then:
    up(r ~cb).
 5. It raises done after the last command and the pipeline depth.
 
-That is 640 March C- commands and 256 checkerboard commands, so a run takes a
-little under 1 µs. Commands travel through a register pipeline along the
+That is 640 March C- commands and 256 checkerboard commands, which take 956 ns.
+With no traffic, a run takes about 1.01 µs from the start to ``mbist_done``,
+which is 951 ``clk`` cycles after a BIST_CTRL write and 952 after ``mbist_en``
+rises. Commands travel through a register pipeline along the
 horizontal channel with the same depth to every crosspoint, and the fail bits
 come back the same way. BIST overwrites every SRAM, so ``mbist_hold`` stays high
 and every link stays held until the next core reset.
@@ -458,8 +473,8 @@ Partners see ``tx_ready`` fall and stop sending, lines already started on a link
 or inside a crosspoint are finished, and the collars take the SRAMs only once
 every crosspoint is idle. Flits and lines still queued inside the mesh are not
 delivered. They stay in place until the core reset that must follow BIST, which
-discards them. No port accepts a transfer and no grant is made from the start
-until that reset.
+discards them. No grant is made from the cycle after ``mbist_hold`` reaches
+the crosspoints until that reset.
 
 Reset tree
 ----------
@@ -489,15 +504,20 @@ in any order.
      - Every crosspoint, edge stage, the BIST controller and the core side of
        each crossing return to their reset state. Every queued and in-flight
        flit and line is discarded, every link's ``tx_ready`` is low, and it
-       rises 1 cycle after the core leaves reset. Link partners then receive
+       rises as given in Link start-up. Link partners then receive
        their credits afresh. APB registers keep their values, so routing
        control stays as written. Status registers read the core's reset values
        once the synchronisers have passed them.
    * - ``presetn``
-     - APB registers return to their reset values (routing control back to
-       adaptive), and the APB copies of the error flags and BIST status go to
-       their reset values. A BIST start that was written but not yet taken by
-       the core is dropped. Core traffic continues without loss. The routing
+     - ROUTE_CTRL and SCRATCH return to their reset values (routing control
+       back to adaptive). The APB copies of the BIST status and results and of
+       the error flags are synchronisers with no reset, so they keep following
+       the core, and the first transfer after the reset reads the core's
+       current values. A BIST start that was written but not yet taken by the
+       core is dropped. The core takes a start within 3 ``clk`` cycles of its
+       write, so at the rated clocks only a write completing at a ``pclk``
+       edge with ``presetn`` already low is dropped. Core traffic continues
+       without loss. The routing
        change reaches the core through the synchroniser, and either routing is
        deadlock free.
 
@@ -523,27 +543,26 @@ line in the last cycle before it saw the ready fall:
    * - Cycle
      - Event
    * - 0
-     - core registers in reset, crosspoint ``tx_ready`` low on its pin
+     - core registers in reset, crosspoint ``tx_ready`` and ``memN_tx_ready``
+       low on their pins (the edge stage's ready register is reset by the same
+       tree stage), beat 0 of a line on the ``memN`` pin
    * - 1
-     - ``memN_tx_ready`` low (edge stage register), beat 0 of a line on the
-       ``memN`` pin
-   * - 2
      - controller's registered ready low, counters held at zero, beat 1 on the
        pin
-   * - 4
+   * - 3
      - beat 3 on the ``memN`` pin
-   * - 5
-     - beat 3 on the crosspoint pin (edge stage register), captured at the end
-       of the cycle and cleared by the reset
+   * - 4
+     - beat 3 would be on the crosspoint pin (edge stage register), and the
+       reset clears it
 
-The core registers must therefore stay in reset for 6 cycles. Credits that the
+The core registers must therefore stay in reset for 5 cycles. Credits that the
 controller returned before it saw the ready fall arrive inside the same window
-and are discarded with the counters. A 6-cycle pin pulse would be enough if the
+and are discarded with the counters. A 5-cycle pin pulse would be enough if the
 assertion and release delays always cancelled. We do not rely on that, and add
 the 5-cycle assertion path of the synchroniser and tree to the drain, which
-gives 11 cycles. One cycle for the pin's asynchronous phase and one for the
-synchroniser's resolution make 13, and we round up to 16. The BIST
-controller's drain wait uses the same 16 cycles for the same chain.
+gives 10 cycles. One cycle for the pin's asynchronous phase and one for the
+synchroniser's resolution make 12, and we round up to 16. The BIST
+controller's drain wait of 32 cycles covers the same chain with margin.
 
 **presetn: 4 pclk cycles (40 ns).** Besides the APB registers, an APB reset
 must clear the pclk side of the two 4-phase handshakes. Say ``start_req`` (or
@@ -562,8 +581,11 @@ from random traffic and in each cycle of a handshake between the clocks.
 Link start-up
 -------------
 
-After a core reset, every ``tx_ready`` rises one cycle after the core leaves
-reset. A partner registers it on entry and stops holding its credit counters
+After a core reset, ``tx_ready`` rises at the sixth rising ``clk`` edge after
+``rst_n`` rises on agent links and at the seventh on memory links, one edge
+later if the synchroniser resolves late (fourth and fifth in test mode). On an
+agent link that is one cycle after the core leaves reset. A partner registers
+it on entry and stops holding its credit counters
 at zero. The crosspoint returns credits only while its own ``tx_ready`` and the
 partner's registered ready are both high, one credit per VC and class per
 cycle, until every free entry is handed out. The credit leaves one cycle after
@@ -587,11 +609,19 @@ registered ready. On an agent link, for example:
    * - 2 to 17
      - sixteen line credits per VC, one per cycle
 
+On a memory link, the relay's narrow credits are on ``memN_rx_*_credit`` one
+cycle after ``memN_tx_ready`` rises, as on an agent link. The line credits come
+from the crosspoint, which sees the controller's ready through a register of
+the edge stage. That register is reset with the core, so after a core reset
+the crosspoint sees the controller's ready one cycle later than on an agent
+link. The 16 line credits per VC therefore start on ``memN_rx_dat_credit`` two
+cycles after ``memN_tx_ready`` rises, one cycle after the controller's
+registered ready.
+
 A partner reset alone works the same way from the other side. The partner's
 ready falls, the crosspoint holds its transmit counters and its outstanding
 count at zero and keeps whatever the partner sent before, and when the ready
-comes back the crosspoint hands out its free entries again. Through an edge
-stage, the ready and the credits both pass one register, so they stay aligned.
+comes back the crosspoint hands out its free entries again.
 
 
 DFT

@@ -261,3 +261,51 @@ within 1.5%, which is inside the run-to-run spread (with seeds 2 to 5 the
 lead moved between nodes 1, 2, 5 and 6). Node 6 has the largest
 dimension-ordered total in the run that gives power, so ``designs/xp.json``
 now names ``dut.u_xp6``.
+
+After the port defect mends
+---------------------------
+
+The mends of runs/port_defects.rst changed the RTL that the mutants are drawn
+from, so the sample changed too. ``make function`` at ``8a24ad3`` (bench,
+mutants and coverage at both levels, 4 jobs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Caught (of 30)
+     - Control caught (of 20)
+     - Coverage
+   * - xp
+     - 27 (4 more proved equivalent)
+     - 19
+     - 100% lines, 100% branches
+   * - mesh
+     - 27
+     - 17
+     - 100% lines, 99.7% branches (``mesh_mbist_ctrl.sv:113``, else)
+
+Survivors, with what we know of each. None has a new test yet, so each stays
+open here:
+
+* xp 5 and mesh control 93, ``xp_credit_return`` ``room_spare``: the spare
+  credit term, the same logic as the xp survivor 5 of the earlier runs.
+* xp 9, ``xp_credit_counter`` overflow stuck at 0 on the ``e`` side's snoop
+  VC1 counter of ``u_xp6``: only a partner that breaks rule 4 over-credits a
+  counter, and that side faces ``u_xp7``, which the bench cannot make break
+  it.
+* xp 15, the pin-side route copy of the ``v`` input (``u_pin_route``), as the
+  survivor argued above.
+* xp control 94, ``xp_narrow_fifo`` ``push_if_pop``, as before.
+* mesh 3, ``mesh_relay`` accepting into a full FIFO: only a controller that
+  breaks the credit rule reaches it. The bench's controllers do not.
+* mesh 13, the response crossbar select of ``u_xp3`` with the VC inverted:
+  the same select as mesh 11 of the second run, where only the positions
+  whose output and input are the same side survive. Which position this
+  mutant hit was not read from the mutant list.
+* mesh 15, the collar's pattern invert stuck at 1, as the BIST pattern
+  survivor above.
+* mesh control 95, the relay's VC pointer reset, as before.
+* mesh control 104, bit 3 of ``level_down`` of the response VC0 counter at
+  ``u_xp2``'s ``e`` side, which loses credits on an internal link: not yet
+  shown at a pin.

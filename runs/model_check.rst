@@ -57,3 +57,86 @@ Each deliberate break of a rule in the model (a transmitter that keeps its
 counters across a partner reset, a receiver that keeps its outstanding count,
 a relay that keeps its crosspoint-side counters, an allocator without its
 input stage) was caught, so the checks are not vacuous.
+
+Allocation with a wait bound
+----------------------------
+
+The allocator had starved a VC1 head whose credit came and went (design
+review row S1), which the old ``WAIT_LIMIT`` missed because its count
+restarted whenever the head had no usable output. ``alloc.m`` now counts the
+cycles in which the watched head could request, until its grant, and each
+candidate rule was run against that count before it went into the RTL. The
+runs are rumur's generated C at -O2 -mcx16 on one or two threads of a busy
+host, with the liveness property left out (``make model`` runs the bound this
+way).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output rule
+     - Class
+     - Limit
+     - Result
+     - States
+     - Time
+   * - one round-robin pointer per output, moved by every grant (``af6e367``)
+     - narrow
+     - 40
+     - fails
+     - about 1.5 million
+     - 188 s
+   * - a pointer per output VC, the VC of the last grant second
+     - narrow
+     - 13 / 14
+     - fails / passes
+     - 2,037,838 / 2,088,547
+     - 343 / 352 s
+   * - same
+     - data
+     - 14, 16, 20
+     - fails at each
+     - about 8.2 million with 20
+     - 425 s
+   * - inputs ranked by their last grant
+     - narrow and data
+     - 6
+     - fails
+     - 902,361 and 2,765,017
+     - 189 and 235 s
+   * - same, and a losing head keeps its input's offer until it wins
+     - narrow and data
+     - 8
+     - fails
+     - 2,766,032 and 7,004,694
+     - 269 and 305 s
+   * - heads (input and VC) ranked by their last grant
+     - narrow
+     - 3, 4, 5
+     - fails
+     - 2,459,690, 10,605,575, 16,610,835
+     - 159, 887, 3,340 s
+   * - same
+     - narrow
+     - 6 and 9
+     - passes
+     - 19,085,405
+     - 4,288 s (one thread) and 2,239 s (two)
+   * - same
+     - data
+     - 3
+     - fails
+     - 8,766,848
+     - 352 s
+
+The last rule is the one in the RTL. The per-VC pointer failed in the data
+class because W's own VC0 lines to V kept W's input busy whenever E's pointer
+reached W. The per-input orders failed because W's own VC0 head, granted at E
+while the VC1 credit was away, sent W to the back each time. Keeping the
+sticky offer did not help, because the VC0 head then held the offer and took
+the turn.
+
+With the drain property and no watched head, the narrow configuration
+explored all 9,470,000 states in 2,233 s with every assertion holding, and its
+liveness proof was stopped after some minutes with 9.45 million constraints
+left at about 150 a second. The drain property of the new allocator is
+therefore not proved.

@@ -4,13 +4,17 @@ BUILD   ?= ../../build/model
 RUMUR   ?= rumur
 CC      ?= gcc
 THREADS ?= 2
-LIMIT   ?= 900
+LIMIT   ?= 7200
 
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off --colour off --set-capacity 268435456
 CFLAGS      := -O2 -mcx16 -std=gnu11
 
 CHECKS := link_narrow link_data link_relay link_edge_narrow link_edge_data \
-          alloc_narrow alloc_narrow_vc0 alloc_data alloc_data_vc0 alloc_narrow_drain alloc_data_drain
+          alloc_narrow alloc_narrow_vc0 alloc_data alloc_data_vc0
+
+# The allocator's drain property, apart: its liveness proof over about ten
+# million states does not finish within the limit.
+DRAIN_CHECKS := alloc_narrow_drain alloc_data_drain
 
 CHANNEL_narrow := 0
 CHANNEL_data   := 1
@@ -18,11 +22,13 @@ CHANNEL_relay  := 2
 CHANNEL_edge_narrow := 3
 CHANNEL_edge_data   := 4
 
-.PHONY: all clean
+.PHONY: all drain clean
 .SECONDARY:
 .NOTPARALLEL:
 
 all: $(CHECKS:%=$(BUILD)/%.log)
+
+drain: $(DRAIN_CHECKS:%=$(BUILD)/%.log)
 
 $(BUILD):
 	mkdir -p $@
@@ -32,8 +38,8 @@ $(BUILD)/link_%.m: link.m | $(BUILD)
 	grep -q '^  CHANNEL: $(CHANNEL_$*);' $@
 
 # Allocation: the wait bound of one watched head of W (VC1, or VC0 with its
-# adaptive pair and escape), and apart from it the drain property, because the
-# liveness proof over the bound's counter would take hours.
+# adaptive pair and escape), without the liveness property, and the drain
+# property without the watched head.
 ALLOC_EDIT_alloc_narrow       := no_liveness
 ALLOC_EDIT_alloc_narrow_vc0   := no_liveness watch_vc0
 ALLOC_EDIT_alloc_data         := no_liveness data
@@ -76,5 +82,4 @@ $(BUILD)/%.log: $(BUILD)/%.bin
 	@mv $(BUILD)/$*.out $@
 
 clean:
-	rm -f $(CHECKS:%=$(BUILD)/%.m) $(CHECKS:%=$(BUILD)/%.c) $(CHECKS:%=$(BUILD)/%.bin) \
-	  $(CHECKS:%=$(BUILD)/%.log) $(CHECKS:%=$(BUILD)/%.out) $(CHECKS:%=$(BUILD)/%.time)
+	rm -f $(foreach check,$(CHECKS) $(DRAIN_CHECKS),$(foreach ext,m c bin log out time,$(BUILD)/$(check).$(ext)))

@@ -9,7 +9,7 @@ const
   WATCH: true;
   WATCH_INPUT: 0;
   WATCH_VC: 1;
-  WAIT_LIMIT: 14;
+  WAIT_LIMIT: 6;
 
   -- data class: grants in write slots only, output and input held for a line
   DATA: false;

@@ -1,0 +1,88 @@
+Defects found at the ports of the signed-off design
+===================================================
+
+Eight cases were run at the ports of the RTL of ``af6e367`` against
+doc/spec.rst and doc/interface.rst, one more in a simulation of
+``mesh_apb_regs`` with skewed wires, and one was read from the constraints.
+Each was mended at its cause, and each has a check that fails on ``af6e367``
+and passes after the mend. All the changes go into one layout of both levels
+(section "Layout" below).
+
+Cases and checks
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Cause and mend
+     - Check, and what it printed on ``af6e367``
+   * - Grants toward a partner whose registered ready is low
+     - ``xp_credit_counter`` cleared its level only at the end of the first
+       cycle with ``partner_ready`` low, and ``available`` did not look at
+       it. ``available`` is now ``level[0] & partner_ready``. The relay's own
+       counters were already gated by both readies.
+     - Link checker, on every link and run: a new flit or line start needs
+       the partner's ready high on the pin the cycles before that rules 5 and
+       6 give. New steps in ``test=partner_reset`` reset agent 5 six times
+       under VC1 traffic of every class and mem3 ten times while lines
+       queue. ``ERROR cycle 346: agent0: req flit on VC1 granted while the
+       partner's registered ready was low``, and ``test=midline`` failed the
+       same way.
+   * - VC1 head starved at an output
+     - See doc/design_review.rst, S1. Each output now ranks the two heads of
+       each other input by their last grant there.
+     - New step in ``test=two_heads`` (the case's traffic, 2,500 cycles):
+       ``1 of the 416 VC1 requests that agent1 took came from agent0,
+       expected at least 25%`` and ``agent0's VC1 head at node 1 waited 415
+       cycles in which it could request, limit 16``. After: 139 of 416, at
+       most 2 cycles. alloc.m checks the bound (runs/model_check.rst).
+   * - Inbound narrow flits one cycle late through the edge stage
+     - ``mesh_relay`` always pushed the pin register into the FIFO and sent
+       from the FIFO head in the next cycle. A flit whose FIFO is empty now
+       goes from the pin register to the output register when the relay
+       holds a credit, and its entry is counted free at once.
+     - ``note_latency`` now judges every path with the edge stage's cycles:
+       ``flit from mem0 to agent0 took 5 cycles, expected at most 4``. The
+       stream's memory controllers now use a credit two cycles after it is
+       on their pin: ``stream rate on one VC 80.0% is below 99%``.
+   * - Requests to the agent held one cycle after a line took its last line
+       credit
+     - The input port reloaded the data head registers only in read slots.
+       A grant now moves the head's valid flag and exit on to the next line
+       of that VC (the second queued line, or one starting in that cycle).
+     - New step in ``test=latency``: ``agent0 got no request in 1 of 80
+       cycles while mem0's lines took its last line credit``.
+   * - A credit and a grant in one cycle at a full counter
+     - ``xp_credit_counter`` tested ``full`` before the cycle's take. A
+       credit now counts when the counter is not full or a grant takes one
+       in the same cycle.
+     - New step in ``test=credit_max``: ``7 of 9 VC1 requests reached
+       agent6 on the credits left after a credit that came with a grant,
+       expected 8``.
+   * - APB accesses with ``apb_paddr[1:0]`` not 0 refused
+     - ``mapped`` required ``apb_paddr[1:0] == 0``. The decode now uses
+       ``apb_paddr[11:2]`` alone.
+     - ``test=apb`` reads ID at 0x001 to 0x003 and writes SCRATCH at 0x019
+       to 0x01B: ``APB read of 0x001: pslverr 1, expected 0``.
+   * - BIST_STATUS read torn at the end of a run
+     - The four status bits changed at one edge and crossed through four
+       separate synchronisers. ``mesh_apb_regs`` now stages the word in the
+       core clock: one bit per step, two cycles apart, in the order busy and
+       hold at a start, fail then done then busy at the end, and done, fail,
+       hold, busy in a core reset.
+     - ``make status-skew`` (tests/status_skew, Icarus): each synchroniser
+       sees its own 0 to 300 ps of wire and resolves a near change at random,
+       over 1,000 ``pclk`` phases. ``status-skew: 1000 phases, 13 bad
+       reads``, for example 0b1010 (done without fail) 20.2 ns after the end
+       of a failing run. After: 0 bad reads, also with seeds 2 to 5.
+   * - ``scan_en`` timed in no mode
+     - Every sign-off mode held it by case analysis. Shift mode now holds
+       only ``test_mode``. ``scan_en`` arrives 400 ps after a shift clock
+       edge at the top's pin, and each partition's pin has 5 ns outside. The
+       partition's timing views are written from flow/xp/views.sdc, which
+       keeps the scan enable's setup, so the top's shift mode times the top's
+       part of the network too.
+     - ``make scan-en-timing`` on the placed partition (runs/xp_clock_tree.rst):
+       ``FAIL no setup path from scan_en`` with the old shift SDC, +1,672.5 ps
+       setup and +32.6 ps hold over all 12,171 enables after.

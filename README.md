@@ -136,6 +136,8 @@ is copied into the repository.
 | `make scan-sim`, `make xsim`, `make bist-sim` | scan shift through every chain of the final netlists; four-state RTL simulation of the top; memory BIST on the whole final netlist (about 6 min) |
 | `make views`, `make views-check` | hand-off views into build/views (about 7 min), and their read-back against the databases and flat timing |
 | `make ir-maps` | the IR maps in doc/images from the last sign-off runs |
+| `make status-skew` | BIST_STATUS read over APB while each status synchroniser sees its own wire skew and resolves near an edge at random (tests/status_skew, in `make test`) |
+| `make scan-en-timing` | the scan enable timed from its pin in shift mode on the placed partition, with a held copy that must fail (in `make test` and `make signoff`) |
 | `make model`, `make picture` | the Murphi checks; the layout pictures |
 
 `build/` may be a link to a cache folder; every result in it is rebuilt from
