@@ -384,6 +384,7 @@ module xp_input_port #(
     logic        queued;
     logic [19:0] queued_header;
     logic        next_valid;
+    logic [19:0] next_header;
     logic [3:0]  next_destination;
     logic [3:0]  next_exit;
     logic        next_dual;
@@ -398,12 +399,14 @@ module xp_input_port #(
     // one-hot reads of the header bank, head line and the one after it
     always_comb begin
       queued_header = '0;
-      next_destination = '0;
+      next_header = '0;
       for (int k = 0; k < LINES; k++) begin
         queued_header = queued_header | (header[v][k] & {20{head_select[v][k]}});
-        next_destination = next_destination | (header[v][k][3:0] & {4{head_select[v][(k + LINES - 1) % LINES]}});
+        next_header = next_header | (header[v][k] & {20{head_select[v][(k + LINES - 1) % LINES]}});
       end
     end
+
+    assign next_destination = next_header[3:0];
 
     assign queued = line_level[v][0];
     assign head_load_valid[v] = queued | start_store_vc[v];
