@@ -25,7 +25,7 @@ include flow/scan_en.mk
 test:
 	$(MAKE) -j 2 test-function test-flow
 
-test-function: function status-skew
+test-function: function status-skew xsim
 
 test-flow: xp-place check-floorplan check-floorplan-selftest early flat-spef-test flat-ports-test scan-en-timing
 

@@ -270,8 +270,8 @@ ports of the laid-out design, which changed the allocation rule.
      - ``test=two_heads`` (agent 0's share and its head's longest wait),
        alloc.m (the wait bound, with credits that come and go)
      - passed: ``test=two_heads`` (agent 0 supplies 139 of 416, its head
-       loses at most 2 cycles) and ``alloc_narrow`` (6, the run with 5
-       fails); the data class's bound run has not finished
+       loses at most 2 cycles), ``alloc_narrow`` (6, the run with 5 fails),
+       ``alloc_narrow_vc0`` and ``alloc_data`` (6)
 
 Rules are numbered as in interface.rst. The Murphi models link.m and alloc.m
 are in model/murphi/, and model_check.rst describes them.

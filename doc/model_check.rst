@@ -157,7 +157,7 @@ Results
 Run times are wall-clock on a busy host, on two threads for the link checks
 and on one for the allocation. The link checks take about six minutes, most
 of it spent proving the liveness property. Each allocation bound explores
-about twenty million states and takes about an hour.
+16 to 58 million states and takes one to one and a half hours.
 
 .. list-table::
    :header-rows: 1
@@ -191,13 +191,13 @@ about twenty million states and takes about an hour.
      - 272,338,026
      - 4,288 s
    * - ``alloc_narrow_vc0``
-     - running
-     -
-     -
+     - 15,649,832
+     - 235,847,358
+     - 3,427 s
    * - ``alloc_data``
-     - running
-     -
-     -
+     - 57,650,233
+     - 202,872,525
+     - 4,867 s
    * - ``alloc_data_vc0``
      - not run
      -

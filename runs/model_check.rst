@@ -127,6 +127,18 @@ way).
      - fails
      - 8,766,848
      - 352 s
+   * - same
+     - data
+     - 6 and 9
+     - passes
+     - 57,650,233
+     - 4,867 s and 5,105 s (one thread)
+   * - same, W's VC0 head watched
+     - narrow
+     - 6
+     - passes
+     - 15,649,832
+     - 3,427 s (one thread)
 
 The last rule is the one in the RTL. The per-VC pointer failed in the data
 class because W's own VC0 lines to V kept W's input busy whenever E's pointer

@@ -16,32 +16,28 @@ The picture is drawn by `scripts/layout_picture.py` from the top's final
 database (`make picture`, which also draws the partition in
 doc/images/xp_routed.png).
 
-**State at this commit.** Both levels are signed off on the build of
-`clean 4`, the fourth run of `make signoff` from a clean checkout with an
-empty build/ (runs/clean_run.rst): `xp signoff 10` and `mesh signoff 9`
-give SIGNOFF PASS with the outline goals, and flat timing across both
-levels, the views' read-back, scan, BIST, four-state simulation and the
-other own scripts pass. That run is not yet the single clean run that
-closes the work:
+**State at this commit.** The RTL has eight mends made after the last
+sign-off (runs/port_defects.rst): no grant toward a partner whose registered
+ready is low, a credit counted after the same cycle's take, the next data
+head seen after a grant, an allocator that ranks heads per output so that a
+head is granted within 7 of the cycles in which it can request, the relay's
+bypass of an empty FIFO (two cycles inbound, a four-cycle credit loop), APB
+decoding that ignores `apb_paddr[1:0]`, a staged BIST status word, and
+`scan_en` timed from its pin in shift mode. Each has a check that fails on
+the RTL of `af6e367` and passes now, in the bench, `make status-skew` or
+`make scan-en-timing`. The bench, mutants, coverage, four-state simulation
+and the allocator's wait bound in alloc.m pass on this RTL.
 
-- It was stopped once. The top's first sign-off read -3.6 ps of hold at
-  FF on a scan hop between two of the top's own registers, which the
-  flow had last repaired at global route. The routed hold stage now also
-  swaps the launching register of any such path to a slower threshold
-  flavour (`2b52fe2`, no wire changes), and the run went on in the same
-  build from that stage at `2b52fe2`.
-- It takes longer than 5 hours: the top's GDS came at 4 h 13 min and its
-  sign-off takes 58 min, while the scan simulation and the reports run
-  70 and 75 min after the GDS.
-- The partition's database is byte-identical in all four runs. The top is
-  byte-identical to clean 3 up to global route. Since `049cccc` the hold
-  lists hold each agent input's own worst path (`scripts/port_hold.tcl`),
-  so the first hold repair covers the inputs that clean 3 missed, and the
-  routed hold check found none under its target.
+Neither level is signed off on this RTL yet. The partition is being laid
+out again from `e138e53` (`make xp`), and the top's layout and both levels'
+sign-off follow in `make signoff SIGNOFF_RECORD=--record`. The layout and
+sign-off figures below are those of clean 4 (`xp signoff 10`, `mesh
+signoff 9`), the last signed-off build, of the RTL of `af6e367`. They stand
+for the earlier RTL only, and every one of them is to be measured again.
 
 ## Targets and results
 
-The figures come from clean 4 (`xp signoff 10` at `049cccc`, byte-identical to the partition of the earlier runs; `mesh signoff 9`, `flat 9` and `views 4` at `2b52fe2`), except where a row names another run; runs/runs.rst gives each run's commit. The power and IR sections of doc/spec.rst and doc/integration.rst quote clean 4; the views' figures in doc/integration.rst are clean 2's and clean 4's, as it says.
+The layout and sign-off figures come from clean 4 (`xp signoff 10` at `049cccc`, byte-identical to the partition of the earlier runs; `mesh signoff 9`, `flat 9` and `views 4` at `2b52fe2`), all of the RTL before the port mends; the bench, mutant and coverage rows come from `make function` at `e138e53`, as they say. runs/runs.rst gives each run's commit. The power and IR sections of doc/spec.rst and doc/integration.rst quote clean 4; the views' figures in doc/integration.rst are clean 2's and clean 4's, as it says.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -71,48 +67,45 @@ value (doc/design_review.rst, R7).
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table, the Murphi
-models, the RTL (frozen at `fed6c64`, one later assertion fix in `79d42fc`),
-the bench with 12 runs at both levels, mutants and coverage (in CI), the
-constraints in three modes, both levels' flows to GDS from a clean checkout,
-the partition's whole sign-off and its release run (`xp signoff 8`, `9`
-and `10` on the same database: SIGNOFF PASS; `--release` passes on clean
-2's and clean 3's builds), the top's whole sign-off inside `make signoff`
-(`mesh signoff 9`, clean 4, SIGNOFF PASS), flat timing across both levels
-(`flat 9`), the hand-off views and their read-back (`make views`,
-`make views-check`, `views 4` in clean 4), the IR maps (`make ir-maps`),
-memory BIST on the whole final netlist (`make bist-sim`), the integration
-notes, and the project's own scripts with their planted faults.
-signoff/pending is empty.
+Closed at this commit: the specification and interface with the mended
+behaviour, the review table (row S1 added), the RTL with the eight mends,
+the bench with their checks at both levels, mutants and coverage (in CI),
+`make status-skew`, `make scan-en-timing` and `make xsim` (in CI), the
+allocator's wait bound (`alloc_narrow`, `alloc_narrow_vc0` and `alloc_data`,
+6 losses, the narrow run with 5 fails; runs/model_check.rst), the constraints in three modes with
+`scan_en` timed in shift mode at both levels, and the flows of both levels
+from a clean checkout. signoff/pending is empty.
 
 Open:
 
+- The new layout of both levels and their sign-off. The partition's layout
+  from `e138e53` is under way; the top's flow, the sign-off of both levels
+  with `--record` (the figures move: the partition synthesises to about
+  42,200 cells against 40,070), flat timing, views, scan, BIST and IR maps
+  follow in `make signoff`. The partition laid out from the RTL of
+  `57ff4b5` routed in 5,611 s with the marker counts of the earlier runs,
+  and its routed ECO stage took setup from -22.3 ps to +11.0 ps on the
+  fill stage's extraction, while the final extraction read -1.9 ps at SS;
+  it was dropped
+  before sign-off because `make xsim` could not elaborate one line of that
+  RTL (fixed in `e138e53`). Setup at SS may need closure work on the new
+  layout.
+- The allocator's wait bound for a VC0 head in the data class
+  (`alloc_data_vc0`) had not finished at this commit; the narrow VC0 head
+  and the data class's VC1 head pass with the limit of 6. The drain
+  property of the new allocator is not proved: its liveness proof over
+  9.47 million states does not finish (`make -C model/murphi drain`).
+- Mutants: new survivors at both levels have no new test yet
+  (runs/bench_mutants.rst, "After the port defect mends").
 - No single `make signoff` from a clean checkout has passed from start to
-  end at one commit, nor within 5 hours. Clean 4 passed every step, but
-  in two parts (the top's routed hold stage changed between them), and
-  it would take about 5 h 17 min to the end of the top's sign-off and
-  longer to the end of the reports and the scan simulation. Its top flow
-  was slower than clean 3's beside the partition's sign-off (global route
-  28 min against 20) and in its detailed route (67 min against 54).
-  Memory peaked at 45.9 GB in the first part and 47.2 GB in the second
-  (aim 40): the kernel stopped one gated flat session in each part, which
-  the gate started again; no sign-off process was killed. The gate admits
-  a flat session at 16 GB free, and the top's sign-off and the BIST builds
-  then grow beside it; gating those too, or fewer sign-off jobs, is the
-  next step.
-- The top's layout is byte-identical in clean 3 and clean 4 up to global
-  route, and the first hold repair gives the same database at 4 and 10
-  threads; that the routed layout repeats is not yet shown by two runs.
-  `runs/signoff.csv` holds the figures of the layout that was last signed
-  off with `--record` (the sixth).
-- Release 1.0 is not marked. The partition's `--release` run passes on
-  clean 2's and clean 3's builds; the top's has not been run.
+  end at one commit, nor within 5 hours (clean 4 passed every step in two
+  parts; runs/clean_run.rst). Memory peaked at 47.2 GB there (aim 40).
+- Release 1.0 is not marked; the top's `--release` run has not been run.
 - Written down and not closed: the repair route of leftover router markers
   (`MESH_ROUTE_REPAIR=1`) stops on pins without access points and is off by
   default; the top's DRC is judged on the windows that `signoff` draws; IR
   and power rest on the SRAMs' typical-only view at 3 mW each and are
-  estimates; one survivor per level is argued rather than shown at a pin
-  (runs/bench_mutants.rst).
+  estimates.
 
 ## Tools
 
