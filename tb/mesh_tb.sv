@@ -873,6 +873,7 @@ module mesh_tb;
   task automatic test_latency();
     first_grants_after_reset();
     requests_across_last_line_credit();
+    requests_behind_waiting_line();
     latency_check = 1'b1;
     /*verilator unroll_disable*/
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
@@ -982,6 +983,118 @@ module mesh_tb;
     partner_reset[0] = 1'b1;
     cycles(30);
     partner_reset[0] = 1'b0;
+    cycles(30);
+  endtask
+
+  // Agent 5 grants one line credit per VC, keeps its lines and sinks requests
+  // at once, while agent 4 streams requests to it. Agent 6's three VC0 lines
+  // queue at node 5 before agent 5's credits come. The first takes the VC0
+  // line credit, the second escapes to VC1, and from the second one's grant g
+  // the third waits without a credit. Requests granted from g+1 are on the
+  // pins from g+2, a cycle before the second line's beat 0, and none may show
+  // until the mesh can use the line credit that agent 5 returns.
+  task automatic requests_behind_waiting_line();
+    localparam int HOLD = 40;
+    localparam int LIMIT = 200;
+    int beats = 0;
+    int line_vc [2];
+    bit window = 1'b0;
+    bit request_before = 1'b0;
+    int requests_before = 0;
+    int requests_held = 0;
+    int held_cycles = 0;
+    int credit_cycles = 0;
+    longint first_request = -1;
+    longint second_beat = -1;
+    longint requests_seen;
+    longint beats_seen;
+
+    grant_lines[5] = 1;
+    partner_reset[5] = 1'b1;
+    cycles(30);
+    hold_credits[5] = 1'b1;
+    hold_lines[5] = 1'b1;
+    partner_reset[5] = 1'b0;
+    cycles(30);
+    requests_seen = transfers_seen[5][CLASS_REQ];
+    beats_seen = transfers_seen[5][CLASS_DAT];
+    traffic_pct[4][CLASS_REQ] = 100;
+    destination_mask[4] = 16'h1 << 5;
+    send_line(6, 5, 0);
+    send_line(6, 5, 0);
+    send_line(6, 5, 0);
+    cycles(60);
+    if (transfers_seen[5][CLASS_REQ] != requests_seen || transfers_seen[5][CLASS_DAT] != beats_seen) begin
+      bench_error("agent5 got traffic before it granted any credit");
+    end
+    hold_credits[5] = 1'b0;
+
+    /*verilator unroll_disable*/
+    for (int index = 0; index < LIMIT && credit_cycles < 2; index++) begin
+      cycles(1);
+      if (tx_dat_valid[5]) begin
+        if (beats % BEATS_PER_LINE == 0 && beats < 2 * BEATS_PER_LINE) begin
+          line_vc[beats / BEATS_PER_LINE] = int'(tx_dat_vc[5]);
+        end
+        if (beats == BEATS_PER_LINE) begin
+          window = 1'b1;
+          second_beat = cycle;
+          held_cycles++;
+          if (request_before) begin
+            requests_held++;
+            first_request = cycle - 1;
+          end
+        end
+        beats++;
+      end
+      if (window) begin
+        held_cycles++;
+        if (tx_req_valid[5]) begin
+          requests_held++;
+          if (first_request < 0) begin
+            first_request = cycle;
+          end
+        end
+        // A line credit on the pins in cycle r is usable from r+1, so the
+        // request pins must stay clear up to r+1.
+        if (credit_cycles > 0 || tx_dat_credit[5] != 2'b00) begin
+          credit_cycles++;
+        end
+        if (held_cycles == HOLD) begin
+          hold_lines[5] = 1'b0;
+        end
+      end else if (tx_req_valid[5]) begin
+        requests_before++;
+      end
+      request_before = tx_req_valid[5];
+    end
+
+    if (beats < 2 * BEATS_PER_LINE || !window) begin
+      bench_error($sformatf("agent5 got %0d beats of agent6's lines after granting one line credit per VC, expected 8",
+                            beats));
+    end else if (line_vc[0] != 0 || line_vc[1] != 1) begin
+      bench_error($sformatf("agent6's first two lines reached agent5 on VC%0d and VC%0d, expected VC0 and VC1",
+                            line_vc[0], line_vc[1]));
+    end
+    if (credit_cycles < 2) begin
+      bench_error("agent5 returned no line credit after its lines were released");
+    end
+    if (requests_before == 0) begin
+      bench_error("no request from agent4 reached agent5 before the third line waited");
+    end
+    if (requests_held != 0) begin
+      bench_error($sformatf("agent5 got %0d requests in the %0d cycles from the cycle before the second line's beat 0 (cycle %0d) until its line credit was usable, first in cycle %0d, while a line for it waited without a credit",
+                            requests_held, held_cycles, second_beat, first_request));
+    end
+
+    stop_traffic();
+    hold_lines[5] = 1'b0;
+    quiesce_and_check("requests behind a waiting line");
+    destination_mask[4] = 16'h0FFF & ~16'h0010;
+    grant_lines[5] = CREDIT_MAX_LINES;
+    partner_reset[5] = 1'b1;
+    cycles(30);
+    partner_reset[5] = 1'b0;
     cycles(30);
   endtask
 
