@@ -874,6 +874,7 @@ module mesh_tb;
     first_grants_after_reset();
     requests_across_last_line_credit();
     requests_behind_waiting_line();
+    requests_beside_passing_lines();
     latency_check = 1'b1;
     /*verilator unroll_disable*/
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
@@ -1095,6 +1096,78 @@ module mesh_tb;
     partner_reset[5] = 1'b1;
     cycles(30);
     partner_reset[5] = 1'b0;
+    cycles(30);
+  endtask
+
+  // Agent 4 grants one line credit per VC and keeps mem1's two lines, which
+  // use both. Agent 0 then streams requests to agent 4 while agent 5 and mem1
+  // each send four VC0 lines to agent 0. The lines share node 4's v output,
+  // so agent 5's queue at node 4's e input and the next one is already stored
+  // when one is granted. No line for agent 4 waits, and the requests must
+  // arrive in every cycle until agent 0 has all eight lines.
+  task automatic requests_beside_passing_lines();
+    localparam int LINES_EACH = 4;
+    localparam int LIMIT = 300;
+    longint beats_before;
+    longint first_gap = -1;
+    int window = 0;
+    int gaps = 0;
+
+    grant_lines[4] = 1;
+    partner_reset[4] = 1'b1;
+    cycles(30);
+    partner_reset[4] = 1'b0;
+    cycles(30);
+    hold_lines[4] = 1'b1;
+    beats_before = transfers_seen[4][CLASS_DAT];
+    send_line(9, 4, 0);
+    send_line(9, 4, 1);
+    cycles(60);
+    if (transfers_seen[4][CLASS_DAT] != beats_before + 2 * BEATS_PER_LINE) begin
+      bench_error($sformatf("%0d of 2 lines from mem1 reached agent4 on its two line credits",
+                            (transfers_seen[4][CLASS_DAT] - beats_before) / BEATS_PER_LINE));
+    end
+
+    traffic_pct[0][CLASS_REQ] = 100;
+    destination_mask[0] = 16'h1 << 4;
+    cycles(40);
+
+    // lines through node 4
+    beats_before = transfers_seen[0][CLASS_DAT];
+    /*verilator unroll_disable*/
+    for (int count = 0; count < LINES_EACH; count++) begin
+      send_line(5, 0, 0);
+      send_line(9, 0, 0);
+    end
+    /*verilator unroll_disable*/
+    while (transfers_seen[0][CLASS_DAT] < beats_before + 2 * LINES_EACH * BEATS_PER_LINE && window < LIMIT) begin
+      cycles(1);
+      window++;
+      if (!tx_req_valid[4]) begin
+        gaps++;
+        if (first_gap < 0) begin
+          first_gap = cycle;
+        end
+      end
+    end
+    if (transfers_seen[0][CLASS_DAT] != beats_before + 2 * LINES_EACH * BEATS_PER_LINE) begin
+      bench_error($sformatf("%0d of %0d lines from agent5 and mem1 reached agent0 within %0d cycles",
+                            (transfers_seen[0][CLASS_DAT] - beats_before) / BEATS_PER_LINE, 2 * LINES_EACH,
+                            LIMIT));
+    end
+    if (gaps != 0) begin
+      bench_error($sformatf("agent4 got no request in %0d of %0d cycles, first in cycle %0d, while lines for agent0 passed node 4 and agent4 held its line credits, expected a request in every cycle",
+                            gaps, window, first_gap));
+    end
+
+    stop_traffic();
+    hold_lines[4] = 1'b0;
+    quiesce_and_check("requests beside lines passing node 4");
+    destination_mask[0] = 16'h0FFF & ~16'h0001;
+    grant_lines[4] = CREDIT_MAX_LINES;
+    partner_reset[4] = 1'b1;
+    cycles(30);
+    partner_reset[4] = 1'b0;
     cycles(30);
   endtask
 
