@@ -266,8 +266,20 @@ After the port defect mends
 ---------------------------
 
 The mends of runs/port_defects.rst changed the RTL that the mutants are drawn
-from, so the sample changed too. ``make function`` at ``8a24ad3`` (bench,
-mutants and coverage at both levels, 4 jobs):
+from, so the sample changed too. ``make function`` at ``e138e53`` (bench,
+mutants and coverage at both levels, 4 jobs) caught 27 of 30 at ``xp`` (4 more
+proved equivalent) and 19 of 20 in control, and 25 of 30 at ``mesh``, below
+its bar of 85%, with 17 of 20 in control. Two of the mesh survivors sat in the
+new read of the next line's header (survivor 2, bit 2 of one term inverted at
+``u_xp4``'s ``e`` input, which sets that bit of every next header, and
+survivor 24, bit 2 of one term stuck at 0 at ``u_xp5``'s ``e`` input). Two
+bench steps were added to ``test=latency`` (``d85c943`` and ``6eb7579``): requests
+to agent 5 held while a line for it waits without a credit, and requests to
+agent 4 never held up by lines that pass node 4. A copy with bit 2 of every
+next header forced to 1 fails the second with ``agent4 got no request in 3 of
+45 cycles``, and a copy with it forced to 0 fails the first. The mesh run at
+``d85c943`` (``signoff run signoff/mesh.toml --only
+lock,design,bench,mutants,coverage -j 5``) then caught 26 of 30.
 
 .. list-table::
    :header-rows: 1
@@ -276,12 +288,12 @@ mutants and coverage at both levels, 4 jobs):
      - Caught (of 30)
      - Control caught (of 20)
      - Coverage
-   * - xp
+   * - xp, at ``e138e53``
      - 27 (4 more proved equivalent)
      - 19
      - 100% lines, 100% branches
-   * - mesh
-     - 27
+   * - mesh, at ``d85c943``
+     - 26
      - 17
      - 100% lines, 99.7% branches (``mesh_mbist_ctrl.sv:113``, else)
 
@@ -291,10 +303,10 @@ open here:
 * xp 5 and mesh control 93, ``xp_credit_return`` ``room_spare``: the spare
   credit term, the same logic as the xp survivor 5 of the earlier runs.
 * xp 9, ``xp_credit_counter`` overflow stuck at 0 on the ``e`` side's snoop
-  VC1 counter of ``u_xp6``: only a partner that breaks rule 4 over-credits a
-  counter, and that side faces ``u_xp7``, which the bench cannot make break
-  it.
-* xp 15, the pin-side route copy of the ``v`` input (``u_pin_route``), as the
+  VC1 counter: only a partner that breaks rule 4 over-credits a counter. On
+  ``u_xp3`` and ``u_xp7`` that side faces a memory controller, whose model
+  could break the rule for this class; no step does so yet.
+* xp 14, the pin-side route copy of the ``v`` input (``u_pin_route``), as the
   survivor argued above.
 * xp control 94, ``xp_narrow_fifo`` ``push_if_pop``, as before.
 * mesh 3, ``mesh_relay`` accepting into a full FIFO: only a controller that
@@ -305,6 +317,9 @@ open here:
   mutant hit was not read from the mutant list.
 * mesh 15, the collar's pattern invert stuck at 1, as the BIST pattern
   survivor above.
+* mesh 24, bit 2 of one term of the next-header read at ``u_xp5``'s ``e``
+  input stuck at 0: it matters only when the waiting line sits in that one
+  of the 16 slots, and the new step at node 5 puts it in one slot only.
 * mesh control 95, the relay's VC pointer reset, as before.
 * mesh control 104, bit 3 of ``level_down`` of the response VC0 counter at
   ``u_xp2``'s ``e`` side, which loses credits on an internal link: not yet

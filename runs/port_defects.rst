@@ -5,8 +5,8 @@ Eight cases were run at the ports of the RTL of ``af6e367`` against
 doc/spec.rst and doc/interface.rst, one more in a simulation of
 ``mesh_apb_regs`` with skewed wires, and one was read from the constraints.
 Each was mended at its cause, and each has a check that fails on ``af6e367``
-and passes after the mend. All the changes go into one layout of both levels
-(section "Layout" below).
+and passes after the mend. All the changes go into one layout of both levels.
+The partition's is in the section "Layout" below; the top's is not done yet.
 
 Cases and checks
 ----------------
@@ -86,3 +86,79 @@ Cases and checks
      - ``make scan-en-timing`` on the placed partition (runs/xp_clock_tree.rst):
        ``FAIL no setup path from scan_en`` with the old shift SDC, +1,672.5 ps
        setup and +32.6 ps hold over all 12,171 enables after.
+
+Layout
+------
+
+The partition was laid out twice from the mended RTL. The first run, from
+the RTL of ``57ff4b5``, routed in 5,611 s with the marker counts of the
+earlier runs (29,604, 6,831 and 5,659 in the first three iterations). Its ECO
+stage brought setup from -22.3 ps to +11.0 ps on the fill stage's
+extraction, and the final extraction read -1.9 ps at SS. It was dropped
+before sign-off, because the first steps of ``make signoff`` failed: Icarus
+13 could not elaborate ``header[v][k][3:0]`` inside ``always_comb`` in the
+input port, so ``make xsim`` stopped. The line now reads the next header as a
+whole word (``e138e53``), and ``make xsim`` runs in ``make test``. The
+netlist is not byte-identical to the first one, so the partition was laid
+out again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (``make xp`` at ``e138e53``)
+     - Time
+     - Setup at SS
+   * - synthesis (about 42,200 cells, against 40,070)
+     - 56 s
+     -
+   * - placement
+     - 441 s
+     - +0.71 ps after repair
+   * - clock tree
+     - 385 s
+     -
+   * - global route
+     - 758 s
+     - -19.3 ps after repair (ten endpoints, the ``a`` input's request FIFO
+       head routes, paths from the port with 640 ps outside)
+   * - detailed route, 12 threads
+     - 4,899 s
+     - 29,370 markers in the first iteration, 0 at the end
+   * - fill, ECO, final
+     - 33 s, 99 s, 95 s
+     - -20.6 ps before the ECO, +5.62 ps (hold +5.86 ps) on the final
+       extraction
+
+The top is not laid out yet from this RTL.
+
+The partition's whole sign-off on this layout (``xp signoff 11``, ``signoff
+run signoff/xp.toml -j 4 --record`` at ``d85c943``) failed two checks and
+passed the 26 others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - pass: setup +5.6 / +89.3 / +124.5 ps at SS / TT / FF in func and bist,
+       shift +1,863 ps at SS; hold +23.1 / +13.5 / +6.1 ps
+   * - clocks
+     - fail: clock pin slew at TT 95.3 ps at
+       ``u_port_a.u_req.g_vc[1].u_fifo.g_entry[2].value[15]``, 10 of 12,311
+       pins over 60 ps, in every mode
+   * - goals
+     - fail: die 26,595 um2 against the goal of at most 25,900. The
+       floorplan sizes the die from the cell area at 54% utilisation, and
+       synthesis now gives 42,666 cells against 40,070, so the die grew from
+       160.92 um to 163.1 um square. The top places eight partitions, so the
+       partition's outline must stay at 160.92 um; the next layout fixes the
+       die and accepts the higher utilisation.
+   * - power, IR
+     - pass: 35.20 mW at ``u_xp6`` over the workload window, IR 0.35%
+       (estimates, SRAMs at 3 mW)
+   * - mutants, coverage, bench, gatesim, LVS, DRC (58 of 289 windows),
+       equivalence and the rest
+     - pass
+
+``--record`` wrote the run's 39 main figures to runs/signoff.csv.

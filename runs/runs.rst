@@ -773,3 +773,41 @@ figures of each level's last whole sign-off run and is written by
      - PASS in every section; every agent and memory-link check within
        3.5 ps at SS and 3.0 ps at FF
      - clean_run.rst
+   * - xp layout 7
+     - 57ff4b5
+     - xp
+     - detailed route, ECO and final, of the RTL with the port mends (before
+       the Icarus rewrite of one line; dropped)
+     - -1.9 (final extraction)
+     -
+     -
+     -
+     - not read
+     - route 5,611 s; dropped because ``make xsim`` could not elaborate the
+       RTL
+     - port_defects.rst
+   * - xp layout 8
+     - e138e53
+     - xp
+     - GDS (``make xp``)
+     - +5.62 (final extraction)
+     - 0
+     - +5.86
+     -
+     - 0 markers
+     - placement +0.71 ps, global route -19.3 ps; route 4,899 s at 12
+       threads
+     - port_defects.rst
+   * - xp signoff 11
+     - d85c943 (layout of e138e53)
+     - xp
+     - whole sign-off with ``--record`` (``make step-signoff-xp``)
+     - +5.6 (SS), +89.3 (TT), +124.5 (FF)
+     - 0
+     - +23.1 (SS), +13.5 (TT), +6.1 (FF)
+     -
+     - pass (58 of 289 windows)
+     - SIGNOFF FAIL: clock pin slew at TT 95.3 ps on 10 of 12,311 pins (at
+       most 60), and the outline goal, 26,595 um2 against 25,900; 42,666
+       synthesised cells, 35.20 mW (estimate), IR 0.35%
+     - port_defects.rst

@@ -39,42 +39,42 @@ mesh,setup_slack_ns,0.099087
 mesh,synth_cells,21809
 mesh,timed_endpoints,82838
 mesh,wire_length_um,327052
-xp,bench_cycles,6968
+xp,bench_cycles,6978
 xp,bench_latency_data_per_xp,6
 xp,bench_latency_narrow_per_xp,2
 xp,bench_stream_rate_pct,100
 xp,bench_stream_vc_rate_pct,100
-xp,bench_workload_beats_per_cycle,6.34
+xp,bench_workload_beats_per_cycle,6.409
 xp,bench_workload_busiest_xp,6
 xp,bench_workload_end_ns,6716.87
-xp,bench_workload_narrow_per_cycle,9.527
+xp,bench_workload_narrow_per_cycle,9.54
 xp,bench_workload_start_ns,320.866
 xp,bench_workload_window_cycles,6000
-xp,bench_workload_xp0_beats,12984
-xp,bench_workload_xp0_narrow,20659
-xp,bench_workload_xp1_beats,14688
-xp,bench_workload_xp1_narrow,21964
-xp,bench_workload_xp2_beats,14872
-xp,bench_workload_xp2_narrow,22298
-xp,bench_workload_xp3_beats,13664
-xp,bench_workload_xp3_narrow,21371
-xp,bench_workload_xp4_beats,13032
-xp,bench_workload_xp4_narrow,20633
-xp,bench_workload_xp5_beats,15172
-xp,bench_workload_xp5_narrow,21936
-xp,bench_workload_xp6_beats,15056
-xp,bench_workload_xp6_narrow,22133
-xp,bench_workload_xp7_beats,13480
-xp,bench_workload_xp7_narrow,21221
-xp,cell_area_um2,8237.35
-xp,core_area_um2,25204.7
-xp,die_area_um2,25895.2
+xp,bench_workload_xp0_beats,13240
+xp,bench_workload_xp0_narrow,20819
+xp,bench_workload_xp1_beats,14996
+xp,bench_workload_xp1_narrow,22072
+xp,bench_workload_xp2_beats,15184
+xp,bench_workload_xp2_narrow,22032
+xp,bench_workload_xp3_beats,13252
+xp,bench_workload_xp3_narrow,21127
+xp,bench_workload_xp4_beats,13548
+xp,bench_workload_xp4_narrow,20773
+xp,bench_workload_xp5_beats,15496
+xp,bench_workload_xp5_narrow,22111
+xp,bench_workload_xp6_beats,15504
+xp,bench_workload_xp6_narrow,22176
+xp,bench_workload_xp7_beats,13384
+xp,bench_workload_xp7_narrow,21135
+xp,cell_area_um2,8610.95
+xp,core_area_um2,25895.2
+xp,die_area_um2,26595.1
 xp,excepted_endpoints,0
 xp,exceptions,3
-xp,hold_slack_ns,0.003098
+xp,hold_slack_ns,0.006078
 xp,period_ns,1.0667
-xp,power_mw,33.894
-xp,setup_slack_ns,0.006978
-xp,synth_cells,40070
-xp,timed_endpoints,80382
-xp,wire_length_um,619684
+xp,power_mw,35.2044
+xp,setup_slack_ns,0.00562
+xp,synth_cells,42666
+xp,timed_endpoints,93557
+xp,wire_length_um,674046

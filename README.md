@@ -28,10 +28,15 @@ the RTL of `af6e367` and passes now, in the bench, `make status-skew` or
 `make scan-en-timing`. The bench, mutants, coverage, four-state simulation
 and the allocator's wait bound in alloc.m pass on this RTL.
 
-Neither level is signed off on this RTL yet. The partition is being laid
-out again from `e138e53` (`make xp`), and the top's layout and both levels'
-sign-off follow in `make signoff SIGNOFF_RECORD=--record`. The layout and
-sign-off figures below are those of clean 4 (`xp signoff 10`, `mesh
+Neither level is signed off on this RTL yet. The partition was laid out
+from `e138e53` and its whole sign-off (`xp signoff 11`, runs/port_defects.rst)
+passed 26 checks, timing among them (setup +5.6 ps at SS, hold +6.1 ps at
+FF), and failed two: ten clock pins reach 95.3 ps of slew at TT (limit 60),
+and the die grew to 26,595 um2 against the goal of 25,900, because the
+floorplan sizes it from the cell area (42,666 cells against 40,070). The
+partition is to be laid out again with its outline fixed at 160.92 um and
+the leaf clock slew repaired, and then the top. The layout and sign-off
+figures in the table below are those of clean 4 (`xp signoff 10`, `mesh
 signoff 9`), the last signed-off build, of the RTL of `af6e367`. They stand
 for the earlier RTL only, and every one of them is to be measured again.
 
@@ -52,8 +57,8 @@ The layout and sign-off figures come from clean 4 (`xp signoff 10` at `049cccc`,
 | SLVT share | at most 35% of cells | `xp` 9.4%, `mesh` 2.4%, whole design 8.7% | make slvt-share (clean 4) |
 | Static IR drop per rail at 1.25 x peak power | 3% (0.6% `xp`, 1.8% `mesh`) | `xp` VDD 0.42%, VSS 0.41% (`xp signoff 10`); `mesh` VDD 1.30%, VSS 1.50% (`mesh signoff 9`); summed x 1.25: VDD 2.14%, VSS 2.39% (estimates, SRAMs at 3 mW) | doc/spec.rst, Power plan |
 | Power at the peak workload (saturated window, busiest copy) | report | `xp` 33.89 mW at `u_xp6` (`xp signoff 10`); `mesh` 285.1 mW: 13.9 mW of top cells and 8 x 33.89 mW (`mesh signoff 9`) (estimates) | runs/clean_run.rst |
-| Mutants caught | 26 of 30, 14 of 20 in control | `xp` 28 and 19, `mesh` 28 and 18 | runs/bench_mutants.rst |
-| Coverage | 90% lines and branches | `xp` 100% and 100%, `mesh` 100% and 99.6% | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | `xp` 27 and 19 (`e138e53`), `mesh` 26 and 17 (`d85c943`); survivors listed | runs/bench_mutants.rst |
+| Coverage | 90% lines and branches | `xp` 100% and 100%, `mesh` 100% and 99.7% (same runs) | signoff coverage |
 | DRC, LVS, antennas | clean | `xp`: pass (`xp signoff 10`); `mesh`: routing and LVS pass, DRC pass on the windows that the tool draws (`mesh signoff 9`); the kit has no antenna rules | runs/clean_run.rst |
 | Flat timing across both levels | pass in every mode at SS and FF | setup +34.4 ps at SS, hold +3.1 ps at FF, agent inputs +5.2 ps, all six sections pass (`flat 9`) | runs/clean_run.rst |
 | Scan shift through every chain | every chain passes | `xp` 8 of 8 chains, 4,566 shift cycles; `mesh` with both levels' final netlists 20 of 20 chains, 18,264 shift cycles; a swapped link fails its chain alone (clean 4; cycle counts from clean 2) | make scan-sim |
@@ -78,11 +83,12 @@ from a clean checkout. signoff/pending is empty.
 
 Open:
 
-- The new layout of both levels and their sign-off. The partition's layout
-  from `e138e53` is under way; the top's flow, the sign-off of both levels
-  with `--record` (the figures move: the partition synthesises to about
-  42,200 cells against 40,070), flat timing, views, scan, BIST and IR maps
-  follow in `make signoff`. The partition laid out from the RTL of
+- The new layout of both levels and their sign-off. `xp signoff 11` on the
+  partition's layout from `e138e53` failed the clock pin slew at TT (95.3 ps
+  on 10 pins, limit 60) and the outline goal (26,595 um2, goal 25,900; the
+  floorplan must keep the die at 160.92 um). `runs/signoff.csv` holds that
+  run's figures (`--record`). The top's flow, its sign-off, flat timing,
+  views, scan, BIST and IR maps follow in `make signoff`. The partition laid out from the RTL of
   `57ff4b5` routed in 5,611 s with the marker counts of the earlier runs,
   and its routed ECO stage took setup from -22.3 ps to +11.0 ps on the
   fill stage's extraction, while the final extraction read -1.9 ps at SS;
