@@ -55,7 +55,7 @@ $(XP_BUILD)/3_place.odb: $(XP_BUILD)/2_floorplan.odb flow/xp/place.tcl $(XP_LAYO
 	$(XP_OPENROAD) flow/xp/place.tcl > $(XP_BUILD)/3_place.log 2>&1 \
 	  || { tail -20 $(XP_BUILD)/3_place.log; exit 1; }
 
-$(XP_BUILD)/4_cts.odb: $(XP_BUILD)/3_place.odb flow/xp/cts.tcl $(XP_LAYOUT) $(XP_SDC)
+$(XP_BUILD)/4_cts.odb: $(XP_BUILD)/3_place.odb flow/xp/cts.tcl flow/xp/clock_split.tcl $(XP_LAYOUT) $(XP_SDC)
 	$(XP_OPENROAD) flow/xp/cts.tcl > $(XP_BUILD)/4_cts.log 2>&1 \
 	  || { tail -20 $(XP_BUILD)/4_cts.log; exit 1; }
 

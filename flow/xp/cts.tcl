@@ -47,6 +47,11 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load
 
+# Leaf nets that span the partition are split (flow/xp/clock_split.tcl)
+source flow/xp/clock_split.tcl
+set split_nets [clock_split_leaves $block $clock_leaf_max_span $clock_leaf_group_span]
+puts "CTS: [llength $split_nets] clock leaf nets split"
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
@@ -165,6 +170,19 @@ check_placement -verbose
 estimate_parasitics -placement
 file mkdir $build_dir/reports
 report_clock_skew > $build_dir/reports/4_cts_skew.txt
+# Worst clock slew at register clock pins, at the flow's slow corner and by
+# the placement estimate: sign-off's limit is 60 ps at TT.
+set slews {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+  lappend slews [list [get_property $pin slew_max_rise] [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+puts "CTS: worst register clock pin slews (ps, SS, placement estimate)"
+foreach entry [lrange $slews 0 4] {
+  puts [format "  %6.1f %s" [lindex $entry 0] [lindex $entry 1]]
+}
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -12,8 +12,10 @@ set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # Outline
-# The core is sized for 54% utilisation by cells, taps and SRAMs. The
-# flops become scan flops before placement, so their growth is counted now.
+# The die is fixed at die_side (settings.tcl). The derivation below gives the
+# core that the planned utilisation would need, and the utilisation that the
+# fixed core gives, counting cells, taps and SRAMs. The flops become scan
+# flops before placement, so their growth is counted now.
 set row_height 0.27
 set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
@@ -38,26 +40,38 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Tap estimate
-# One tap every tap distance in each row, plus an end cap at each end.
-set tap_total 0.0
-set core_side [expr {sqrt(($macro_area + $cell_area + $scan_growth) / $target_utilisation)}]
-for {set pass 0} {$pass < 4} {incr pass} {
+# Taps: one every tap distance in each row, plus an end cap at each end
+proc tap_estimate {core_side row_height tap_distance tap_area} {
   set rows [expr {floor($core_side / $row_height)}]
-  set tap_total [expr {$rows * (ceil($core_side / $tap_distance) + 2) * $tap_area}]
-  set core_side [expr {sqrt(($macro_area + $cell_area + $scan_growth + $tap_total) / $target_utilisation)}]
+  return [expr {$rows * (ceil($core_side / $tap_distance) + 2) * $tap_area}]
 }
-# Round up to whole steps of 1.08 um, four rows and twenty sites.
-set core_side [expr {ceil($core_side / 1.08) * 1.08}]
-set die_side [expr {$core_side + 2 * $core_margin}]
+
+# Core that the planned utilisation would need
+set planned_side [expr {sqrt(($macro_area + $cell_area + $scan_growth) / $target_utilisation)}]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set tap_planned [tap_estimate $planned_side $row_height $tap_distance $tap_area]
+  set planned_side [expr {sqrt(($macro_area + $cell_area + $scan_growth + $tap_planned) / $target_utilisation)}]
+}
+
+# Fixed outline
+set die_side [expr {double($die_side)}]
+set core_side [expr {$die_side - 2 * $core_margin}]
+set tap_total [tap_estimate $core_side $row_height $tap_distance $tap_area]
+set utilisation [expr {($macro_area + $cell_area + $scan_growth + $tap_total) / ($core_side * $core_side)}]
 
 puts "Outline derivation"
 puts [format "  standard cells         %9.1f um2" $cell_area]
 puts [format "  scan growth            %9.1f um2 (%d flops)" $scan_growth $flop_count]
 puts [format "  taps, estimated        %9.1f um2" $tap_total]
 puts [format "  SRAMs                  %9.1f um2" $macro_area]
-puts [format "  core at %.0f%%           %9.2f um a side" [expr {$target_utilisation * 100}] $core_side]
-puts [format "  die, %.2f um margin    %9.2f um a side" $core_margin $die_side]
+puts [format "  core at %.0f%% would be  %9.2f um a side" [expr {$target_utilisation * 100}] $planned_side]
+puts [format "  core, fixed            %9.2f um a side" $core_side]
+puts [format "  die, %.2f um margin    %9.2f um a side, %.0f um2" $core_margin $die_side [expr {$die_side * $die_side}]]
+puts [format "  utilisation            %9.1f%%" [expr {$utilisation * 100}]]
+if {abs($utilisation - $target_utilisation) > $utilisation_tolerance} {
+  error [format "utilisation %.1f%% of the fixed core is more than %.0f points from the planned %.0f%%" \
+    [expr {$utilisation * 100}] [expr {$utilisation_tolerance * 100}] [expr {$target_utilisation * 100}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_side $die_side] \

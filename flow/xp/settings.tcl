@@ -1,7 +1,14 @@
 # Crosspoint partition layout settings
 
 # Floorplan
+# Planned utilisation of the core by cells, their scan growth, taps and
+# SRAMs. The outline itself is fixed: the die-area goal (25,900 um2) and the
+# top's partition slots hold it at 160.92 um a side, so the floorplan prints
+# the utilisation that this outline gives and stops if it is more than
+# utilisation_tolerance points away from the plan.
 set target_utilisation 0.54
+set utilisation_tolerance 0.03
+set die_side 160.92
 set core_margin 1.08
 set macro_halo 2.0
 # Halo of the SRAMs' grid in y, inside the rows' halo (see the floorplan)
@@ -22,6 +29,14 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+# The builder left a few leaf nets of the request FIFOs' gated clocks across
+# the whole partition (157 um between their sinks), and their far flops saw
+# 95 ps of clock slew at TT after routing (limit 60). A leaf net whose pins
+# span more than clock_leaf_max_span (half perimeter, um) is split along its
+# long side into groups of at most clock_leaf_group_span, each driven by a
+# copy of the leaf buffer beside it (flow/xp/clock_split.tcl).
+set clock_leaf_max_span 70.0
+set clock_leaf_group_span 45.0
 
 # SRAM clock lead over the register leaves, which covers the SRAM's 50 ps
 # input hold at the fast corner without hold buffers.
