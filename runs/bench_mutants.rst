@@ -324,3 +324,110 @@ open here:
 * mesh control 104, bit 3 of ``level_down`` of the response VC0 counter at
   ``u_xp2``'s ``e`` side, which loses credits on an internal link: not yet
   shown at a pin.
+
+Survivors taken up after the layout mends
+-----------------------------------------
+
+We took up three survivors of the draw above: xp 9, mesh 3 and mesh 24. As
+in the third run, each change was planted in a scratch copy of the RTL behind
+a plusarg and limited to the instance it names. The bench was built over the
+copy and the one test was run with and without the change. Only bench files
+changed, so the draw stays where it was.
+
+*Snoop VC1 overflow on the e output* (xp 9). Only a partner that breaks rule 4
+reaches this counter, and on nodes 3 and 7 the ``e`` side faces a memory
+controller. The ``credit_max`` run now has a step
+``snoop_credit_beyond_maximum``. There mem2 and mem3 hold all 8 snoop VC1
+credits they granted and each puts one more on its pins, with no other
+credit in that cycle. ERROR must read exactly bits 19 and 23 (``credit`` of
+nodes 3 and 7) when read 3 ``pclk`` cycles after the flag is due. The flag is
+due 5 cycles after the credit is on the ``memN`` pin, which is one edge
+register, two cycles to ``err_credit`` and two more to the flag. While the
+controllers then hold their credits, exactly 8 of 9 VC1 snoops from agents 3
+and 7 must reach them, so the counters stayed at 8. The ERROR read after the
+traffic must still show the same two bits and no others. With the overflow
+term stuck at 0 in every crosspoint's ``e`` output, snoop class, VC1, the run
+failed::
+
+   ERROR cycle 4079: APB ERROR 3 pclk cycles after one snoop VC1 credit too many from mem2 and mem3 at 0x014 reads 0x00000000, expected 0x00880000 (mask 0x00ffffff)
+
+The link checker now holds the bench's own partners to rule 4 as well. A
+credit that would take the mesh's counter above its maximum fails the run,
+unless the step has announced it with ``announce_credits_beyond``. The checker
+prints each announced one with the step's name, and an announced credit that
+never arrives also fails. The older step of ``credit_max`` that returns one
+credit too many per class and VC from agent 6 and mem3 announces its 16
+credits in the same way. With the announcement for mem2 left out and the one
+for mem3 doubled, the run failed with::
+
+   ERROR cycle 4038: mem2: bench partner returned a snp credit on VC1 beyond the maximum of 8 (rule 4)
+   ERROR cycle 4079: mem3: 1 credits beyond the maximum announced by snoop_credit_beyond_maximum (one snoop VC1 credit too many from mem2 and mem3) never reached the mesh
+
+*Relay accepting into a full FIFO* (mesh 3). No step was written, because
+nothing that the documents specify changes. The change lets edge 3's snoop
+relay accept a flit into a full VC, which only a controller that sends
+without a credit can cause. For that case interface.rst says, in rule 10, "A
+narrow flit or a beat 0 that arrives when its VC has no free entry (its sender
+broke rule 1 or 2) pulses ``err_credit``. The contents of that VC's buffer are
+undefined from then until the next core reset." The rules "hold in both
+directions on every side, for the crosspoint, the edge stages and every link
+partner", and "A partner never sends without a credit". The edge stage has no
+``err_credit``, and ERROR has flags per node only, so neither the real relay
+nor the mutant flags anything. spec.rst (Edge stages) describes the relay's
+FIFOs and credits and says nothing of a full one. We ran the case on the
+scratch copy: mem3 filled the relay's snoop VC1 FIFO toward a held agent 7
+and sent one more snoop. The real relay dropped it. With the change it
+overwrote the head entry, which was then lost, and the extra flit left twice
+(13 snoops instead of 12). The relay's credits to mem3 came one cycle later,
+and after the next core reset both copies passed the same traffic. All of
+this is the overflowed buffer's content, which rule 10 leaves undefined, so a
+test would pin down behaviour that the specification does not give.
+
+*Next header read at node 5* (mesh 24). The waiting line's exit is read from
+the header slot after the head, and the stuck bit belongs to one of the 16
+slots of VC0 at node 5's ``e`` input. ``requests_behind_waiting_line`` in the
+``latency`` run now repeats its case for 16 rounds. Each round resets agent 5
+for 20 cycles instead of 30, and queues agent 6's three lines after 40 cycles
+instead of 60. Every round moves that VC0 queue on by three lines and no other
+line passes the input, so the waiting line visits each slot once. We planted
+the change for each slot k in turn, and for all 16 together. Each k failed in
+exactly one round, the one with k = 3 + 3r mod 16 (slot 3 in round 0), and
+all 16 together failed in every round. For k = 0::
+
+   ERROR cycle 2884: round 15: agent5 got 1 requests in the 42 cycles from the cycle before the second line's beat 0 (cycle 2844) until its line credit was usable, first in cycle 2843, while a line for it waited without a credit
+
+Results
+^^^^^^^
+
+``signoff run`` with ``--only lock,design,bench -j 2`` passed all 12 runs at
+both levels. The runs' simulation time (``rtl_simulation_s``) is the sum over
+the 12 runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Simulation, before
+     - Simulation, after
+     - ``latency`` run
+     - ``credit_max`` run
+   * - mesh
+     - 16 of 16
+     - 24.4 s
+     - 25.2 s and 26.1 s (two runs)
+     - 2.19 s to 2.74 s
+     - 1.17 s to 1.26 s
+   * - xp
+     - 15 of 15
+     - not measured
+     - 25.5 s
+     - 2.68 s after
+     - 1.28 s after
+
+``signoff run signoff/mesh.toml --only lock,design,bench,mutants -j 2`` then
+caught 27 of 30 (bar 26) and 17 of 20 in control (bar 14) in 1,528 s. Mesh 24
+is now caught by ``test=latency``. The mesh survivors are 3, 13 and 15, and
+93, 95 and 104 in control. Mesh 3 stays a survivor for the reason above. The
+``xp`` mutants were not run again, so xp 9 is shown caught only on the
+scratch copy.

@@ -275,8 +275,23 @@ module mesh_link_checker
           mesh_avail[class_index][vc] = 0;
         end else if (credit[vc] && mesh_avail[class_index][vc] < limit) begin
           mesh_avail[class_index][vc]++;
+        end else if (credit[vc]) begin
+          credit_beyond_maximum(class_index, vc, limit);
         end
       end
+    end
+  endfunction
+
+  // Rule 4 binds the bench's partners too. A credit beyond the maximum fails
+  // the run unless a step has announced it.
+  function automatic void credit_beyond_maximum(int class_index, int vc, int limit);
+    if (credits_beyond_announced[PORT] > 0) begin
+      credits_beyond_announced[PORT]--;
+      $display("cycle %0d: %s: %s credit on VC%0d beyond the maximum of %0d, sent on purpose by %s", cycle, link,
+               class_name(class_index), vc, limit, credits_beyond_step[PORT]);
+    end else begin
+      bench_error($sformatf("%s: bench partner returned a %s credit on VC%0d beyond the maximum of %0d (rule 4)", link,
+                            class_name(class_index), vc, limit));
     end
   endfunction
 

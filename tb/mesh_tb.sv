@@ -994,9 +994,31 @@ module mesh_tb;
   // the third waits without a credit. Requests granted from g+1 are on the
   // pins from g+2, a cycle before the second line's beat 0, and none may show
   // until the mesh can use the line credit that agent 5 returns.
+  //
+  // The exit of the waiting line is read from its header slot, one of 16 per
+  // VC at node 5's e input. Each round moves that input's VC0 queue on by
+  // three lines and nothing else passes it, so 16 rounds put the waiting line
+  // in every slot once.
   task automatic requests_behind_waiting_line();
+    localparam int ROUNDS = 16;
+    grant_lines[5] = 1;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < ROUNDS; round++) begin
+      waiting_line_round(round);
+    end
+    quiesce_and_check("requests behind a waiting line");
+    destination_mask[4] = 16'h0FFF & ~16'h0010;
+    grant_lines[5] = CREDIT_MAX_LINES;
+    partner_reset[5] = 1'b1;
+    cycles(30);
+    partner_reset[5] = 1'b0;
+    cycles(30);
+  endtask
+
+  task automatic waiting_line_round(int round);
     localparam int HOLD = 40;
     localparam int LIMIT = 200;
+    localparam int DRAIN_LIMIT = 400;
     int beats = 0;
     int line_vc [2];
     bit window = 1'b0;
@@ -1005,18 +1027,18 @@ module mesh_tb;
     int requests_held = 0;
     int held_cycles = 0;
     int credit_cycles = 0;
+    int waited = 0;
     longint first_request = -1;
     longint second_beat = -1;
     longint requests_seen;
     longint beats_seen;
 
-    grant_lines[5] = 1;
     partner_reset[5] = 1'b1;
-    cycles(30);
+    cycles(20);
     hold_credits[5] = 1'b1;
     hold_lines[5] = 1'b1;
     partner_reset[5] = 1'b0;
-    cycles(30);
+    cycles(10);
     requests_seen = transfers_seen[5][CLASS_REQ];
     beats_seen = transfers_seen[5][CLASS_DAT];
     traffic_pct[4][CLASS_REQ] = 100;
@@ -1024,9 +1046,9 @@ module mesh_tb;
     send_line(6, 5, 0);
     send_line(6, 5, 0);
     send_line(6, 5, 0);
-    cycles(60);
+    cycles(40);
     if (transfers_seen[5][CLASS_REQ] != requests_seen || transfers_seen[5][CLASS_DAT] != beats_seen) begin
-      bench_error("agent5 got traffic before it granted any credit");
+      bench_error($sformatf("round %0d: agent5 got traffic before it granted any credit", round));
     end
     hold_credits[5] = 1'b0;
 
@@ -1071,32 +1093,33 @@ module mesh_tb;
     end
 
     if (beats < 2 * BEATS_PER_LINE || !window) begin
-      bench_error($sformatf("agent5 got %0d beats of agent6's lines after granting one line credit per VC, expected 8",
-                            beats));
+      bench_error($sformatf("round %0d: agent5 got %0d beats of agent6's lines after granting one line credit per VC, expected 8",
+                            round, beats));
     end else if (line_vc[0] != 0 || line_vc[1] != 1) begin
-      bench_error($sformatf("agent6's first two lines reached agent5 on VC%0d and VC%0d, expected VC0 and VC1",
-                            line_vc[0], line_vc[1]));
+      bench_error($sformatf("round %0d: agent6's first two lines reached agent5 on VC%0d and VC%0d, expected VC0 and VC1",
+                            round, line_vc[0], line_vc[1]));
     end
     if (credit_cycles < 2) begin
-      bench_error("agent5 returned no line credit after its lines were released");
+      bench_error($sformatf("round %0d: agent5 returned no line credit after its lines were released", round));
     end
     if (requests_before == 0) begin
-      bench_error("no request from agent4 reached agent5 before the third line waited");
+      bench_error($sformatf("round %0d: no request from agent4 reached agent5 before the third line waited", round));
     end
     if (requests_held != 0) begin
-      bench_error($sformatf("agent5 got %0d requests in the %0d cycles from the cycle before the second line's beat 0 (cycle %0d) until its line credit was usable, first in cycle %0d, while a line for it waited without a credit",
-                            requests_held, held_cycles, second_beat, first_request));
+      bench_error($sformatf("round %0d: agent5 got %0d requests in the %0d cycles from the cycle before the second line's beat 0 (cycle %0d) until its line credit was usable, first in cycle %0d, while a line for it waited without a credit",
+                            round, requests_held, held_cycles, second_beat, first_request));
     end
 
     stop_traffic();
     hold_lines[5] = 1'b0;
-    quiesce_and_check("requests behind a waiting line");
-    destination_mask[4] = 16'h0FFF & ~16'h0010;
-    grant_lines[5] = CREDIT_MAX_LINES;
-    partner_reset[5] = 1'b1;
-    cycles(30);
-    partner_reset[5] = 1'b0;
-    cycles(30);
+    while ((!partners_idle() || required_left() != 0) && waited < DRAIN_LIMIT) begin
+      cycles(1);
+      waited++;
+    end
+    if (required_left() != 0 || transfers_seen[5][CLASS_DAT] != beats_seen + 3 * BEATS_PER_LINE) begin
+      bench_error($sformatf("round %0d: %0d of agent6's 3 lines reached agent5, %0d flits or lines not delivered",
+                            round, (transfers_seen[5][CLASS_DAT] - beats_seen) / BEATS_PER_LINE, required_left()));
+    end
   endtask
 
   // Agent 4 grants one line credit per VC and keeps mem1's two lines, which
@@ -1969,6 +1992,69 @@ module mesh_tb;
     quiesce_and_check("credit with a grant at the maximum");
   endtask
 
+  // mem2 and mem3 have granted all 8 snoop VC1 credits and return one more,
+  // alone, which reaches the e output counters of nodes 3 and 7 through the
+  // edge stages. Only ERROR.credit of those two nodes may rise, within 3 pclk
+  // cycles of the flag (credit on the mem pin in c, on the crosspoint pin in
+  // c+1, err_credit in c+3, flag in c+5). The counters stay at 8, so exactly
+  // 8 snoops on VC1 pass while the controllers hold their credits.
+  task automatic snoop_credit_beyond_maximum();
+    localparam string STEP = "snoop_credit_beyond_maximum (one snoop VC1 credit too many from mem2 and mem3)";
+    localparam int MEMORY_FIRST = NUM_AGENTS + 2;
+    localparam int SNOOPS = CREDIT_MAX_NARROW + 1;
+    logic [31:0] flags = (32'h1 << (ERROR_CREDIT_LSB + 3)) | (32'h1 << (ERROR_CREDIT_LSB + 7));
+    longint seen_before [2];
+
+    u_apb.read_expect(REG_ERROR, 32'h0, "ERROR before one snoop VC1 credit too many", 32'h00FF_FFFF);
+    cycles(1);
+    /*verilator unroll_disable*/
+    for (int port = MEMORY_FIRST; port < NUM_PORTS; port++) begin
+      if (mesh_credits_seen[port][CLASS_SNP][1] != CREDIT_MAX_NARROW) begin
+        bench_error($sformatf("%s: mesh holds %0d snoop VC1 credits from %s before the extra one, expected %0d", STEP,
+                              mesh_credits_seen[port][CLASS_SNP][1], port_name(port), CREDIT_MAX_NARROW));
+      end
+      announce_credits_beyond(port, 1, STEP);
+      extra_credit_class[port] = CLASS_SNP;
+      extra_credit_vc[port] = 1;
+      extra_credit_cycle[port] = cycle + 2;
+    end
+    while (cycle < extra_credit_cycle[NUM_PORTS - 1] + 5) begin
+      cycles(1);
+    end
+    pclk_cycles(3);
+    u_apb.read_expect(REG_ERROR, flags, "ERROR 3 pclk cycles after one snoop VC1 credit too many from mem2 and mem3",
+                      32'h00FF_FFFF, 1'b1);
+    /*verilator unroll_disable*/
+    for (int port = MEMORY_FIRST; port < NUM_PORTS; port++) begin
+      extra_credit_cycle[port] = -1;
+      extra_credit_class[port] = CLASS_REQ;
+      extra_credit_vc[port] = 0;
+      check_credits_beyond_seen(port);
+      hold_credits[port] = 1'b1;
+      seen_before[port - MEMORY_FIRST] = transfers_seen[port][CLASS_SNP];
+    end
+
+    // agents 3 and 7 share the nodes, so their snoops go straight to the e outputs
+    /*verilator unroll_disable*/
+    for (int index = 0; index < SNOOPS; index++) begin
+      send_narrow(3, CLASS_SNP, MEMORY_FIRST, 1);
+      send_narrow(7, CLASS_SNP, MEMORY_FIRST + 1, 1);
+    end
+    cycles(60);
+    /*verilator unroll_disable*/
+    for (int port = MEMORY_FIRST; port < NUM_PORTS; port++) begin
+      longint passed = transfers_seen[port][CLASS_SNP] - seen_before[port - MEMORY_FIRST];
+      if (passed != CREDIT_MAX_NARROW) begin
+        bench_error($sformatf("%s: %0d of %0d snoops on VC1 reached %s on the credits it held, expected %0d", STEP,
+                              passed, SNOOPS, port_name(port), CREDIT_MAX_NARROW));
+      end
+      hold_credits[port] = 1'b0;
+    end
+    quiesce_and_check("after one snoop VC1 credit too many");
+    expect_error_flags(flags, "ERROR after snoops that followed one snoop VC1 credit too many");
+    clear_error_flags();
+  endtask
+
   // partners at the credit maximum, and one credit above it
   task automatic test_credit_max();
     grant_narrow[2] = 1;
@@ -1980,9 +2066,13 @@ module mesh_tb;
     cycles(400);
     quiesce_and_check("credit maximum");
 
+    announce_credits_beyond(6, 2 * NUM_CLASSES, "credit_max (one credit too many per class and VC)");
+    announce_credits_beyond(11, 2 * NUM_CLASSES, "credit_max (one credit too many per class and VC)");
     extra_credit[6] = 1'b1;
     extra_credit[11] = 1'b1;
     cycles(40);
+    check_credits_beyond_seen(6);
+    check_credits_beyond_seen(11);
     check_credits("after one credit too many");
     expect_error_flags((32'h1 << (ERROR_CREDIT_LSB + 6)) | (32'h1 << (ERROR_CREDIT_LSB + 7)),
                        "ERROR after one credit too many");
@@ -1999,6 +2089,7 @@ module mesh_tb;
     clear_error_flags();
     expect_error_flags(32'h0, "ERROR after the clear");
     credit_with_grant_at_maximum();
+    snoop_credit_beyond_maximum();
 
     // A request into a full buffer (rule 10). Agent 1 stops returning credits,
     // so agent 0's VC0 requests back up into its own input, and one flit more

@@ -58,6 +58,25 @@ package mesh_tb_pkg;
   int overflow_destination [NUM_PORTS];
   int overflow_unchecked [NUM_PORTS];
 
+  // Credits beyond the maximum of rule 4 that a step has a partner return on
+  // purpose. The checker takes them off this count and logs them with the
+  // step's name, and any other one fails the run.
+  int credits_beyond_announced [NUM_PORTS];
+  string credits_beyond_step [NUM_PORTS];
+
+  function automatic void announce_credits_beyond(int port, int count, string step);
+    credits_beyond_announced[port] += count;
+    credits_beyond_step[port] = step;
+  endfunction
+
+  function automatic void check_credits_beyond_seen(int port);
+    if (credits_beyond_announced[port] != 0) begin
+      bench_error($sformatf("%s: %0d credits beyond the maximum announced by %s never reached the mesh",
+                            port_name(port), credits_beyond_announced[port], credits_beyond_step[port]));
+      credits_beyond_announced[port] = 0;
+    end
+  endfunction
+
   // Traffic waiting in each partner, in ring buffers. Queues inside unpacked
   // arrays are avoided because this Verilator version mixes them up when they are
   // indexed by a loop variable.
@@ -168,6 +187,8 @@ package mesh_tb_pkg;
       idle_alternate[port] = 1'b0;
       overflow_destination[port] = -1;
       overflow_unchecked[port] = 0;
+      credits_beyond_announced[port] = 0;
+      credits_beyond_step[port] = "";
       line_head[port] = 0;
       line_count[port] = 0;
       for (int class_index = 0; class_index < NARROW_CLASSES; class_index++) begin
