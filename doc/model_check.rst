@@ -199,9 +199,9 @@ of it spent proving the liveness property. Each allocation bound explores
      - 202,872,525
      - 4,867 s
    * - ``alloc_data_vc0``
-     - not run
-     -
-     -
+     - 49,185,646
+     - 162,295,178
+     - 4,030 s
    * - ``alloc_narrow_drain``
      - 9,470,000 explored, liveness not proved
      - 153,306,693

@@ -139,6 +139,12 @@ way).
      - passes
      - 15,649,832
      - 3,427 s (one thread)
+   * - same, W's VC0 head watched
+     - data
+     - 6
+     - passes
+     - 49,185,646
+     - 4,030 s (one thread)
 
 The last rule is the one in the RTL. The per-VC pointer failed in the data
 class because W's own VC0 lines to V kept W's input busy whenever E's pointer
