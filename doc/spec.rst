@@ -666,8 +666,8 @@ Physical plan
 Partition outline
 -----------------
 
-The partition is square at 54% utilization, counting cells, tap cells and
-macros over the core area.
+The partition is square and was planned at 54% utilization, counting cells,
+tap cells and macros over the core area.
 
 .. list-table::
    :header-rows: 1
@@ -699,9 +699,13 @@ narrow FIFO bits at ``NARROW_DEPTH = 4``, 672 header and line-status bits and
 synthesis confirms that, the mean is nearer 0.20 µm² and the side about 144 µm.
 Synthesis confirmed the larger count. With 6,325 µm² of cells, 887 µm² of
 growth from the scan flops, about 154 µm² of taps and the SRAMs, the core at 54%
-is 158.76 µm a side, and with a 1.08 µm margin the partition is 160.92 µm
-square (``flow/xp/floorplan.tcl`` prints this derivation). Every micrometre of
-partition side adds 4 µm to the top's width and 2 µm to its height.
+was 158.76 µm a side, and with a 1.08 µm margin the partition is 160.92 µm
+square. Every micrometre of partition side adds 4 µm to the top's width and
+2 µm to its height, so that outline is now fixed. The allocator and input
+port of the current RTL have 6,594 µm² of cells and 898 µm² of scan growth,
+which at 54% would need a core of 160.28 µm. In the fixed core of 158.76 µm
+they stand at 55.0%. ``flow/xp/floorplan.tcl`` prints this derivation and
+stops if the fixed core is more than 3 points from 54%.
 
 Placement and orientation
 -------------------------
@@ -808,8 +812,8 @@ figures to hold as goals.
    * - ``xp``
      - 160.92 µm x 160.92 µm
      - 25,895
-     - core of 158.76 µm a side for 54% utilisation of the synthesised
-       cells, their scan growth, taps and the four SRAMs, plus a 1.08 µm margin
+     - core of 158.76 µm a side, plus a 1.08 µm margin. The synthesised cells,
+       their scan growth, taps and the four SRAMs fill 55.0% of it.
    * - ``mesh``
      - 713.718 µm x 343.980 µm
      - 245,505
@@ -934,6 +938,13 @@ SS. That covers the SRAM's 50 ps input hold without hold buffers and gives the
 read path 60 ps more. At FF the early arrival shrinks to about 30 ps, so the
 SRAM hold margin there is only a few picoseconds, and the partition's hold
 sign-off at FF must confirm it.
+
+The flops of one FIFO entry can lie across the whole partition, because each
+bit sits near the logic that reads it, and the tree builder then gives a
+gated clock a leaf net that long (157 µm, with 95 ps of clock slew at TT
+against the limit of 60). After the tree is built, any leaf net whose pins
+span more than 70 µm is cut into squares of 45 µm, and each square gets a
+copy of the leaf buffer beside its flops, at the same depth of the tree.
 
 ``pclk`` feeds only the APB block in the west margin and has a small local
 tree.
