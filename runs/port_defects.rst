@@ -208,3 +208,38 @@ estimate.
 
 Cell area went from 13,942 um2 placed to 14,873 um2 routed (55% to 59% of the
 core).
+
+The partition's whole sign-off on this layout (``xp signoff 12``, the step
+``signoff run signoff/xp.toml -j 4 --record`` of ``make signoff`` at
+``a7c6e0c``) gave **SIGNOFF PASS** with 28 checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``xp signoff 11``
+     - ``xp signoff 12``
+   * - setup at SS / TT / FF
+     - +5.6 / +89.3 / +124.5 ps
+     - +10.5 / +107.4 / +150.6 ps
+   * - hold at SS / TT / FF
+     - +23.1 / +13.5 / +6.1 ps
+     - +9.3 / +12.4 / +6.0 ps
+   * - worst register clock slew at TT (at most 60 ps)
+     - 95.3 ps, 10 pins over
+     - 36.2 ps, none over
+   * - die (at most 25,900 um2)
+     - 26,595 um2
+     - 25,895 um2
+   * - power at ``u_xp6`` over the workload window (estimate)
+     - 35.20 mW
+     - 34.82 mW
+   * - IR drop, VDD and VSS (at most 0.6%, estimate)
+     - 0.35%
+     - 0.39% and 0.41%
+   * - mutants, all and control
+     - 27 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+
+The worst setup path is now an ``e`` input flit to a request FIFO's head
+route. ``--record`` wrote the run's figures to runs/signoff.csv.

@@ -811,3 +811,29 @@ figures of each level's last whole sign-off run and is written by
        most 60), and the outline goal, 26,595 um2 against 25,900; 42,666
        synthesised cells, 35.20 mW (estimate), IR 0.35%
      - port_defects.rst
+   * - xp layout 9
+     - 9604609
+     - xp
+     - GDS (``make xp`` inside ``make signoff``), outline fixed at 160.92 um
+       and long clock leaves split
+     - +18.38 (final extraction)
+     - 0
+     - +2.25
+     - 0 (global route)
+     - 0 markers
+     - 55% placed, 59% routed of the 158.76 um core; placement -3.54 ps,
+       global route -14.48 ps; route 5,285 s at 12 threads
+     - port_defects.rst
+   * - xp signoff 12
+     - a7c6e0c (layout of 9604609)
+     - xp
+     - whole sign-off with ``--record`` (step of ``make signoff``)
+     - +10.5 (SS), +107.4 (TT), +150.6 (FF)
+     - 0
+     - +9.3 (SS), +12.4 (TT), +6.0 (FF)
+     -
+     - pass
+     - SIGNOFF PASS (28 checks); clock pin slew at TT 36.2 ps; die 25,895
+       um2; 34.82 mW and IR 0.39% VDD, 0.41% VSS (estimates); mutants 28 of
+       30 and 19 of 20
+     - port_defects.rst
