@@ -243,3 +243,103 @@ The partition's whole sign-off on this layout (``xp signoff 12``, the step
 
 The worst setup path is now an ``e`` input flit to a request FIFO's head
 route. ``--record`` wrote the run's figures to runs/signoff.csv.
+
+Top layout
+----------
+
+``make signoff SIGNOFF_RECORD=--record`` (started at ``9604609``, with
+``8e237e3`` to ``200125d`` committed during the partition's run; none of
+them touches the top's flow) laid out the top on the routed partition in
+``step-mesh`` (9,572 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - clock trees
+     - 618 s and 105 s
+     - after repair, setup -52.6 ps at SS on two ``scan_out`` ports only
+   * - global route
+     - 1,228 s
+     - no overflow; setup -112.1 ps after repair, again on ``scan_out``
+       ports only (the flow's SDC times them at the core period; sign-off's
+       func and bist modes drop their setup, and shift mode's period is 10 ns)
+   * - hold repair before detailed routing
+     - 48 s
+     - 246 agent inputs, 259 buffers
+   * - detailed route, 14 threads
+     - 3,233 s
+     - 59 markers; the grid trim took out 56 (392 vias), 3 left
+   * - routed hold stage
+     - 2,563 s (third round)
+     - 28 threshold swaps and 2 buffers (worst hold at FF +2.91 ps before
+       routing); the incremental route stopped twice on DRT-1231 at scan
+       enable pins of ``u_edge3``'s snoop relay, one pin a round, and the
+       third round routed to 0 markers
+   * - final and GDS
+     - 5 s and 14 s
+     -
+
+The retry loop records only the first DRT-1231 pin of a round, though the
+router printed both pins in the first round. Recording every pin would have
+saved one round (about 6 minutes). The loop is as it was for this run.
+
+Top sign-off
+------------
+
+The top's whole sign-off on this layout (``mesh signoff 10``, the step
+``signoff run signoff/mesh.toml -j 10 --record`` of the same ``make signoff``,
+2,325 s) gave SIGNOFF FAIL, with 26 checks passing and three failing.
+``--record`` writes runs/signoff.csv only on a run that passes, so the file
+still holds ``mesh signoff 9``'s figures for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack, func and bist
+     - pass: setup +100.5 / +230.5 / +301.4 ps at SS / TT / FF, hold +10.5 /
+       +6.5 / +2.7 ps
+   * - slack, shift
+     - fail: setup from ``scan_en`` to the 20 scan flops of chain 19 on
+       ``pclk`` (``u_apb.g_result_sync[*].u_sync.stage1``) -1,573 ps at SS
+       (193 endpoints), -914 ps at TT, -560 ps at FF; hold from ``scan_en``
+       -57 ps at SS at ``u_edge1.u_relay_req.in_flit[1]`` (20 to 53
+       endpoints by corner)
+   * - structure
+     - fail: ``apb_paddr[0]`` and ``apb_paddr[1]`` unread and not listed
+   * - crossings
+     - fail: BIST_STATUS's new staging register ``u_apb.status_staged`` not
+       listed, the old sources ``u_mbist.busy``, ``hold``, ``mbist_done`` and
+       ``mbist_fail`` still listed, and shift mode's crossings unlisted
+   * - power, IR (estimates, SRAMs at 3 mW)
+     - pass: 292.4 mW; VDD 1.59%, VSS 1.39% (at most 1.8%)
+   * - mutants, coverage
+     - pass: 27 of 30 and 17 of 20; 100% lines, 99.7% branches
+   * - DRC, LVS, routing, goals and the rest
+     - pass (die 245,505 um2, stream rate 100%)
+
+The shift-mode failure is case 8's mend seen at the top for the first time.
+The top's flow SDC leaves ``scan_en`` free, so its design repair made the
+net a chain of about 30 buffers (``load_slew742`` to ``load_slew848``), each
+driving 12 to 14 loads, and the ``pclk`` flops of chain 19 sit at its far
+end, 2.6 ns after the clock edge. For them shift.sdc gives only the
+1,066.7 ps bound between ``clk`` and ``pclk`` less the 400 ps input budget.
+Nothing in the flow repairs hold from the pin either. The fix is in the
+top's flow: a branch of its own for the ``pclk`` scan flops from the input
+buffer, and ``scan_en`` timed with the shift budget in the flow SDC so that
+design and hold repair see it. That needs a new layout of the top.
+
+The structure and crossing failures follow from the case 6 and case 7
+mends, which changed the APB decode and the BIST_STATUS path, and from the
+case 8 mend, which no longer holds ``scan_en`` in shift mode. The top's
+checks had not been run on the new RTL. signoff/mesh.toml now lists
+``apb_paddr[1:0]`` as ignored inputs, takes ``u_apb.status_staged`` in place
+of the four ``u_mbist`` status sources, extends the functional crossings to
+shift mode, and lists the reset synchronisers' test-mode bypass in shift
+mode as scheme ``other``. ``signoff run signoff/mesh.toml --only
+lock,structure,crossings`` then passed (structure 7 of 7, crossings 11 of
+11).

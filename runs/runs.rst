@@ -837,3 +837,28 @@ figures of each level's last whole sign-off run and is written by
        um2; 34.82 mW and IR 0.39% VDD, 0.41% VSS (estimates); mutants 28 of
        30 and 19 of 20
      - port_defects.rst
+   * - mesh layout 10
+     - 9604609 to 200125d (top's flow files unchanged)
+     - mesh
+     - GDS (step-mesh of ``make signoff``) on partition layout 9
+     - -112.1 (global route, ``scan_out`` ports of the flow's SDC only)
+     -
+     - +2.91 (FF, routed hold stage)
+     - 0 (global route)
+     - 59 markers, 56 trimmed, 3 left; 0 after the routed hold stage
+     - detailed route 3,233 s at 14 threads; routed hold stage 2,563 s in
+       its third round (two DRT-1231 stops)
+     - port_defects.rst
+   * - mesh signoff 10
+     - 200125d (layout 10)
+     - mesh
+     - whole sign-off with ``--record`` (step of ``make signoff``)
+     - +100.5 (SS, func); shift -1,573 (SS)
+     -
+     - +10.5 (SS), +6.5 (TT), +2.7 (FF) in func; shift -57 (SS)
+     -
+     - pass
+     - SIGNOFF FAIL: shift-mode timing of ``scan_en``, structure and
+       crossings (the last two listed in signoff/mesh.toml afterwards);
+       292.4 mW, IR VDD 1.59%, VSS 1.39% (estimates)
+     - port_defects.rst

@@ -99,11 +99,20 @@ reason = "the top's own flops are swapped to scan flops and stitched into chains
 
 [[allow]]
 what = "unread_input"
-names = ["apb_pprot"]
-reason = "APB4 protection is ignored by the register block (doc/interface.rst, APB registers)"
+names = ["apb_pprot", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB4 protection and the byte address bits apb_paddr[1:0] are ignored by the register block (doc/interface.rst, APB registers)"
 
 # Clock and reset crossings of the top (doc/spec.rst, "Reset and test" and
 # "Memory BIST"; doc/interface.rst, "APB registers")
+
+# Shift mode holds test_mode at 1, which bypasses both reset synchronisers,
+# so the raw resets reach the reset trees directly there.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "with test_mode at 1 the reset synchronisers are bypassed, so rst_n and presetn drive the reset trees directly and the tester holds them steady while it shifts (doc/spec.rst, Reset tree)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -122,11 +131,11 @@ reason = "presetn is asserted asynchronously and released through a 2-flop synch
 scheme = "synchroniser"
 from = ["mbist_en"]
 to = ["u_mbist.u_enable_sync.stage1"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the mbist_en pin is asynchronous; BIST starts on the rising edge of its synchronised copy (doc/spec.rst, memory BIST); in bist mode it is held by case analysis"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.adaptive", "u_apb.clear_ack", "u_apb.clear_req", "u_apb.g_result_sync[*].u_sync.in", "u_apb.start_ack", "u_apb.start_req", "u_errors.flags", "u_mbist.busy", "u_mbist.hold", "u_mbist.mbist_done", "u_mbist.mbist_fail", "u_mbist.result"]
-modes = ["func", "bist"]
-reason = "pclk and clk are asynchronous: the APB start and clear requests and their acknowledges are 2-flop handshakes, and BIST_STATUS, BIST_RESULT and ERROR are core-side levels read through 2-flop synchronisers (doc/interface.rst, APB registers)"
+from = ["u_apb.adaptive", "u_apb.clear_ack", "u_apb.clear_req", "u_apb.g_result_sync[*].u_sync.in", "u_apb.start_ack", "u_apb.start_req", "u_errors.flags", "u_apb.status_staged", "u_mbist.result"]
+modes = ["func", "bist", "shift"]
+reason = "pclk and clk are asynchronous: the APB start and clear requests and their acknowledges are 2-flop handshakes, and BIST_STATUS (staged on clk one bit at a time), BIST_RESULT and ERROR are core-side levels read through 2-flop synchronisers (doc/interface.rst, APB registers)"
