@@ -28,44 +28,41 @@ the RTL of `af6e367` and passes now, in the bench, `make status-skew` or
 `make scan-en-timing`. The bench, mutants, coverage, four-state simulation
 and the allocator's wait bound in alloc.m pass on this RTL.
 
-Neither level is signed off on this RTL yet. The partition was laid out
-from `e138e53` and its whole sign-off (`xp signoff 11`, runs/port_defects.rst)
-passed 26 checks, timing among them (setup +5.6 ps at SS, hold +6.1 ps at
-FF), and failed two: ten clock pins reach 95.3 ps of slew at TT (limit 60),
-and the die grew to 26,595 um2 against the goal of 25,900, because the
-floorplan sizes it from the cell area (42,666 cells against 40,070). The
-partition is to be laid out again with its outline fixed at 160.92 um and
-the leaf clock slew repaired, and then the top. The layout and sign-off
-figures in the table below are those of clean 4 (`xp signoff 10`, `mesh
-signoff 9`), the last signed-off build, of the RTL of `af6e367`. They stand
-for the earlier RTL only, and every one of them is to be measured again.
+The partition is signed off on this RTL: `xp signoff 12` (layout 9, from
+`9604609`, with its outline fixed at 160.92 um and long clock leaves split
+after the tree) gave SIGNOFF PASS with 28 checks. The top was laid out on it
+in the same `make signoff` run (0 router markers), and its sign-off
+(`mesh signoff 10`) fails the shift mode's timing of `scan_en` into the
+`pclk` scan flops and at a few edge-stage flops (see the open list). The
+top's rows in the table below that name `mesh signoff 9`, `flat 9` or clean 4
+are of the RTL of `af6e367` and are to be measured again.
 
 ## Targets and results
 
-The layout and sign-off figures come from clean 4 (`xp signoff 10` at `049cccc`, byte-identical to the partition of the earlier runs; `mesh signoff 9`, `flat 9` and `views 4` at `2b52fe2`), all of the RTL before the port mends; the bench, mutant and coverage rows come from `make function` at `e138e53`, as they say. runs/runs.rst gives each run's commit. The power and IR sections of doc/spec.rst and doc/integration.rst quote clean 4; the views' figures in doc/integration.rst are clean 2's and clean 4's, as it says.
+The partition's figures come from `xp signoff 12` (at `a7c6e0c`, layout of `9604609`) and the top's from `mesh signoff 10` and the flat timing of the same `make signoff` run (layout 10, `200125d`), which failed in shift mode. Rows that still name clean 4 (`mesh signoff 9`, `flat 9`, `views 4` at `2b52fe2`) are of the RTL before the port mends. runs/runs.rst gives each run's commit. The power and IR sections of doc/spec.rst and doc/integration.rst quote clean 4; the views' figures in doc/integration.rst are clean 2's and clean 4's, as it says.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 32 ps uncertainty | 937.5 MHz | `xp`: +7.0 ps at SS, +88.7 ps at TT, +124.9 ps at FF in func and bist, shift +8,940 ps (`xp signoff 10`); `mesh`: +96.5 ps at SS, +229.3 ps at TT, +299.1 ps at FF, shift +284.7 ps at SS (`mesh signoff 9`); flat across both levels: +34.4 ps at SS (`flat 9`) | runs/clean_run.rst |
-| Hold at SS and FF, 10 ps uncertainty | no violation | `xp`: +3.1 / +5.3 / +4.3 ps at SS / TT / FF, every mode (`xp signoff 10`); `mesh`: +4.54 / +3.76 / +3.09 ps (`mesh signoff 9`); flat: +3.1 ps at FF, agent inputs +5.2 ps (`flat 9`), with no buffer added after routing and six threshold swaps | runs/clean_run.rst |
+| Core clock, setup at SS with 5% OCV and 32 ps uncertainty | 937.5 MHz | `xp`: +10.5 ps at SS, +107.4 ps at TT, +150.6 ps at FF in func and bist, shift +1,561 ps (`xp signoff 12`); `mesh`: +100.5 ps at SS, +230.5 ps at TT, +301.4 ps at FF in func and bist, **shift fails: -1,573 ps at SS from `scan_en` to the `pclk` scan flops** (`mesh signoff 10`); flat across both levels in func: +31.2 ps at SS (same run) | runs/port_defects.rst |
+| Hold at SS and FF, 10 ps uncertainty | no violation | `xp`: +9.3 / +12.4 / +6.0 ps at SS / TT / FF, every mode (`xp signoff 12`); `mesh`: +10.5 / +6.5 / +2.7 ps in func and bist, **shift fails: -57 ps at SS from `scan_en`** (`mesh signoff 10`); flat in func: +2.7 ps at FF (same run) | runs/port_defects.rst |
 | Stream rate, lowest class (`stream_rate_pct`) | at least 99 | 100 (each VC alone: 100) | bench, test=stream |
 | Narrow hop latency | at most 4 cycles | 2 cycles per crosspoint | bench, test=latency |
 | Data hop, first beat in to first beat out | at most 6 cycles | 6 cycles per crosspoint | bench, test=latency |
-| Partition outline | square, 54%; goal at most 25,900 um2 | 160.92 um square, 25,895 um2; 54% placed, 57.7% final | `xp signoff 10` (goals pass) |
-| Block outline | about 2:1, channels at most 12 um; goal at most 245,510 um2 | 713.718 x 343.980 um, 245,505 um2 (2.07:1), channels 11.88 and 11.928 um | `mesh signoff 9` (goals pass), doc/spec.rst, Die areas |
+| Partition outline | square, 54%; goal at most 25,900 um2 | 160.92 um square, 25,895 um2 (goal met); 55.0% at the floorplan, 1 point above the plan, because the outline is held for the goal and the top's slots (doc/spec.rst, Partition outline); 59% routed | `xp signoff 12` (goals pass), `make xp` |
+| Block outline | about 2:1, channels at most 12 um; goal at most 245,510 um2 | 713.718 x 343.980 um, 245,505 um2 (2.07:1), channels 11.88 and 11.928 um | `mesh signoff 10` (goals pass), doc/spec.rst, Die areas |
 | Free M7 for the chip | a third of the tracks | 33.6% reserved as blockage stripes with no wire in them | make m7-share (clean 4) |
 | SLVT share | at most 35% of cells | `xp` 9.4%, `mesh` 2.4%, whole design 8.7% | make slvt-share (clean 4) |
-| Static IR drop per rail at 1.25 x peak power | 3% (0.6% `xp`, 1.8% `mesh`) | `xp` VDD 0.42%, VSS 0.41% (`xp signoff 10`); `mesh` VDD 1.30%, VSS 1.50% (`mesh signoff 9`); summed x 1.25: VDD 2.14%, VSS 2.39% (estimates, SRAMs at 3 mW) | doc/spec.rst, Power plan |
-| Power at the peak workload (saturated window, busiest copy) | report | `xp` 33.89 mW at `u_xp6` (`xp signoff 10`); `mesh` 285.1 mW: 13.9 mW of top cells and 8 x 33.89 mW (`mesh signoff 9`) (estimates) | runs/clean_run.rst |
-| Mutants caught | 26 of 30, 14 of 20 in control | `xp` 27 and 19 (`e138e53`), `mesh` 26 and 17 (`d85c943`); survivors listed | runs/bench_mutants.rst |
-| Coverage | 90% lines and branches | `xp` 100% and 100%, `mesh` 100% and 99.7% (same runs) | signoff coverage |
-| DRC, LVS, antennas | clean | `xp`: pass (`xp signoff 10`); `mesh`: routing and LVS pass, DRC pass on the windows that the tool draws (`mesh signoff 9`); the kit has no antenna rules | runs/clean_run.rst |
+| Static IR drop per rail at 1.25 x peak power | 3% (0.6% `xp`, 1.8% `mesh`) | `xp` VDD 0.39%, VSS 0.41% (`xp signoff 12`); `mesh` VDD 1.59%, VSS 1.39% (`mesh signoff 10`) (estimates, SRAMs at 3 mW) | doc/spec.rst, Power plan |
+| Power at the peak workload (saturated window, busiest copy) | report | `xp` 34.82 mW at `u_xp6` (`xp signoff 12`); `mesh` 292.4 mW, with each partition at 34.82 mW (`mesh signoff 10`) (estimates) | runs/port_defects.rst |
+| Mutants caught | 26 of 30, 14 of 20 in control | `xp` 28 and 19 (`xp signoff 12`), `mesh` 27 and 17 (`8e237e3`, `signoff run --only lock,design,bench,mutants`); survivors listed | runs/bench_mutants.rst |
+| Coverage | 90% lines and branches | `xp` 100% and 100% (`xp signoff 12`), `mesh` 100% and 99.7% (`make function` at `d85c943`) | signoff coverage |
+| DRC, LVS, antennas | clean | `xp`: pass (`xp signoff 12`); `mesh`: routing and LVS pass, DRC pass on the windows that the tool draws (`mesh signoff 10`); the kit has no antenna rules | runs/clean_run.rst |
 | Flat timing across both levels | pass in every mode at SS and FF | setup +34.4 ps at SS, hold +3.1 ps at FF, agent inputs +5.2 ps, all six sections pass (`flat 9`) | runs/clean_run.rst |
 | Scan shift through every chain | every chain passes | `xp` 8 of 8 chains, 4,566 shift cycles; `mesh` with both levels' final netlists 20 of 20 chains, 18,264 shift cycles; a swapped link fails its chain alone (clean 4; cycle counts from clean 2) | make scan-sim |
 | Memory BIST on the whole final netlist | clean run passes, a planted fault fails its macro alone | APB and pin starts pass in 948 and 952 cycles on all 32 macros; a stuck bit in `u_xp5` macro v sets result bit 22 alone (pass in clean 4; cycle counts from clean 2) | make bist-sim, runs/bist_sim.rst |
 | Four-state simulation, no unknown control output after reset | pass | passes, 1,939 cycles after reset; each planted missing reset fails it | make xsim |
 
-Cell counts are about 1.66 times the planned sizes (40,070 synthesised cells
+Cell counts are about 1.7 times the planned sizes (42,666 synthesised cells
 in the partition, 21,809 of the top's own in `mesh signoff 9`): the flops alone are half the
 planned partition count, and `NARROW_DEPTH` is already at its lowest legal
 value (doc/design_review.rst, R7).
@@ -76,42 +73,56 @@ Closed at this commit: the specification and interface with the mended
 behaviour, the review table (row S1 added), the RTL with the eight mends,
 the bench with their checks at both levels, mutants and coverage (in CI),
 `make status-skew`, `make scan-en-timing` and `make xsim` (in CI), the
-allocator's wait bound (`alloc_narrow`, `alloc_narrow_vc0` and `alloc_data`,
-6 losses, the narrow run with 5 fails; runs/model_check.rst), the constraints in three modes with
-`scan_en` timed in shift mode at both levels, and the flows of both levels
-from a clean checkout. signoff/pending is empty.
+allocator's wait bound in all four configurations (`alloc_narrow`,
+`alloc_narrow_vc0`, `alloc_data` and `alloc_data_vc0`, 6 losses, the narrow
+run with 5 fails; runs/model_check.rst), the constraints in three modes
+with `scan_en` timed in shift mode at both levels, the partition's layout
+with its outline at 160.92 um and its sign-off (`xp signoff 12`, SIGNOFF
+PASS), and the top's layout on it (`make signoff`, step-mesh, 0 router
+markers). signoff/pending is empty.
 
 Open:
 
-- The new layout of both levels and their sign-off. `xp signoff 11` on the
-  partition's layout from `e138e53` failed the clock pin slew at TT (95.3 ps
-  on 10 pins, limit 60) and the outline goal (26,595 um2, goal 25,900; the
-  floorplan must keep the die at 160.92 um). `runs/signoff.csv` holds that
-  run's figures (`--record`). The top's flow, its sign-off, flat timing,
-  views, scan, BIST and IR maps follow in `make signoff`. The partition laid out from the RTL of
-  `57ff4b5` routed in 5,611 s with the marker counts of the earlier runs,
-  and its routed ECO stage took setup from -22.3 ps to +11.0 ps on the
-  fill stage's extraction, while the final extraction read -1.9 ps at SS;
-  it was dropped
-  before sign-off because `make xsim` could not elaborate one line of that
-  RTL (fixed in `e138e53`). Setup at SS may need closure work on the new
-  layout.
-- The allocator's wait bound for a VC0 head in the data class
-  (`alloc_data_vc0`) had not finished at this commit; the narrow VC0 head
-  and the data class's VC1 head pass with the limit of 6. The drain
-  property of the new allocator is not proved: its liveness proof over
-  9.47 million states does not finish (`make -C model/murphi drain`).
-- Mutants: new survivors at both levels have no new test yet
-  (runs/bench_mutants.rst, "After the port defect mends").
+- The top's sign-off on the new layout (`mesh signoff 10`) fails its
+  shift mode: `scan_en`, timed from its pin since the case 8 mend, reaches
+  the 20 scan flops of chain 19 on `pclk` (`u_apb.g_result_sync[*]`) 2.6 ns
+  after the clock edge at SS, against the 1,066.7 ps bound between `clk` and
+  `pclk` (setup -1,573 ps at SS, 193 endpoints), and misses hold by up to
+  57 ps at edge-stage flops near the pin. The flow's design repair built the
+  top's `scan_en` net as a chain of about 30 buffers, each with 12 to 14
+  loads, and the flow does not time `scan_en`, so nothing repaired it.
+  The fix is in the flow: give the `pclk` flops their own branch from the
+  input buffer and time `scan_en` in the top's flow SDC with the shift
+  budget, so that design and hold repair see it; then the top is laid out
+  and signed off again (runs/port_defects.rst, "Top sign-off").
+- Also from that run: flat timing across both levels passes in func and
+  bist (func: setup +31.2 ps at SS, hold +2.7 ps at FF) and fails in shift
+  for the same `scan_en` paths (-1,571.7 ps setup, -57.5 ps hold at SS);
+  the views and their read-back (`make views-check`), the top's scan shift
+  and both BIST simulations pass; the IR maps were not redrawn, because
+  that step waits for a passing top sign-off. The top's structure and
+  crossing lists in signoff/mesh.toml did not yet describe the mended APB
+  decode and BIST status path; they now do, and `signoff run
+  signoff/mesh.toml --only lock,structure,crossings` passes
+  (runs/port_defects.rst, "Top sign-off").
+- The drain property of the new allocator is not proved: its liveness
+  proof over 9.47 million states does not finish
+  (`make -C model/murphi drain`).
+- Mutant survivors (runs/bench_mutants.rst; `xp signoff 12` and `mesh
+  signoff 10`): `xp` 5, 14 and control 94;
+  `mesh` 3 (a flit into a full relay, whose outcome rule 10 leaves
+  undefined), 13, 15 and control 93, 95 and 104.
 - No single `make signoff` from a clean checkout has passed from start to
-  end at one commit, nor within 5 hours (clean 4 passed every step in two
-  parts; runs/clean_run.rst). Memory peaked at 47.2 GB there (aim 40).
+  end at one commit, nor within 5 hours; this one took 2 h of partition
+  flow and 2 h 40 min of top flow before the top's sign-off.
 - Release 1.0 is not marked; the top's `--release` run has not been run.
 - Written down and not closed: the repair route of leftover router markers
   (`MESH_ROUTE_REPAIR=1`) stops on pins without access points and is off by
-  default; the top's DRC is judged on the windows that `signoff` draws; IR
+  default; the routed hold stage's retry loop records one DRT-1231 pin a
+  round; the top's DRC is judged on the windows that `signoff` draws; IR
   and power rest on the SRAMs' typical-only view at 3 mW each and are
-  estimates.
+  estimates; the partition's utilisation is 55.0% at the floorplan against
+  the plan's 54%, because its outline is held at 160.92 um for the die goal.
 
 ## Tools
 
