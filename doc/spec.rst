@@ -827,9 +827,9 @@ channel under 12 µm. The rows are set by the M4/M6 pin grid (0.192 µm):
 the north row starts on a multiple of 0.192 µm (177.792 µm), and the
 mirrored south row's top edge lies 168 nm past one (165.864 µm), as the
 next section derives.
-The routed partition stands at 57% utilisation: the clock tree, hold buffers
-and repair added about 6% of cell area after placement (13,658 µm² placed,
-14,431 µm² routed).
+The routed partition stands at 59% utilisation: the clock tree, hold buffers
+and repair added about 7% of cell area after placement (13,942 µm² placed,
+14,873 µm² routed, partition layout 9).
 
 Tracks for the mirrored row
 ---------------------------
