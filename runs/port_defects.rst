@@ -343,3 +343,14 @@ shift mode, and lists the reset synchronisers' test-mode bypass in shift
 mode as scheme ``other``. ``signoff run signoff/mesh.toml --only
 lock,structure,crossings`` then passed (structure 7 of 7, crossings 11 of
 11).
+
+The whole ``make signoff`` run took 19,981 s (5 h 33 min) and ended with exit
+2: ``step-signoff-mesh`` and ``step-reports`` failed, the latter on flat
+timing in shift mode only (setup -1,571.7 ps and hold -57.5 ps at SS, setup
+-566.5 ps and hold -42.2 ps at FF; func and bist pass, func setup +31.2 ps
+at SS and hold +2.7 ps at FF). Every other step passed: the partition's
+sign-off, both scan shifts, both BIST simulations, xsim, the views and their
+read-back, and the SLVT share (10.0% of the design), M7 share and hop
+latency reports. ``step-ir-maps`` and ``step-reports-selftest`` did not run,
+because they wait for the failed steps. Memory in use peaked at 41.7 GB
+(aim 40).

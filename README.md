@@ -113,8 +113,9 @@ Open:
   `mesh` 3 (a flit into a full relay, whose outcome rule 10 leaves
   undefined), 13, 15 and control 93, 95 and 104.
 - No single `make signoff` from a clean checkout has passed from start to
-  end at one commit, nor within 5 hours; this one took 2 h of partition
-  flow and 2 h 40 min of top flow before the top's sign-off.
+  end at one commit, nor within 5 hours. The last one (from an existing
+  partition synthesis) took 5 h 33 min and failed on the top's shift mode;
+  memory peaked at 41.7 GB (aim 40).
 - Release 1.0 is not marked; the top's `--release` run has not been run.
 - Written down and not closed: the repair route of leftover router markers
   (`MESH_ROUTE_REPAIR=1`) stops on pins without access points and is off by
