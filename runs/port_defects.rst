@@ -292,8 +292,8 @@ Top sign-off
 The top's whole sign-off on this layout (``mesh signoff 10``, the step
 ``signoff run signoff/mesh.toml -j 10 --record`` of the same ``make signoff``,
 2,325 s) gave SIGNOFF FAIL, with 26 checks passing and three failing.
-``--record`` writes runs/signoff.csv only on a run that passes, so the file
-still holds ``mesh signoff 9``'s figures for the top.
+``--record`` wrote its 40 figures to runs/signoff.csv all the same, so the
+file holds this failing run's figures for the top.
 
 .. list-table::
    :header-rows: 1

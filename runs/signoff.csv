@@ -1,44 +1,44 @@
 name,figure,value
-mesh,bench_cycles,6968
+mesh,bench_cycles,6978
 mesh,bench_latency_data_per_xp,6
 mesh,bench_latency_narrow_per_xp,2
 mesh,bench_stream_rate_pct,100
 mesh,bench_stream_vc_rate_pct,100
-mesh,bench_workload_beats_per_cycle,6.34
+mesh,bench_workload_beats_per_cycle,6.409
 mesh,bench_workload_busiest_xp,6
 mesh,bench_workload_end_ns,6716.87
-mesh,bench_workload_narrow_per_cycle,9.527
+mesh,bench_workload_narrow_per_cycle,9.54
 mesh,bench_workload_start_ns,320.866
 mesh,bench_workload_window_cycles,6000
-mesh,bench_workload_xp0_beats,12984
-mesh,bench_workload_xp0_narrow,20659
-mesh,bench_workload_xp1_beats,14688
-mesh,bench_workload_xp1_narrow,21964
-mesh,bench_workload_xp2_beats,14872
-mesh,bench_workload_xp2_narrow,22298
-mesh,bench_workload_xp3_beats,13664
-mesh,bench_workload_xp3_narrow,21371
-mesh,bench_workload_xp4_beats,13032
-mesh,bench_workload_xp4_narrow,20633
-mesh,bench_workload_xp5_beats,15172
-mesh,bench_workload_xp5_narrow,21936
-mesh,bench_workload_xp6_beats,15056
-mesh,bench_workload_xp6_narrow,22133
-mesh,bench_workload_xp7_beats,13480
-mesh,bench_workload_xp7_narrow,21221
-mesh,cell_area_um2,5606.42
+mesh,bench_workload_xp0_beats,13240
+mesh,bench_workload_xp0_narrow,20819
+mesh,bench_workload_xp1_beats,14996
+mesh,bench_workload_xp1_narrow,22072
+mesh,bench_workload_xp2_beats,15184
+mesh,bench_workload_xp2_narrow,22032
+mesh,bench_workload_xp3_beats,13252
+mesh,bench_workload_xp3_narrow,21127
+mesh,bench_workload_xp4_beats,13548
+mesh,bench_workload_xp4_narrow,20773
+mesh,bench_workload_xp5_beats,15496
+mesh,bench_workload_xp5_narrow,22111
+mesh,bench_workload_xp6_beats,15504
+mesh,bench_workload_xp6_narrow,22176
+mesh,bench_workload_xp7_beats,13384
+mesh,bench_workload_xp7_narrow,21135
+mesh,cell_area_um2,5603.12
 mesh,core_area_um2,244971
 mesh,die_area_um2,245505
-mesh,excepted_endpoints,608
+mesh,excepted_endpoints,994
 mesh,exceptions,16
-mesh,hold_slack_ns,0.002302
+mesh,hold_slack_ns,-0.057335
 mesh,max_delays_ns,1.0667
 mesh,period_ns,1.0667
-mesh,power_mw,285.031
-mesh,setup_slack_ns,0.099087
-mesh,synth_cells,21809
-mesh,timed_endpoints,82838
-mesh,wire_length_um,327052
+mesh,power_mw,292.363
+mesh,setup_slack_ns,-1.57336
+mesh,synth_cells,21615
+mesh,timed_endpoints,90305
+mesh,wire_length_um,327932
 xp,bench_cycles,6978
 xp,bench_latency_data_per_xp,6
 xp,bench_latency_narrow_per_xp,2
