@@ -424,15 +424,17 @@ module xp_input_port #(
       .drop           (unused_drop)
     );
 
-    // next line after a grant: the second queued line, else one starting now
-    assign next_valid = line_level[v][1] | start_store_vc[v];
+    // next line after a grant: the second queued line. A line whose beat 0
+    // is in the input register in the grant cycle has no row 0 written yet;
+    // the read-slot load after the grant makes it the head a cycle later.
+    assign next_valid = line_level[v][1];
 
     xp_route #(
       .SIDE (SIDE)
     ) u_next_route (
       .node_id        (node_id),
       .route_adaptive (route_adaptive),
-      .destination    (line_level[v][1] ? next_destination : beat[131:128]),
+      .destination    (next_destination),
       .vc             (v[0]),
       .exit_side      (next_exit),
       .dual           (next_dual),
