@@ -265,8 +265,13 @@ ports of the laid-out design, which changed the allocation rule.
      - serious
      - Each output ranks the two heads of each other input by their last
        grant there, and a grant moves only the winning head behind the heads
-       of the other inputs. A head is passed over in at most 6 of the
-       cycles in which it can request (spec.rst, Switch allocation).
+       of the other inputs. A head is passed over in at most 13 of the
+       cycles in which it can request, not counting cycles in which the
+       agent-output priority refuses its input's request (spec.rst, Switch
+       allocation). alloc.m checks 6 for its node of three inputs and two
+       outputs, where the watched input's heads meet four other heads at E
+       and two at V, so it does not cover a head that meets four at each of
+       two outputs.
      - ``test=two_heads`` (agent 0's share and its head's longest wait),
        alloc.m (the wait bound, with credits that come and go)
      - passed: ``test=two_heads`` (agent 0 supplies 139 of 416, its head

@@ -696,8 +696,9 @@ Where requests meet
        moves behind every head of the other inputs, and the other head of its
        input keeps its place. The order resets to ``w``, ``e``, ``v``, ``a``,
        leaving out the output's own side. Losers keep their request for the
-       next cycle. A head is granted within 7 of the cycles in which it can
-       request.
+       next cycle. A head is granted within 14 of the cycles in which it can
+       request, not counting cycles in which the agent-output priority
+       refuses its input's request.
    * - Both VC heads of one input are eligible in one class and cycle
      - The input's pointer for that class picks the VC it points to, and moves
        to the other VC when the input is granted. It resets to VC0. Only the

@@ -242,9 +242,9 @@ reset rule holds.
 
 The allocator held every property. Removing the input stage reproduces
 design review finding R1 at once: an A flit with candidates {E, V} is
-granted by both outputs in one cycle. A head can be passed over in 6 of
-the cycles in which it can request, so ``WAIT_LIMIT`` is 6, and the run with
-5 fails. In the trace W's VC1 head loses once to each head of A and of V,
+granted by both outputs in one cycle. In this node a head can be passed
+over in 6 of the cycles in which it can request, so ``WAIT_LIMIT`` is 6, and
+the run with 5 fails. In the trace W's VC1 head loses once to each head of A and of V,
 and twice while W's input pointer offers W's own VC0 head, which first loses
 at V and then wins at E.
 
@@ -292,6 +292,12 @@ What the models leave out
   counter above 8 or 16 is only covered as an error.
 * Beat data, headers, destination codes and rule 9 drops are abstracted
   away. Illegal routes and U-turns are left to the bench.
+* ``alloc.m`` checks a wait bound of 6 for its own node. There, W's heads
+  meet four other heads at E but only two at V, and W's VC1 head has one
+  output. In a full crosspoint both of an input's heads can meet four other
+  heads at each of their outputs, and a VC0 head can have two, so the bound
+  of 13 in spec.rst (Switch allocation) rests on the argument given there
+  and not on this model.
 * In ``alloc.m`` the node has two outputs and no west or agent output, VC0
   traffic only has the {E, V} pair, the static ``route_adaptive`` input is
   fixed at 1, and a data line arrives whole (its row writes and the

@@ -372,10 +372,15 @@ completes in one cycle so that a winner can win again in the next cycle.
    The other head of the same input keeps its place.
 
 So an input gets at most one grant per class per cycle, and two outputs can
-never take the same input. A head is passed over in at most 6 of the cycles
-in which it can request, whether its credit stays or comes and goes, so it is
-granted by the seventh (alloc.m). The pointer rules are given in
-interface.rst.
+never take the same input. Not counting cycles in which the agent-output
+priority refuses its input's request, a head is passed over in at most 13 of
+the cycles in which it can request (at most 4 losses at each output it can
+take, and one stretch in which its input offers its other head), so it is
+granted by the fourteenth. Each loss at an output moves one of the at most 4
+heads of the other two inputs that rank ahead of it behind it, and nothing but
+its own grant puts a head ahead of it again. A VC0 head has at most two
+outputs, and the stretch ends with the other head's grant, which moves the
+input's pointer back. The pointer rules are given in interface.rst.
 
 At the agent output, responses and data go ahead of requests. A request is not
 granted to the ``a`` output in a cycle in which a response or data head for that

@@ -20,7 +20,7 @@ doc/images/xp_routed.png).
 sign-off (runs/port_defects.rst): no grant toward a partner whose registered
 ready is low, a credit counted after the same cycle's take, the next data
 head seen after a grant, an allocator that ranks heads per output so that a
-head is granted within 7 of the cycles in which it can request, the relay's
+head is granted within 14 of the cycles in which it can request (not counting cycles in which the agent-output priority refuses it), the relay's
 bypass of an empty FIFO (two cycles inbound, a four-cycle credit loop), APB
 decoding that ignores `apb_paddr[1:0]`, a staged BIST status word, and
 `scan_en` timed from its pin in shift mode. Each has a check that fails on
