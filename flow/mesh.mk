@@ -175,9 +175,10 @@ $(MESH_BUILD)/route_eco.odb: $(MESH_BUILD)/route_trim.odb $(MESH_FLOW)/eco.tcl
 # database goes on unchanged.
 # Incremental detailed route of the nets without wires (flow/mesh/route_incremental.tcl):
 # input, output, router report, log name, more settings, and optionally a
-# database to go on with if no round ends. A stop on a pin without an access
-# point (DRT-1231) adds that pin's net and runs it again, at most four times
-# in all, and a second stop on the same pin ends the rounds. Without the sixth argument a run with no database fails the
+# database to go on with if no round ends. A stop on pins without an access
+# point (DRT-1231) adds the nets of every such pin that the router printed
+# and runs it again, at most four times in all, and a stop on no new pin
+# ends the rounds. Without the sixth argument a run with no database fails the
 # stage; with it, that database is copied as the output, the stage says so
 # in reports/LOGNAME_failed.txt, and the markers that the repair was to
 # clear stay for the sign-off's routing and LVS checks to judge.
@@ -189,11 +190,12 @@ touch $(MESH_BUILD)/reports/$(4)_pins.txt
   REPAIR_INPUT=$(1) REPAIR_OUTPUT=$(2) REPAIR_REPORT=$(3) $(5) \
     REPAIR_PINS_FILE=$(MESH_BUILD)/reports/$(4)_pins.txt \
     $(MESH_TIME) $(MESH_ECO_OPENROAD) $(MESH_FLOW)/route_incremental.tcl > $$log 2>&1 && break; \
-  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*$$/\1/p' $$log | head -1); \
-  if [ -z "$$pin" ]; then tail -20 $$log; if [ -n "$(6)" ]; then break; fi; exit 1; fi; \
-  echo "$(4): round $$round stopped on DRT-1231 at $$pin"; \
-  if grep -qxF "$$pin" $(MESH_BUILD)/reports/$(4)_pins.txt; then echo "$(4): the same pin again, no further round"; break; fi; \
-  printf '%s\n' "$$pin" >> $(MESH_BUILD)/reports/$(4)_pins.txt; \
+  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*$$/\1/p' $$log | sort -u > $$log.pins; \
+  if [ ! -s $$log.pins ]; then tail -20 $$log; if [ -n "$(6)" ]; then break; fi; exit 1; fi; \
+  echo "$(4): round $$round stopped on DRT-1231 at $$(wc -l < $$log.pins) pins:"; cat $$log.pins; \
+  grep -vxF -f $(MESH_BUILD)/reports/$(4)_pins.txt $$log.pins > $$log.new || true; \
+  if [ ! -s $$log.new ]; then echo "$(4): the same pins again, no further round"; break; fi; \
+  cat $$log.new >> $(MESH_BUILD)/reports/$(4)_pins.txt; \
 done; \
 test -f $(MESH_BUILD)/$(2) || { \
   if [ -z "$(6)" ]; then echo "$(4): no database after four rounds"; exit 1; fi; \
