@@ -50,7 +50,8 @@ Cases and checks
        credit
      - The input port reloaded the data head registers only in read slots.
        A grant now moves the head's valid flag and exit on to the next line
-       of that VC (the second queued line, or one starting in that cycle).
+       of that VC (the second queued line, or one starting in that cycle;
+       narrowed since to the second queued line, see below).
      - New step in ``test=latency``: ``agent0 got no request in 1 of 80
        cycles while mem0's lines took its last line credit``.
    * - A credit and a grant in one cycle at a full counter
@@ -86,6 +87,68 @@ Cases and checks
      - ``make scan-en-timing`` on the placed partition (runs/xp_clock_tree.rst):
        ``FAIL no setup path from scan_en`` with the old shift SDC, +1,672.5 ps
        setup and +32.6 ps hold over all 12,171 enables after.
+
+Request held behind a starting line
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The mend of the fourth case also moved the head's valid flag on to a line
+whose beat 0 was in the input register in the grant cycle. That line's row 0
+is not written until the next write slot, so the flag held requests to the
+agent in the read slot between, a cycle before the rule in spec.rst (Switch
+allocation) lets a data head wait. A grant now moves the flag and the exit
+only to the second queued line, and a line starting in the grant cycle
+becomes the head through the load in the next read slot.
+
+At node 0, agent 0 keeps a VC1 line from mem0 on its only VC1 line credit
+while a second one waits at the ``w`` input and agent 1 streams requests to
+it. Agent 0 returns the credit in a read slot c, the second line is granted
+in c+1, and beat 0 of a third VC1 line from mem0 is on node 0's ``w`` input
+in c. Its row 0 is written in c+3, so a request must be granted in c+2 and be
+on agent 0's pins in c+3.
+
+The step ``requests_behind_starting_line`` in ``test=latency`` runs the case
+in five rounds, with the third line's beat 0 at node 0 from c-2 to c+2. Each
+round is judged from the pins. The returned credits, the second line's beat 0
+at agent 0 (three cycles after its grant) and the third line's beat 0 on
+mem0's pins give the cycles in which a line for agent 0 waits without a
+credit. Agent 0 must get no request in the cycle after each of those and one
+in the cycle after each of the others.
+The step also requires that exactly one round puts the third line's beat 0 in
+the input register in the grant cycle. With the two old lines of
+xp_input_port.sv planted back, the mesh bench failed the latency run alone,
+in the round that does::
+
+   ERROR cycle 3352: offset -1: agent0 got no request in cycle 3329, though no line for it waited without a credit in cycle 3328 (VC1 line credit on the pins in cycle 3326, second line granted in cycle 3327, third line's beat 0 at node 0 in cycle 3326 and its row 0 written in cycle 3329)
+
+On the mended RTL the bench passed at both levels (``--only
+lock,design,bench -j 2``). The step adds 634 cycles to the latency run, about
+0.2 s. The 12 runs' simulation time (``rtl_simulation_s``) moved more with
+the load of the machine than with the step, between 32.9 s and 39.5 s in these
+runs against the limit of 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - ``latency`` run
+     - ``rtl_simulation_s``
+   * - mesh, before
+     - 16 of 16
+     - 11,938 cycles, 3.80 s
+     - 39.5 s
+   * - mesh, after
+     - 16 of 16
+     - 12,572 cycles, 3.91 s
+     - 32.9 s
+   * - xp, after
+     - 15 of 15
+     - 12,572 cycles, 5.23 s
+     - 37.1 s
+
+With mutants and coverage (``-j 3``) the partition caught 28 of 30 mutants
+and 19 of 20 in control logic, with 100% of lines and branches. The top
+caught 27 of 30 and 17 of 20, with 100% of lines and 289 of 290 branches.
 
 Layout
 ------

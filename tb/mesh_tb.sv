@@ -874,6 +874,7 @@ module mesh_tb;
     first_grants_after_reset();
     requests_across_last_line_credit();
     requests_behind_waiting_line();
+    requests_behind_starting_line();
     requests_beside_passing_lines();
     latency_check = 1'b1;
     /*verilator unroll_disable*/
@@ -1120,6 +1121,173 @@ module mesh_tb;
       bench_error($sformatf("round %0d: %0d of agent6's 3 lines reached agent5, %0d flits or lines not delivered",
                             round, (transfers_seen[5][CLASS_DAT] - beats_seen) / BEATS_PER_LINE, required_left()));
     end
+  endtask
+
+  // Agent 0 grants one line credit per VC, sinks requests at once and keeps
+  // its lines, while agent 1 streams requests to it. mem0 sends two VC1 lines.
+  // The first takes the VC1 line credit and the second waits at node 0's w
+  // input, so requests are held. Agent 0 then sinks the first line and returns
+  // its credit in a read slot c, and mem0 starts a third VC1 line at an offset
+  // that steps over five cycles around c. The third line waits for the agent
+  // output only from the write slot in which its row 0 is written. With its
+  // beat 0 in the input register in the second line's grant cycle (c+1), the
+  // read slot after that grant must still pass a request.
+  task automatic requests_behind_starting_line();
+    int hits = 0;
+    grant_lines[0] = 1;
+    partner_reset[0] = 1'b1;
+    cycles(30);
+    partner_reset[0] = 1'b0;
+    cycles(30);
+    traffic_pct[1][CLASS_REQ] = 100;
+    destination_mask[1] = 16'h1 << 0;
+    cycles(40);
+    /*verilator unroll_disable*/
+    for (int offset = -3; offset <= 1; offset++) begin
+      starting_line_round(offset, hits);
+    end
+    if (hits != 1) begin
+      bench_error($sformatf("mem0's third line had its beat 0 in node 0's input register in the second line's grant cycle in %0d of 5 rounds, expected 1",
+                            hits));
+    end
+
+    stop_traffic();
+    quiesce_and_check("requests behind a starting line");
+    destination_mask[1] = 16'h0FFF & ~16'h0002;
+    grant_lines[0] = CREDIT_MAX_LINES;
+    partner_reset[0] = 1'b1;
+    cycles(30);
+    partner_reset[0] = 1'b0;
+    cycles(30);
+  endtask
+
+  // The round is judged from the pins. mem0's beats reach node 0's w input a
+  // cycle after its own pins, and the second line's grant g is three cycles
+  // before its beat 0 at agent 0.
+  task automatic starting_line_round(int offset, ref int hits);
+    localparam int LIMIT = 100;
+    localparam int LEAD = 4;
+    localparam int WINDOW = 32;
+    localparam int DRAIN_LIMIT = 200;
+    longint beats_seen = transfers_seen[0][CLASS_DAT];
+    longint start;
+    int write_parity = -1;
+    int waited = 0;
+    int returned = -1;
+    int returned_again = -1;
+    int grant = -1;
+    int beat_zero = -1;
+    int row_written = -1;
+    string timing;
+    bit request [WINDOW];
+    bit credit [WINDOW];
+    bit beat_out [WINDOW];
+    bit beat_in [WINDOW];
+
+    // first line held, second waiting
+    hold_lines[0] = 1'b1;
+    send_line(8, 0, 1);
+    send_line(8, 0, 1);
+    /*verilator unroll_disable*/
+    while (write_parity < 0 && waited < LIMIT) begin
+      cycles(1);
+      waited++;
+      if (tx_dat_valid[0]) begin
+        write_parity = int'(cycle[0]) ^ 1;
+      end
+    end
+    cycles(30);
+    if (write_parity < 0 || transfers_seen[0][CLASS_DAT] != beats_seen + BEATS_PER_LINE) begin
+      bench_error($sformatf("offset %0d: %0d beats of mem0's first line reached agent0 on its VC1 line credit, expected 4",
+                            offset, transfers_seen[0][CLASS_DAT] - beats_seen));
+      hold_lines[0] = 1'b0;
+      return;
+    end
+
+    // release in a write slot, so that the credit is on the pins in a read slot
+    cycles(1);
+    if (int'(cycle[0]) != write_parity) begin
+      cycles(1);
+    end
+    start = cycle;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < WINDOW; index++) begin
+      if (index > 0) begin
+        cycles(1);
+      end
+      if (index == LEAD + offset) begin
+        send_line(8, 0, 1);
+      end
+      if (index == LEAD) begin
+        hold_lines[0] = 1'b0;
+      end
+      request[index] = tx_req_valid[0];
+      credit[index] = tx_dat_credit[0][1];
+      beat_out[index] = tx_dat_valid[0];
+      beat_in[index] = rx_dat_valid[8];
+    end
+
+    // Rule: no request in a cycle in which a line for agent 0 waits without
+    // a credit. The second line does so up to c, and the third from the
+    // write slot of its row 0, after the second has taken the credit.
+    /*verilator unroll_disable*/
+    for (int index = LEAD + 1; index < WINDOW; index++) begin
+      if (credit[index] && returned < 0) begin
+        returned = index;
+      end else if (credit[index] && returned_again < 0) begin
+        returned_again = index;
+      end
+      if (beat_out[index] && returned >= 0 && grant < 0) begin
+        grant = index - 3;
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int index = LEAD + offset + 1; index < WINDOW && beat_zero < 0; index++) begin
+      if (beat_in[index]) begin
+        beat_zero = index;
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int index = beat_zero + 3; beat_zero >= 0 && index < WINDOW && row_written < 0; index++) begin
+      if (int'((start + index) % 2) == write_parity) begin
+        row_written = index;
+      end
+    end
+    if (returned < 0 || returned_again < 0 || grant <= returned || row_written < 0 || returned_again + 1 >= WINDOW) begin
+      bench_error($sformatf("offset %0d: from cycle %0d, VC1 line credits from agent0 in cycles %0d and %0d, second line granted in cycle %0d, third line's beat 0 on mem0's pins in cycle %0d, expected all within %0d cycles",
+                            offset, start, start + returned, start + returned_again, start + grant,
+                            start + beat_zero, WINDOW));
+    end else begin
+      if (beat_zero + 2 == grant) begin
+        hits++;
+      end
+      timing = $sformatf("VC1 line credit on the pins in cycle %0d, second line granted in cycle %0d, third line's beat 0 at node 0 in cycle %0d and its row 0 written in cycle %0d",
+                         start + returned, start + grant, start + beat_zero + 1, start + row_written);
+      /*verilator unroll_disable*/
+      for (int index = 0; index <= returned_again; index++) begin
+        bit held = index <= returned || (index > grant && index >= row_written);
+        if (held && request[index + 1]) begin
+          bench_error($sformatf("offset %0d: agent0 got a request in cycle %0d, granted in cycle %0d while a line for it waited without a credit (%s)",
+                                offset, start + index + 1, start + index, timing));
+        end else if (!held && !request[index + 1]) begin
+          bench_error($sformatf("offset %0d: agent0 got no request in cycle %0d, though no line for it waited without a credit in cycle %0d (%s)",
+                                offset, start + index + 1, start + index, timing));
+        end
+      end
+    end
+
+    // drain
+    waited = 0;
+    /*verilator unroll_disable*/
+    while (transfers_seen[0][CLASS_DAT] < beats_seen + 3 * BEATS_PER_LINE && waited < DRAIN_LIMIT) begin
+      cycles(1);
+      waited++;
+    end
+    if (transfers_seen[0][CLASS_DAT] != beats_seen + 3 * BEATS_PER_LINE) begin
+      bench_error($sformatf("offset %0d: %0d of mem0's 3 lines reached agent0",
+                            offset, (transfers_seen[0][CLASS_DAT] - beats_seen) / BEATS_PER_LINE));
+    end
+    cycles(10);
   endtask
 
   // Agent 4 grants one line credit per VC and keeps mem1's two lines, which
