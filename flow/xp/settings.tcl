@@ -16,7 +16,12 @@ set macro_grid_halo_y 1.0
 set tap_distance 25.0
 
 # Placement
-set place_density 0.62
+# At 0.62 the cells packed locally to 62% against 55% overall, and the global
+# route of the tenth layout needed 11 extra rounds to clear overflow: it
+# detoured port nets (a 78 um connection took 487 um of guides, 498 ps) and
+# clock leaves, and read -368 ps setup and -116 ps hold before repair. At
+# 0.58 they spread closer to the average.
+set place_density 0.58
 set scan_chains 8
 
 # Routing
