@@ -96,7 +96,8 @@ $(MESH_BUILD)/floorplan.odb: $(MESH_BUILD)/synth.v $(MESH_XP_VIEWS) $(MESH_SDC) 
 	  (tail -20 $(MESH_BUILD)/logs/floorplan.log; exit 1)
 
 $(MESH_BUILD)/place.odb: $(MESH_BUILD)/floorplan.odb $(MESH_SDC) \
-                         $(MESH_FLOW)/setup.tcl $(MESH_FLOW)/place.tcl $(MESH_FLOW)/scan_stitch.tcl
+                         $(MESH_FLOW)/setup.tcl $(MESH_FLOW)/place.tcl $(MESH_FLOW)/scan_stitch.tcl \
+                         $(MESH_FLOW)/scan_en_split.tcl
 	$(MESH_OPENROAD) $(MESH_FLOW)/place.tcl > $(MESH_BUILD)/logs/place.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/place.log; exit 1)
 

@@ -12,6 +12,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.2e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.2e-1
 
+# scan_en branches
+source [file join [file dirname [info script]] scan_en_split.tcl]
+scan_en_split [ord::get_db_block] BUFx4_ASAP7_75t_R
+
 # Global placement
 global_placement -density 0.60 -timing_driven -routability_driven
 

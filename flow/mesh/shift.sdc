@@ -10,16 +10,15 @@ source [file join [file dirname [info script]] common.sdc]
 
 # Scan enable
 # scan_en switches between shift and capture at the 10 ns shift rate, so it
-# is timed from the pin. The tester changes it 400 ps after a rising shift
-# clock edge, as it does scan_in, and the rest of the cycle is the network's.
-# The minimum stays at 0 from common.sdc, so hold counts from the clock edge.
+# is timed from the pin, 400 ps after a rising shift edge as scan_in is, and
+# counted like every port budget from the registers' mean clk arrival. The
+# minimum stays at 0 from common.sdc. The chain 19 flops on pclk are reached
+# through the clk to pclk bound of common.sdc. Against the mean arrival,
+# about 0.6 ns at SS, that bound leaves the network nothing, while from the
+# shift edge at the clk pin, where the tester moves scan_en, it leaves
+# 666.7 ps. The flow times scan_en from the pin (flow.sdc), and the sign-off
+# item stays open until the locked limits can time it so (signoff/pending).
 # Note that the partition's views, written with flow/xp/flow.sdc, carry only
 # a hold arc from scan_en, so setup is timed here to the top's own scan flops
 # and not into the partitions, whose shift mode assumes 5 ns at their pin.
 set_input_delay {*}$core -max 400 [get_ports scan_en]
-
-# scan_en also reaches chain 19's flops on pclk. The tester moves it at the
-# shift rate on both clocks, so those paths get the shift period, less the
-# same 400 ps, in place of the core period that bounds the functional clk to
-# pclk crossings of common.sdc.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
