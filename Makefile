@@ -126,7 +126,8 @@ SIDE_MAKE = $(STEP_MAKE) REPORT_THREADS=3 VIEWS_CHECK_JOBS=3 'REPORT_GATE=$(FLAT
 SIGNOFF_STEPS := step-signoff-xp step-signoff-mesh step-reports step-reports-selftest \
                  step-scan-sim-xp step-scan-sim-mesh step-scan-sim-selftest step-xsim step-xsim-selftest \
                  step-ir-maps step-ir-maps-selftest step-bist-sim step-bist-sim-selftest \
-                 step-views step-views-check step-views-check-selftest step-scan-en-timing
+                 step-views step-views-check step-views-check-selftest step-scan-en-timing \
+                 step-scan-en-pin-timing
 
 .PHONY: flat-spef-test flat-ports-test
 .PHONY: signoff $(SIGNOFF_STEPS) step-xp step-mesh-synth step-mesh step-mesh-spef
@@ -198,6 +199,10 @@ step-views: step-mesh
 
 step-views-check: step-views
 	$(call SIGNOFF_STEP,$(SIDE_MAKE) views-check)
+
+# The top's scan_en from the clk pin's edge (signoff/pending)
+step-scan-en-pin-timing: step-mesh-spef
+	$(call SIGNOFF_STEP,$(MEM_GATE) --need 8 --hold 120 -- $(STEP_MAKE) scan-en-pin-timing)
 
 step-views-check-selftest: step-views-check
 	$(call SIGNOFF_STEP,$(STEP_MAKE) views-check-selftest)
