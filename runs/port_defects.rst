@@ -417,3 +417,94 @@ read-back, and the SLVT share (10.0% of the design), M7 share and hop
 latency reports. ``step-ir-maps`` and ``step-reports-selftest`` did not run,
 because they wait for the failed steps. Memory in use peaked at 41.7 GB
 (aim 40).
+
+Third layout of both levels
+---------------------------
+
+The request hold behind a starting line (above) changed the partition's RTL
+at ``ee376d9``, so the partition was laid out again, and the top with it
+for the ``scan_en`` fix below.
+
+Partition layout 10 (``make xp`` at ``ee376d9``, the settings of layout 9)
+placed to +0.49 ps and reached the clock tree at -13.2 ps setup and +0.55 ps
+hold, but its global route needed 11 extra rounds to clear overflow and
+cleared it by detours. A 78 um connection from the ``e`` port buffer
+``input317`` to ``place6216`` got 487 um of guides (498 ps at SS), a clock
+leaf net got 389 um, one clock net lost its NDR, and the wire length rose to
+800,223 um against 746,893 um in layout 9. Before repair the stage read
+-367.7 ps setup and -116.3 ps hold (layout 9: -70.9 and -21.8). The hold
+repair's legaliser failed (DPL-0036) and the stage printed nothing for 20
+minutes, so it was stopped. The placer had packed cells to its target
+density of 0.62 against 55% overall. At 0.58 (``c30ef41``, layout 11) the
+global route of the same netlist needed 6 extra rounds, 755,580 um, and
+read -46.8 ps setup and -19.1 ps hold before repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, before repair
+     - Layout 9
+     - Layout 10 (0.62)
+     - Layout 11 (0.58)
+   * - extra rounds, wire length
+     - 6, 746,893 um
+     - 11, 800,223 um
+     - 6, 755,580 um
+   * - M2 / M3 use
+     - 50.9% / 52.4%
+     - 59.6% / 62.3%
+     - 54.6% / 56.0%
+   * - setup / hold at SS / FF
+     - -70.9 / -21.8 ps
+     - -367.7 / -116.3 ps
+     - -46.8 / -19.1 ps
+
+The top's ``scan_en``
+^^^^^^^^^^^^^^^^^^^^^
+
+Shift mode bounds ``scan_en`` into chain 19's 193 ``pclk`` scan flops by the
+1,066.7 ps bound between ``clk`` and ``pclk``. The 400 ps budget counts from
+the registers' mean ``clk`` arrival, 0.61 ns at SS in ``mesh signoff 10``,
+so about 0.1 ns is left for the network, and the ``pclk`` flops lie along
+the horizontal channel from x = 0.3 to 611 um. Four forms were tried on test
+layouts of the top in a worktree (RTL of ``ee376d9``, the partition's old
+views), placement and clock tree stage only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Result
+   * - own buffer for the ``pclk`` flops at the port buffer, ``scan_en`` to
+       both clocks at 10 ns in the layout SDC
+     - the placer had already buffered the net, so the split found no
+       ``pclk`` enable on the port buffer's net; moved before placement
+   * - split at the pin before placement, 10 ns into the ``pclk`` flops in
+       shift.sdc
+     - 450 ps from the pin to the ``pclk`` flops; sign-off's ``sdc`` check
+       fails, since the locked longest ``set_max_delay`` is 1.0667 ns
+   * - ``scan_en`` timed against ``pclk`` as well (``-add_delay``), the two
+       cross pairings false
+     - sign-off's ``constrained`` check wants a bound on every crossing
+       (clk to pclk 193 enables, pclk to clk 7,202)
+   * - ``scan_en`` against the ``clk`` pin's edge, where the tester moves
+       it (``timing.port.against = "pin"`` in signoff/mesh.toml)
+     - +140.9 ps into the ``pclk`` flops and +27.0 ps hold after the clock
+       tree, 6,887 hold buffers in all (layout 10: 7,428); sign-off's
+       ``lock`` check fails, since only the locked limits may set
+       ``against``, and that item cannot be left open
+   * - the same against the mean with no outside delay
+     - -109.8 ps into the ``pclk`` flops after the clock tree
+
+The flow now splits ``scan_en`` at the pin (``flow/mesh/scan_en_split.tcl``)
+and times it from the ``clk`` pin's edge in ``flow/mesh/flow.sdc``, with hold
+repaired from 385 ps. ``shift.sdc`` keeps the budget against the mean, so its
+setup items into the ``pclk`` flops stay open in signoff/pending, and
+``make scan-en-pin-timing`` times the routed top from the pin instead. On
+top layout 10, where ``scan_en`` was one chained net, that check fails as it
+should: setup -959.3 ps at SS into ``u_apb.g_result_sync[10].u_sync.stage1``
+and hold -189.6 ps at SS into ``u_edge1.u_relay_req.in_flit[1]``.
+
+The routed hold stage's retry loop now adds every pin without an access
+point that a round printed (``2636de8``); on top layout 10 that would have
+saved its second round.

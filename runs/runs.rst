@@ -862,3 +862,27 @@ figures of each level's last whole sign-off run and is written by
        crossings (the last two listed in signoff/mesh.toml afterwards);
        292.4 mW, IR VDD 1.59%, VSS 1.39% (estimates)
      - port_defects.rst
+   * - xp layout 10
+     - ee376d9
+     - xp
+     - global route, stopped in its hold repair
+     - -367.7 (global route, before repair)
+     -
+     - -116.3 (before repair)
+     - 0 after 11 extra rounds, 800,223 um
+     -
+     - detours of up to 6x the pin distance; DPL-0036 in the hold repair,
+       no output for 20 min, stopped
+     - port_defects.rst
+   * - mesh test place and clock tree, 4 forms
+     - ee376d9 with the top's flow edited (old partition views)
+     - mesh
+     - clock tree repair (separate worktree)
+     - +140.9 into the pclk scan enables (shift, scan_en from the clk pin)
+     -
+     - +27.0 shift, scan_en; +4.87 flow
+     -
+     -
+     - decides the scan_en split and the layout SDC (529309b); the other
+       forms are in port_defects.rst
+     - port_defects.rst

@@ -16,26 +16,26 @@ The picture is drawn by `scripts/layout_picture.py` from the top's final
 database (`make picture`, which also draws the partition in
 doc/images/xp_routed.png).
 
-**State at this commit.** The RTL has eight mends made after the last
+**State at this commit.** The RTL has nine mends made after the last
 sign-off (runs/port_defects.rst): no grant toward a partner whose registered
 ready is low, a credit counted after the same cycle's take, the next data
-head seen after a grant, an allocator that ranks heads per output so that a
-head is granted within 14 of the cycles in which it can request (not counting cycles in which the agent-output priority refuses it), the relay's
-bypass of an empty FIFO (two cycles inbound, a four-cycle credit loop), APB
-decoding that ignores `apb_paddr[1:0]`, a staged BIST status word, and
-`scan_en` timed from its pin in shift mode. Each has a check that fails on
-the RTL of `af6e367` and passes now, in the bench, `make status-skew` or
-`make scan-en-timing`. The bench, mutants, coverage, four-state simulation
-and the allocator's wait bound in alloc.m pass on this RTL.
+head seen after a grant (only a second queued line, since `ee376d9`), an
+allocator that ranks heads per output so that a head is passed over in at
+most 13 of the cycles in which it can request (not counting cycles in which
+the agent-output priority refuses it), the relay's bypass of an empty FIFO
+(two cycles inbound, a four-cycle credit loop), APB decoding that ignores
+`apb_paddr[1:0]`, a staged BIST status word, and `scan_en` timed from its
+pin in shift mode. Each has a check that fails on the RTL before its mend
+and passes now, in the bench, `make status-skew` or `make scan-en-timing`.
+The bench, mutants and coverage pass on this RTL (`990acb3`, `signoff run
+--only lock,design,bench,mutants,coverage` at both levels).
 
-The partition is signed off on this RTL: `xp signoff 12` (layout 9, from
-`9604609`, with its outline fixed at 160.92 um and long clock leaves split
-after the tree) gave SIGNOFF PASS with 28 checks. The top was laid out on it
-in the same `make signoff` run (0 router markers), and its sign-off
-(`mesh signoff 10`) fails the shift mode's timing of `scan_en` into the
-`pclk` scan flops and at a few edge-stage flops (see the open list). The
-top's rows in the table below that name `mesh signoff 9`, `flat 9` or clean 4
-are of the RTL of `af6e367` and are to be measured again.
+Both levels were signed off or laid out on the RTL before `ee376d9`: the
+partition in `xp signoff 12` (SIGNOFF PASS, layout 9 of `9604609`), the top
+in `mesh signoff 10` (SIGNOFF FAIL in shift mode, layout 10). The figures
+below are those runs'. This commit lays both levels out again (partition
+layout 11 with placement density 0.58, top layout 11 with `scan_en` split at
+the pin and timed from the `clk` pin in the flow) in one `make signoff`.
 
 ## Targets and results
 
@@ -70,41 +70,33 @@ value (doc/design_review.rst, R7).
 ## What is closed and what is open
 
 Closed at this commit: the specification and interface with the mended
-behaviour, the review table (row S1 added), the RTL with the eight mends,
-the bench with their checks at both levels, mutants and coverage (in CI),
-`make status-skew`, `make scan-en-timing` and `make xsim` (in CI), the
-allocator's wait bound in all four configurations (`alloc_narrow`,
-`alloc_narrow_vc0`, `alloc_data` and `alloc_data_vc0`, 6 losses, the narrow
-run with 5 fails; runs/model_check.rst), the constraints in three modes
-with `scan_en` timed in shift mode at both levels, the partition's layout
-with its outline at 160.92 um and its sign-off (`xp signoff 12`, SIGNOFF
-PASS), and the top's layout on it (`make signoff`, step-mesh, 0 router
-markers). signoff/pending is empty.
+behaviour, the allocation's wait bound of 13 passed-over cycles argued in
+doc/spec.rst (Switch allocation), the review table (row S1), the RTL with
+the nine mends, the bench with their checks at both levels, mutants and
+coverage (in CI), `make status-skew`, `make scan-en-timing` and `make xsim`
+(in CI), alloc.m's wait bound for its own node in all four configurations
+(`alloc_narrow`, `alloc_narrow_vc0`, `alloc_data` and `alloc_data_vc0`, 6
+losses, the narrow run with 5 fails; runs/model_check.rst), and the
+constraints in three modes with `scan_en` timed in shift mode at both
+levels. signoff/pending holds one row (below).
 
 Open:
 
-- The top's sign-off on the new layout (`mesh signoff 10`) fails its
-  shift mode: `scan_en`, timed from its pin since the case 8 mend, reaches
-  the 20 scan flops of chain 19 on `pclk` (`u_apb.g_result_sync[*]`) 2.6 ns
-  after the clock edge at SS, against the 1,066.7 ps bound between `clk` and
-  `pclk` (setup -1,573 ps at SS, 193 endpoints), and misses hold by up to
-  57 ps at edge-stage flops near the pin. The flow's design repair built the
-  top's `scan_en` net as a chain of about 30 buffers, each with 12 to 14
-  loads, and the flow does not time `scan_en`, so nothing repaired it.
-  The fix is in the flow: give the `pclk` flops their own branch from the
-  input buffer and time `scan_en` in the top's flow SDC with the shift
-  budget, so that design and hold repair see it; then the top is laid out
-  and signed off again (runs/port_defects.rst, "Top sign-off").
-- Also from that run: flat timing across both levels passes in func and
-  bist (func: setup +31.2 ps at SS, hold +2.7 ps at FF) and fails in shift
-  for the same `scan_en` paths (-1,571.7 ps setup, -57.5 ps hold at SS);
-  the views and their read-back (`make views-check`), the top's scan shift
-  and both BIST simulations pass; the IR maps were not redrawn, because
-  that step waits for a passing top sign-off. The top's structure and
-  crossing lists in signoff/mesh.toml did not yet describe the mended APB
-  decode and BIST status path; they now do, and `signoff run
-  signoff/mesh.toml --only lock,structure,crossings` passes
-  (runs/port_defects.rst, "Top sign-off").
+- Shift-mode setup of `scan_en` into chain 19's 193 `pclk` scan flops is
+  left open in signoff/pending. The locked limits count its 400 ps tester
+  budget from the registers' mean `clk` arrival (about 0.6 ns at SS), and
+  the 1,066.7 ps bound between `clk` and `pclk` then leaves no time for the
+  network, however it is built. The tester moves `scan_en` 400 ps after the
+  shift edge at the `clk` pin; timing it so needs `timing.port.against =
+  "pin"` for `scan_en`, which only the locked limits may set. The flow splits
+  `scan_en` at the pin for the `pclk` flops and times it from the pin, and
+  `make scan-en-pin-timing` checks the routed top that way
+  (runs/port_defects.rst, "The top's `scan_en`"). Other ways out are a
+  change to the limits or a test clock for chain 19 on `clk`.
+- In `mesh signoff 10` (layout 10, before the mend above) shift mode also
+  missed hold from `scan_en` by 57 ps at SS; flat timing passed in func and
+  bist (func: setup +31.2 ps at SS, hold +2.7 ps at FF) and failed in shift
+  for the same `scan_en` paths; the IR maps were not redrawn.
 - The drain property of the new allocator is not proved: its liveness
   proof over 9.47 million states does not finish
   (`make -C model/murphi drain`).
@@ -119,8 +111,7 @@ Open:
 - Release 1.0 is not marked; the top's `--release` run has not been run.
 - Written down and not closed: the repair route of leftover router markers
   (`MESH_ROUTE_REPAIR=1`) stops on pins without access points and is off by
-  default; the routed hold stage's retry loop records one DRT-1231 pin a
-  round; the top's DRC is judged on the windows that `signoff` draws; IR
+  default; the top's DRC is judged on the windows that `signoff` draws; IR
   and power rest on the SRAMs' typical-only view at 3 mW each and are
   estimates; the partition's utilisation is 55.0% at the floorplan against
   the plan's 54%, because its outline is held at 160.92 um for the die goal.
