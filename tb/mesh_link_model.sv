@@ -258,7 +258,9 @@ module mesh_link_model
       if (class_index == CLASS_REQ && mesh_ready_q && overflow_destination[PORT] >= 0) begin
         next_valid[class_index] = 1'b1;
         next_vc[class_index] = 1'b0;
-        next_flit[class_index] = 148'(new_narrow_flit(class_index, overflow_destination[PORT]));
+        flit = new_narrow_flit(class_index, overflow_destination[PORT]);
+        release_narrow(class_index, flit);
+        next_flit[class_index] = 148'(flit);
         overflow_destination[PORT] = -1;
         overflow_unchecked[PORT]++;
         continue;

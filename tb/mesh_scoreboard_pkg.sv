@@ -33,6 +33,12 @@ package mesh_scoreboard_pkg;
   endfunction
   line_entry_t line_expected [logic [127:0]];
 
+  // Values drawn but not yet expected. A partner can hold a flit or line in
+  // its queue for many cycles, and another partner must not draw the same
+  // value meanwhile, so a draw avoids these as well as the expected ones.
+  bit narrow_drawn [logic [53:0]];
+  bit line_drawn [logic [127:0]];
+
   longint delivered [NUM_PORTS][NUM_CLASSES];
   longint discarded_in_reset;
   longint discarded_lines;
@@ -247,12 +253,20 @@ package mesh_scoreboard_pkg;
   function automatic logic [51:0] new_narrow_flit(int class_index, int destination);
     logic [63:0] random_bits;
     logic [51:0] flit;
+    logic [53:0] key;
     do begin
       random_bits = {$urandom, $urandom};
       flit = random_bits[51:0] & ((52'h1 << class_width(class_index)) - 52'h1);
       flit[3:0] = destination[3:0];
-    end while (narrow_expected.exists(narrow_key(class_index, flit)));
+      key = narrow_key(class_index, flit);
+    end while (narrow_expected.exists(key) || narrow_drawn.exists(key));
+    narrow_drawn[key] = 1'b1;
     return flit;
+  endfunction
+
+  // for a drawn flit that is sent without an expectation
+  function automatic void release_narrow(int class_index, logic [51:0] flit);
+    narrow_drawn.delete(narrow_key(class_index, flit));
   endfunction
 
   function automatic logic [4*DATA_WIDTH-1:0] new_line(int destination, bit noise, bit err);
@@ -274,6 +288,10 @@ package mesh_scoreboard_pkg;
       end
       beats[index*DATA_WIDTH +: DATA_WIDTH] = beat;
     end
+    while (line_expected.exists(beats[127:0]) || line_drawn.exists(beats[127:0])) begin
+      beats[127:0] = {$urandom, $urandom, $urandom, $urandom};
+    end
+    line_drawn[beats[127:0]] = 1'b1;
     return beats;
   endfunction
 
@@ -281,6 +299,7 @@ package mesh_scoreboard_pkg;
   function automatic void expect_narrow(int source, int class_index, logic [51:0] flit, int vc, longint sent_cycle);
     narrow_entry_t entry;
     int destination = int'(flit[3:0]);
+    narrow_drawn.delete(narrow_key(class_index, flit));
     if (dropped(source, destination)) begin
       dropped_at_entry++;
       return;
@@ -303,6 +322,7 @@ package mesh_scoreboard_pkg;
     logic [19:0] header = sent[HEADER_LSB +: 20];
     int destination = int'(header[3:0]);
     bit line_err;
+    line_drawn.delete(sent[127:0]);
     if (dropped(source, destination)) begin
       dropped_at_entry++;
       return;
