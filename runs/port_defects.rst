@@ -508,3 +508,59 @@ and hold -189.6 ps at SS into ``u_edge1.u_relay_req.in_flit[1]``.
 The routed hold stage's retry loop now adds every pin without an access
 point that a round printed (``2636de8``); on top layout 10 that would have
 saved its second round.
+
+Partition layout 11 and its sign-off
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Layout 11 (``make xp`` at ``c30ef41``, finished inside ``make signoff``)
+placed to -0.43 ps, reached -3.88 ps after the clock tree and -32.38 ps
+after the global route's repair (2,225 hold buffers, hold +7.77 ps). The
+worst paths there were link inputs into the FIFO heads' routing bits
+(``w_rx_req_flit[0]`` to ``head_route[0]``), every cell already SLVT.
+Detailed routing took 4,126 s at 12 threads and ended with no marker. The
+routed database read +0.89 ps setup and -1.16 ps hold before the timing ECO
+and +4.91 ps and +2.17 ps after it (204 threshold swaps, no clock buffer
+kept). The final stage's own report reads -11.5 ps, since it reads the SDC
+before the parasitics and so counts the port budgets from another
+register; sign-off, like the ECO, reads them after.
+
+The sign-off step of ``make signoff`` (``xp signoff 13``) failed one check,
+gatesim: on the final netlist from random start 2, test=stream stopped on
+``bench generated a duplicate rsp flit 000000dc99457``. That is a bench
+fault. A partner's queued flit entered the scoreboard only when it was sent,
+and in the hotspot part of test=stream only 24 bits of an rsp flit are
+random, so a second partner drew the same value meanwhile. The bench now
+reserves every drawn flit and line until it is expected (``ef4c6de``); a
+38-seed sweep of the RTL bench showed the duplicate on seed 27 before and
+none after. Every other check of that run passed. The whole sign-off was run
+again by hand (``signoff run signoff/xp.toml -j 3 --record``, 3,598 s beside
+the top's detailed route) as ``xp signoff 14``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``xp signoff 12`` (layout 9)
+     - ``xp signoff 14`` (layout 11)
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup at SS / TT / FF
+     - +10.5 / +107.4 / +150.6 ps
+     - +4.9 / +86.5 / +122.0 ps
+   * - hold at SS / TT / FF
+     - +9.3 / +12.4 / +6.0 ps
+     - +9.1 / +10.3 / +2.1 ps
+   * - clock pin slew at TT
+     - 36.2 ps
+     - 51.6 ps
+   * - power, IR VDD / VSS (estimates)
+     - 34.82 mW, 0.39% / 0.41%
+     - 34.57 mW, 0.46% / 0.43%
+   * - mutants, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+
+The worst setup path at SS is again a link input into a head route
+(``e_rx_req_flit[3]`` to ``u_port_e.u_req.g_vc[0].u_fifo.head_route[4]``).
+``--record`` wrote the run's figures to runs/signoff.csv.

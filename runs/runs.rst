@@ -886,3 +886,41 @@ figures of each level's last whole sign-off run and is written by
      - decides the scan_en split and the layout SDC (529309b); the other
        forms are in port_defects.rst
      - port_defects.rst
+   * - xp layout 11
+     - c30ef41 (``make xp`` from placement, then ``make signoff``)
+     - xp
+     - GDS
+     - place -0.43, clock tree -3.88, global route -32.38 after repair;
+       routed +0.89 before the ECO, +4.91 after
+     - -414.7 (global route)
+     - +2.17 (after the ECO)
+     - 0 (global route, 6 extra rounds, 755,580 um)
+     - 0 markers
+     - route 4,126 s at 12 threads; 2,225 hold buffers at global route;
+       204 threshold swaps in the ECO
+     - port_defects.rst
+   * - xp signoff 13
+     - 320ce0f (layout 11)
+     - xp
+     - whole sign-off with ``--record`` (step of ``make signoff``)
+     - +4.9 (SS)
+     -
+     - +2.1 (FF)
+     -
+     - pass
+     - SIGNOFF FAIL: gatesim, the bench drew one rsp flit twice in
+       test=stream from random start 2 (a bench fault, ``ef4c6de``)
+     - port_defects.rst
+   * - xp signoff 14
+     - ef4c6de (layout 11)
+     - xp
+     - whole sign-off with ``--record``, by hand
+     - +4.9 (SS), +86.5 (TT), +122.0 (FF)
+     - 0
+     - +9.1 (SS), +10.3 (TT), +2.1 (FF)
+     -
+     - pass
+     - SIGNOFF PASS (28 checks); clock pin slew at TT 51.6 ps; die 25,895
+       um2; 34.57 mW and IR 0.46% VDD, 0.43% VSS (estimates); mutants 28
+       of 30 and 19 of 20; coverage 100% and 100%
+     - port_defects.rst

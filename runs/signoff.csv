@@ -66,15 +66,15 @@ xp,bench_workload_xp6_beats,15504
 xp,bench_workload_xp6_narrow,22176
 xp,bench_workload_xp7_beats,13384
 xp,bench_workload_xp7_narrow,21135
-xp,cell_area_um2,8578.36
+xp,cell_area_um2,8490.02
 xp,core_area_um2,25204.7
 xp,die_area_um2,25895.2
 xp,excepted_endpoints,0
 xp,exceptions,3
-xp,hold_slack_ns,0.006014
+xp,hold_slack_ns,0.002061
 xp,period_ns,1.0667
-xp,power_mw,34.8166
-xp,setup_slack_ns,0.010489
-xp,synth_cells,42666
+xp,power_mw,34.571
+xp,setup_slack_ns,0.004928
+xp,synth_cells,42026
 xp,timed_endpoints,93557
-xp,wire_length_um,644060
+xp,wire_length_um,648097
