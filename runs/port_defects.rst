@@ -564,3 +564,84 @@ the top's detailed route) as ``xp signoff 14``:
 The worst setup path at SS is again a link input into a head route
 (``e_rx_req_flit[3]`` to ``u_port_e.u_req.g_vc[0].u_fifo.head_route[4]``).
 ``--record`` wrote the run's figures to runs/signoff.csv.
+
+Top layout 11
+^^^^^^^^^^^^^
+
+``make signoff SIGNOFF_RECORD=--record`` (started at ``320ce0f`` once
+partition layout 11 was built; the commits after it touch only the bench,
+run records and README) laid out the top on partition layout 11 in
+``step-mesh`` (11,254 s). The partition's sign-off step in the same run had
+failed on the bench fault above, so ``make -k`` skipped the steps that need
+it (the top's sign-off, flat timing and IR maps), and they were run by hand
+on the finished layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - placement
+     - ``scan_en`` split at the pin: 193 ``pclk`` loads and 7,203 others
+   * - clock trees and repair
+     - setup -13.7 ps at SS (layout 10: -52.6 ps), hold +4.76 ps, 6,238 hold
+       buffers (layout 10: 7,428)
+   * - global route
+     - no overflow; setup -57.3 ps, on ``scan_en`` through the test-enable
+       OR into ``u_apb.u_scratch_gate`` (a path that only the layout SDC
+       times, since every sign-off mode holds ``test_mode`` or ``scan_en``);
+       ``scan_en`` into the ``pclk`` flops +73 ps from the pin
+   * - hold repair before detailed routing
+     - 1,885 agent inputs, 2,197 buffers (layout 10: 246 and 259), since the
+       partition's inputs hold less at FF in layout 11
+   * - detailed route, 14 threads
+     - 4,084 s, 57 markers; the grid trim took out 55, 2 left
+   * - routed hold stage
+     - 16 threshold swaps (worst hold at FF then +3.51 ps), 95 agent-input
+       buffers; the incremental route stopped once on DRT-1231 (one pin of
+       ``u_edge3``'s response relay, 1,143 s) and routed to 0 markers in its
+       second round (2,692 s); its grid trim found no marker
+   * - ``make scan-en-pin-timing`` on the final database and sign-off SPEF
+     - PASS: setup +83.9 ps at SS into the ``pclk`` enables
+       (``u_apb.g_error_sync[21].u_sync.stage1``), +7,281 ps into the ``clk``
+       ones, hold +130.6 ps at SS and +170.6 ps at FF
+
+Top sign-off on layout 11
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/mesh.toml -j 10 --record`` by hand on the finished
+layout (``mesh signoff 11``, at ``5a1a5a2``, 2,910 s) gave SIGNOFF FAIL:
+27 checks pass, ``slack`` is open on its pending row only, and
+``electrical`` fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack, func and bist
+     - pass: setup +101.3 / +238.3 / +307.5 ps at SS / TT / FF, hold +8.5 /
+       +6.4 / +3.5 ps
+   * - slack, shift
+     - hold passes (+8.5 / +6.4 / +3.5 ps); setup into chain 19's ``pclk``
+       enables -547.1 / -280.6 / -129.6 ps against the mean arrival, open in
+       signoff/pending (``make scan-en-pin-timing``: +83.9 ps at SS from the
+       ``clk`` pin)
+   * - electrical
+     - fail: slew on 47 to 63 scan-enable pins of ``u_edge2``'s response
+       relay, worst 0.338 ns at SS against 0.32 ns
+       (``u_edge2.u_relay_rsp.g_vc[0].u_fifo.write_pointer[0]``/SE), in
+       every mode
+   * - power, IR (estimates, SRAMs at 3 mW)
+     - pass: 290.8 mW; VDD 1.28%, VSS 1.37% (at most 1.8%)
+   * - mutants, coverage
+     - pass: 27 of 30 and 17 of 20; 100% lines, 99.7% branches
+   * - DRC, LVS, routing, levels, goals and the rest
+     - pass (die 245,505 um2, stream rate 100%)
+
+The slew failure is new with the split ``scan_en`` network. The clk branch
+carries the hold delay that the pin timing asks for, and the nets that reach
+``u_edge2``'s response relay end 5% over the slew limit after extraction; the
+flow's own repair read them within its margin. The fix, not made in this
+session, is a slew repair of those drivers on the routed database (threshold
+or size swaps, as the partition's ECO does), then the top's sign-off again.

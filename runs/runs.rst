@@ -924,3 +924,28 @@ figures of each level's last whole sign-off run and is written by
        um2; 34.57 mW and IR 0.46% VDD, 0.43% VSS (estimates); mutants 28
        of 30 and 19 of 20; coverage 100% and 100%
      - port_defects.rst
+   * - mesh layout 11
+     - 320ce0f (step-mesh of ``make signoff``) on partition layout 11
+     - mesh
+     - GDS
+     - -13.7 (clock tree); -57.3 (global route, a layout-SDC-only path)
+     -
+     - +3.51 (FF, routed hold stage)
+     - 0 (global route)
+     - 57 markers, 55 trimmed, 2 left; 0 after the routed hold stage
+     - step-mesh 11,254 s; detailed route 4,084 s at 14 threads; routed
+       hold stage's incremental route 1,143 s (DRT-1231 stop) and 2,692 s
+     - port_defects.rst
+   * - mesh signoff 11
+     - 5a1a5a2 (layout 11)
+     - mesh
+     - whole sign-off with ``--record``, by hand
+     - +101.3 (SS, func); shift -547.1 (SS, pending)
+     -
+     - +8.5 (SS), +6.4 (TT), +3.5 (FF), every mode
+     -
+     - pass
+     - SIGNOFF FAIL: electrical, slew on 47 to 63 ``u_edge2`` scan-enable
+       pins (0.338 ns against 0.32); slack open on its pending row; 290.8
+       mW, IR VDD 1.28%, VSS 1.37% (estimates); mutants 27 of 30 and 17 of 20
+     - port_defects.rst
