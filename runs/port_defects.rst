@@ -641,7 +641,7 @@ layout (``mesh signoff 11``, at ``5a1a5a2``, 2,910 s) gave SIGNOFF FAIL:
 
 The slew failure is new with the split ``scan_en`` network. The clk branch
 carries the hold delay that the pin timing asks for, and the nets that reach
-``u_edge2``'s response relay end 5% over the slew limit after extraction; the
-flow's own repair read them within its margin. The fix, not made in this
+``u_edge2``'s response relay end 5% over the slew limit in sign-off's
+extraction. Why the flow's repair left them was not examined. The fix, not made in this
 session, is a slew repair of those drivers on the routed database (threshold
 or size swaps, as the partition's ECO does), then the top's sign-off again.
