@@ -645,3 +645,13 @@ carries the hold delay that the pin timing asks for, and the nets that reach
 extraction. Why the flow's repair left them was not examined. The fix, not made in this
 session, is a slew repair of those drivers on the routed database (threshold
 or size swaps, as the partition's ECO does), then the top's sign-off again.
+
+The project's own reports on layout 11 (``make reports`` by hand, still
+running at this record) had these results when it was written. Flat timing
+across both levels: func and bist at SS setup +35.5 ps and hold +8.5 ps;
+shift at SS setup -533.9 ps (the open ``scan_en`` paths) and hold +18.3 ps,
+at FF -125.2 ps and +3.5 ps; func and bist at FF had not finished. The clock
+report fails twice: in the partition at FF one SRAM clock arrives 0.3 ps
+after the register mean instead of ahead of it, and at the top the eight
+partition clock pins spread over 10.0 ps at SS against 10 ps. SLVT share
+(9.5% of the design), M7 share and hop latency pass.

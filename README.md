@@ -103,9 +103,14 @@ Open:
   asks for. A slew repair of their drivers on the routed database, as a
   scripted stage, and the top's sign-off again are still to do
   (runs/port_defects.rst, "Top sign-off on layout 11").
-- On layout 11 the flat timing across both levels, its self-test, the IR
-  maps and the views' read-back had not finished at this commit; on layout
-  10 flat timing passed in func and bist and failed in shift.
+- On layout 11 the project's reports were still running at this commit.
+  Flat timing so far: func and bist at SS +35.5 ps setup and +8.5 ps hold,
+  shift -533.9 ps setup at SS (the open `scan_en` paths); func and bist at
+  FF unfinished. The clock report fails twice: one partition SRAM clock
+  arrives 0.3 ps after the register mean at FF instead of ahead of it, and
+  the top's eight partition clock pins spread over 10.0 ps at SS against
+  10 ps. The IR maps, the reports' self-test and the views' read-back on
+  layout 11 had not finished.
 - The drain property of the new allocator is not proved: its liveness
   proof over 9.47 million states does not finish
   (`make -C model/murphi drain`).
