@@ -37,8 +37,8 @@ was laid out on it in `make signoff` (top layout 11, started at `320ce0f`,
 pin in the flow. Its sign-off (`mesh signoff 11`) gives SIGNOFF FAIL: slew
 on 47 to 63 scan-enable pins of `u_edge2`'s response relay is 5% over the
 limit, and shift-mode setup into the `pclk` scan flops is open on its
-pending row (see the open list). Flat timing, the IR maps and the views'
-read-back on layout 11 had not finished at this commit.
+pending row (see the open list). Flat timing passes in func and bist;
+the clock report has two small misses (see the open list).
 
 ## Targets and results
 
@@ -103,14 +103,17 @@ Open:
   asks for. A slew repair of their drivers on the routed database, as a
   scripted stage, and the top's sign-off again are still to do
   (runs/port_defects.rst, "Top sign-off on layout 11").
-- On layout 11 the project's reports were still running at this commit.
-  Flat timing so far: func and bist at SS +35.5 ps setup and +8.5 ps hold,
-  shift -533.9 ps setup at SS (the open `scan_en` paths); func and bist at
-  FF unfinished. The clock report fails twice: one partition SRAM clock
-  arrives 0.3 ps after the register mean at FF instead of ahead of it, and
-  the top's eight partition clock pins spread over 10.0 ps at SS against
-  10 ps. The IR maps, the reports' self-test and the views' read-back on
-  layout 11 had not finished.
+- The project's reports on layout 11 (`make reports` by hand, exit 2):
+  flat timing passes in func and bist (setup +35.5 ps at SS and +311.7 ps
+  at FF, hold +8.5 ps at SS and +3.5 ps at FF) and fails in shift on the
+  open `scan_en` paths (-533.9 ps at SS, -125.2 ps at FF; hold +18.3 and
+  +3.5 ps). The clock report fails twice: one partition SRAM clock arrives
+  0.3 ps after the register mean at FF instead of ahead of it, and the top's
+  eight partition clock pins spread over 10.0 ps at SS against 10 ps. The
+  reports' self-test fails in its clock case, whose good run is that
+  failing clock report. The IR maps were redrawn from `mesh signoff 11` and
+  `xp signoff 14` (`make ir-maps`, its self-test passes); the views'
+  read-back on layout 11 had not finished.
 - The drain property of the new allocator is not proved: its liveness
   proof over 9.47 million states does not finish
   (`make -C model/murphi drain`).
