@@ -230,6 +230,38 @@ $(MESH_BUILD)/route_hold_trim.odb: $(MESH_BUILD)/route_hold.odb $(MESH_FLOW)/gri
 	  $(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/grid_trim.tcl > $(MESH_BUILD)/logs/grid_trim_hold.log 2>&1 || \
 	  (tail -20 $(MESH_BUILD)/logs/grid_trim_hold.log; exit 1)
 
+# Slew repair of the routed top (flow/mesh/slew_eco.tcl): its own extraction
+# (flow/mesh/slew_eco_prep.tcl), a buffer for each group of loads of a net
+# over the target, an incremental route of the nets without wires and the
+# grid trim on its markers. With no net over the target, the trimmed hold
+# database goes on unchanged.
+MESH_SLEW_INPUTS := $(MESH_FLOW)/setup.tcl $(MESH_FLOW)/slew_eco_prep.tcl $(MESH_FLOW)/slew_eco.tcl \
+                    $(MESH_SDC) $(MESH_XP_VIEWS)
+$(MESH_BUILD)/slew_eco_placed.odb: $(MESH_BUILD)/route_hold_trim.odb $(MESH_SLEW_INPUTS)
+	mkdir -p $(MESH_BUILD)/reports
+	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/slew_eco_prep.tcl > $(MESH_BUILD)/logs/slew_eco_prep.log 2>&1 || \
+	  (tail -20 $(MESH_BUILD)/logs/slew_eco_prep.log; exit 1)
+	$(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/slew_eco.tcl > $(MESH_BUILD)/logs/slew_eco.log 2>&1 || \
+	  (tail -20 $(MESH_BUILD)/logs/slew_eco.log; exit 1)
+	grep '^Slew repair' $(MESH_BUILD)/logs/slew_eco.log
+
+$(MESH_BUILD)/route_slew.odb: $(MESH_BUILD)/slew_eco_placed.odb $(MESH_FLOW)/route_incremental.tcl
+	@if [ "$$(cat $(MESH_BUILD)/reports/slew_eco_count.txt)" = 0 ]; then \
+	  cp $(MESH_BUILD)/slew_eco_placed.odb $@; : > $(MESH_BUILD)/reports/slew_eco_drc.rpt; \
+	  echo "route_slew.odb: no net over the slew target, the routed database goes on"; \
+	else \
+	  $(MAKE) --no-print-directory mesh-slew-route; \
+	fi
+
+.PHONY: mesh-slew-route
+mesh-slew-route:
+	$(call MESH_ROUTE_INCREMENTAL,slew_eco_placed.odb,route_slew.odb,slew_eco_drc.rpt,route_slew,)
+
+$(MESH_BUILD)/route_slew_trim.odb: $(MESH_BUILD)/route_slew.odb $(MESH_FLOW)/grid_trim.tcl
+	TRIM_INPUT=route_slew.odb TRIM_REPORT=slew_eco_drc.rpt TRIM_OUTPUT=route_slew_trim.odb \
+	  $(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/grid_trim.tcl > $(MESH_BUILD)/logs/grid_trim_slew.log 2>&1 || \
+	  (tail -20 $(MESH_BUILD)/logs/grid_trim_slew.log; exit 1)
+
 # The signal nets that the last grid trim's markers name are routed again
 # with every other wire in place. Without a routed hold repair that trim is
 # the first one, since the second then finds no new marker.
@@ -238,7 +270,8 @@ $(MESH_BUILD)/route_hold_repair.odb: $(MESH_BUILD)/route_hold_trim.odb $(MESH_FL
 
 # Hand-off database, DEF and netlist. The use of the M7 tracks is measured
 # by scripts/m7_share.tcl (make m7-share).
-# The final database is the trimmed one after the routed hold check
+# The final database is the trimmed one after the slew repair
+# (route_slew_trim.odb), which follows the routed hold check
 # (route_hold_trim.odb); MESH_HOLD_ECO=0 builds it from the trunk ECO's
 # database, which misses flat hold at FF on agent inputs.
 # The repair route of the trim's leftover markers (route_hold_repair.odb)
@@ -249,9 +282,14 @@ $(MESH_BUILD)/route_hold_repair.odb: $(MESH_BUILD)/route_hold_trim.odb $(MESH_FL
 # it was to clear, and its next pass still had 385 after 20 minutes
 # (runs/mesh_route.rst). The trim's leftover markers then go to the
 # sign-off's routing and LVS checks as they are.
+# The slew repair (route_slew_trim.odb) follows the routed hold check and
+# runs unless MESH_SLEW_ECO=0; it reads route_hold_trim.odb, so it comes
+# only with MESH_HOLD_ECO=1 and without the repair route.
 MESH_HOLD_ECO ?= 1
 MESH_ROUTE_REPAIR ?= 0
-MESH_FINAL_INPUT := $(if $(filter 1,$(MESH_HOLD_ECO)),$(if $(filter 1,$(MESH_ROUTE_REPAIR)),route_hold_repair.odb,route_hold_trim.odb),route_eco.odb)
+MESH_SLEW_ECO ?= 1
+MESH_HOLD_FINAL := $(if $(filter 1,$(MESH_HOLD_ECO)),$(if $(filter 1,$(MESH_ROUTE_REPAIR)),route_hold_repair.odb,route_hold_trim.odb),route_eco.odb)
+MESH_FINAL_INPUT := $(if $(filter route_hold_trim.odb,$(MESH_HOLD_FINAL)),$(if $(filter 1,$(MESH_SLEW_ECO)),route_slew_trim.odb,$(MESH_HOLD_FINAL)),$(MESH_HOLD_FINAL))
 $(MESH_BUILD)/final.odb $(MESH_BUILD)/final.def $(MESH_BUILD)/final.v &: $(MESH_BUILD)/$(MESH_FINAL_INPUT) \
                              $(MESH_FLOW)/final.tcl
 	MESH_FINAL_INPUT=$(MESH_FINAL_INPUT) $(MESH_TIME) $(MESH_OPENROAD) $(MESH_FLOW)/final.tcl > $(MESH_BUILD)/logs/final.log 2>&1 || \
