@@ -639,12 +639,10 @@ layout (``mesh signoff 11``, at ``5a1a5a2``, 2,910 s) gave SIGNOFF FAIL:
    * - DRC, LVS, routing, levels, goals and the rest
      - pass (die 245,505 um2, stream rate 100%)
 
-The slew failure is new with the split ``scan_en`` network. The clk branch
-carries the hold delay that the pin timing asks for, and the nets that reach
-``u_edge2``'s response relay end 5% over the slew limit in sign-off's
-extraction. Why the flow's repair left them was not examined. The fix, not made in this
-session, is a slew repair of those drivers on the routed database (threshold
-or size swaps, as the partition's ECO does), then the top's sign-off again.
+The failing pins hang on nets of the ``clk`` branch of the split
+``scan_en`` network that reach ``u_edge1``'s and ``u_edge2``'s response
+relays. The cause, read after this record on the sign-off's SPEF, is in the
+wires and not in the drivers: see "Slew repair of the top" below.
 
 The project's own reports on layout 11 (``make reports`` by hand, still
 running at this record) had these results when it was written. Flat timing
@@ -655,3 +653,56 @@ report fails twice: in the partition at FF one SRAM clock arrives 0.3 ps
 after the register mean instead of ahead of it, and at the top the eight
 partition clock pins spread over 10.0 ps at SS against 10 ps. SLVT share
 (9.5% of the design), M7 share and hop latency pass.
+
+Slew repair of the top
+^^^^^^^^^^^^^^^^^^^^^^
+
+Read on ``mesh signoff 11``'s SPEF at SS (one corner a session): the worst
+pin's net, ``net303``, is driven by a BUFx24 (``load_slew303``, RVT) with
+53.9 ps at its output and reaches 69 loads (67 scan-enable pins of
+``u_edge2``'s relays and one buffer) spread over 10.5 x 28 um; 18.5 fF of
+wire and 7.0 kOhm of resistance summed over its 223 segments bring the far
+pins to 337 ps. ``net261`` at ``u_edge1`` is the same (75 loads, 62.4 ps
+at its BUFx24). Neither a larger driver nor a faster threshold helps a
+wire-limited net, so the repair shortens the nets. The placement stages'
+repair had built them on estimated wires.
+
+``flow/mesh/slew_eco.tcl`` (with ``slew_eco_prep.tcl``, a new stage of
+``make mesh-final`` after the routed hold check, ``3a23bb9``) extracts the
+routed top with the sign-off's rules: on layout 11 it reads the worst pin
+at 356.081 ps, the figure of the sign-off at FF. Every net with a load over
+270 ps at either corner is split: its loads are halved along the longer
+side of their box until each group has at most 16 pins within 12 um, and
+each group gets a BUFx12f (RVT) in the nearest fill, fed from the old
+driver. Nets over 300 / 290 / 280 / 270 ps on layout 11: 4 / 5 / 6 / 9, all
+of them in the ``scan_en`` tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (``make build/mesh/final.gds`` from ``3a23bb9``)
+     - Result
+   * - slew repair
+     - 9 nets (worst 356.1 ps), 63 buffers, at most 11.3 um from their
+       groups' centres
+   * - incremental route (10 threads)
+     - round 1 stopped on DRT-1231 at one pin of ``u_edge3``'s response
+       relay, a net that the repair did not touch (18.6 min); round 2 with
+       that net routed again: 1 marker (a new net beside VSS on M3), 54 min
+   * - grid trim
+     - 1 marker at a rail via stack, 7 vias removed, 0 markers left
+   * - own extraction of the final database (``slew_eco_prep.tcl``)
+     - no net with a load over 270 ps (was 9), one over 260 ps
+   * - ``make scan-en-pin-timing`` on the new SPEF
+     - PASS: setup +83.9 ps at SS into the ``pclk`` enables, +7,322 ps into
+       the ``clk`` ones, hold +130.6 ps at SS and +170.6 ps at FF
+
+``signoff run signoff/mesh.toml -j 10 --record`` by hand on this database
+(``mesh signoff 12``, at ``3a23bb9``, 2,620 s) gave SIGNOFF OPEN: 28 checks
+pass, ``electrical`` among them (no slew, capacitance or fanout violation
+in any mode or corner), and ``slack`` is open on its pending row alone
+(shift setup into chain 19's ``pclk`` enables -544.6 / -280.5 / -129.4 ps
+at SS / TT / FF against the mean arrival). Func and bist setup +103.8 /
++238.0 / +307.4 ps, hold +8.5 / +6.4 / +3.5 ps in every mode; 290.8 mW, IR
+VDD 1.28% and VSS 1.37% (estimates, SRAMs at 3 mW); mutants 27 of 30 and 17
+of 20; coverage 100% and 99.7%; DRC, LVS, routing, clocks pass.

@@ -949,3 +949,31 @@ figures of each level's last whole sign-off run and is written by
        pins (0.338 ns against 0.32); slack open on its pending row; 290.8
        mW, IR VDD 1.28%, VSS 1.37% (estimates); mutants 27 of 30 and 17 of 20
      - port_defects.rst
+   * - mesh layout 11, slew repair
+     - 3a23bb9 (``make build/mesh/final.gds`` on layout 11's routed hold database)
+     - mesh
+     - GDS
+     -
+     -
+     -
+     -
+     - 1 router marker after the incremental route, cleared by the grid
+       trim (7 vias); 0 left
+     - slew repair 9 nets, 63 buffers (44 s); incremental route 1,392 s
+       (DRT-1231 stop on an untouched ``u_edge3`` net) and 3,232 s at 10
+       threads; own extraction after it: no net with a load over 260 ps but
+       one (``net294``), none over 270 ps
+     - port_defects.rst
+   * - mesh signoff 12
+     - 3a23bb9 (layout 11 with the slew repair)
+     - mesh
+     - whole sign-off with ``--record``, by hand
+     - +103.8 (SS, func and bist); shift -544.6 (SS, pending)
+     -
+     - +8.5 (SS), +6.4 (TT), +3.5 (FF), every mode
+     -
+     - pass
+     - SIGNOFF OPEN: 28 checks pass, electrical among them; slack open on
+       its pending row alone; 290.8 mW, IR VDD 1.28%, VSS 1.37%
+       (estimates); mutants 27 of 30 and 17 of 20; coverage 100% and 99.7%
+     - port_defects.rst

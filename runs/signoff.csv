@@ -26,19 +26,19 @@ mesh,bench_workload_xp6_beats,15504
 mesh,bench_workload_xp6_narrow,22176
 mesh,bench_workload_xp7_beats,13384
 mesh,bench_workload_xp7_narrow,21135
-mesh,cell_area_um2,5768.68
+mesh,cell_area_um2,5785.21
 mesh,core_area_um2,244971
 mesh,die_area_um2,245505
 mesh,excepted_endpoints,994
 mesh,exceptions,16
-mesh,hold_slack_ns,0.003453
+mesh,hold_slack_ns,0.003538
 mesh,max_delays_ns,1.0667
 mesh,period_ns,1.0667
-mesh,power_mw,290.789
-mesh,setup_slack_ns,-0.547091
+mesh,power_mw,290.802
+mesh,setup_slack_ns,-0.544563
 mesh,synth_cells,21615
 mesh,timed_endpoints,90305
-mesh,wire_length_um,328433
+mesh,wire_length_um,328871
 xp,bench_cycles,6978
 xp,bench_latency_data_per_xp,6
 xp,bench_latency_narrow_per_xp,2

@@ -34,32 +34,33 @@ The partition is signed off on this RTL: `xp signoff 14` (layout 11, placed
 at density 0.58 from `c30ef41`) gave SIGNOFF PASS with 28 checks. The top
 was laid out on it in `make signoff` (top layout 11, started at `320ce0f`,
 0 router markers) with `scan_en` split at the pin and timed from the `clk`
-pin in the flow. Its sign-off (`mesh signoff 11`) gives SIGNOFF FAIL: slew
-on 47 to 63 scan-enable pins of `u_edge2`'s response relay is 5% over the
-limit, and shift-mode setup into the `pclk` scan flops is open on its
-pending row (see the open list). Flat timing passes in func and bist;
-the clock report has two small misses (see the open list).
+pin in the flow, and then given the routed slew repair of `3a23bb9`
+(`flow/mesh/slew_eco.tcl`, 63 buffers on 9 scan-enable nets). Its sign-off
+(`mesh signoff 12`) gives SIGNOFF OPEN: 28 checks pass, and shift-mode setup
+into the `pclk` scan flops is open on its pending row alone (see the open
+list). Flat timing passes in func and bist on layout 11 before the slew
+repair; the clock report has two small misses (see the open list).
 
 ## Targets and results
 
-The partition's figures come from `xp signoff 14` (at `ef4c6de`, layout 11 of `c30ef41`) and the top's from `mesh signoff 11` (at `5a1a5a2`, layout 11), both on this RTL. Rows that still name clean 4 (`flat 9`, `views 4` at `2b52fe2`, make m7-share, make slvt-share, scan and BIST simulations) are of the RTL before the port mends. runs/runs.rst gives each run's commit. The power and IR sections of doc/spec.rst and doc/integration.rst quote clean 4; the views' figures in doc/integration.rst are clean 2's and clean 4's, as it says.
+The partition's figures come from `xp signoff 14` (at `ef4c6de`, layout 11 of `c30ef41`) and the top's from `mesh signoff 12` (at `3a23bb9`, layout 11 with the slew repair), both on this RTL. Rows that still name clean 4 (`flat 9`, `views 4` at `2b52fe2`, make m7-share, make slvt-share, scan and BIST simulations) are of the RTL before the port mends. runs/runs.rst gives each run's commit. The power and IR sections of doc/spec.rst and doc/integration.rst quote clean 4; the views' figures in doc/integration.rst are clean 2's and clean 4's, as it says.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 32 ps uncertainty | 937.5 MHz | `xp`: +4.9 ps at SS, +86.5 ps at TT, +122.0 ps at FF in func and bist, shift +1,280 ps (`xp signoff 14`); `mesh`: +101.3 ps at SS, +238.3 ps at TT, +307.5 ps at FF in func and bist; **shift open: -547.1 ps at SS from `scan_en` to the `pclk` scan flops against the mean arrival** (signoff/pending), +83.9 ps from the `clk` pin (`make scan-en-pin-timing`) (`mesh signoff 11`); flat timing across both levels not yet run on layout 11 (layout 10, func: +31.2 ps at SS) | runs/port_defects.rst |
-| Hold at SS and FF, 10 ps uncertainty | no violation | `xp`: +9.1 / +10.3 / +2.1 ps at SS / TT / FF, every mode (`xp signoff 14`); `mesh`: +8.5 / +6.4 / +3.5 ps at SS / TT / FF, every mode (`mesh signoff 11`); flat not yet run on layout 11 | runs/port_defects.rst |
+| Core clock, setup at SS with 5% OCV and 32 ps uncertainty | 937.5 MHz | `xp`: +4.9 ps at SS, +86.5 ps at TT, +122.0 ps at FF in func and bist, shift +1,280 ps (`xp signoff 14`); `mesh`: +103.8 ps at SS, +238.0 ps at TT, +307.4 ps at FF in func and bist; **shift open: -544.6 ps at SS from `scan_en` to the `pclk` scan flops against the mean arrival** (signoff/pending), +83.9 ps from the `clk` pin (`make scan-en-pin-timing`) (`mesh signoff 12`); flat func and bist +35.5 ps at SS (`make reports` on layout 11 before the slew repair) | runs/port_defects.rst |
+| Hold at SS and FF, 10 ps uncertainty | no violation | `xp`: +9.1 / +10.3 / +2.1 ps at SS / TT / FF, every mode (`xp signoff 14`); `mesh`: +8.5 / +6.4 / +3.5 ps at SS / TT / FF, every mode (`mesh signoff 12`); flat func and bist +8.5 ps at SS, +3.5 ps at FF (layout 11 before the slew repair) | runs/port_defects.rst |
 | Stream rate, lowest class (`stream_rate_pct`) | at least 99 | 100 (each VC alone: 100) | bench, test=stream |
 | Narrow hop latency | at most 4 cycles | 2 cycles per crosspoint | bench, test=latency |
 | Data hop, first beat in to first beat out | at most 6 cycles | 6 cycles per crosspoint | bench, test=latency |
 | Partition outline | square, 54%; goal at most 25,900 um2 | 160.92 um square, 25,895 um2 (goal met); 55.0% at the floorplan, 1 point above the plan, because the outline is held for the goal and the top's slots (doc/spec.rst, Partition outline); 59% routed | `xp signoff 14` (goals pass), `make xp` |
-| Block outline | about 2:1, channels at most 12 um; goal at most 245,510 um2 | 713.718 x 343.980 um, 245,505 um2 (2.07:1), channels 11.88 and 11.928 um | `mesh signoff 11` (goals pass), doc/spec.rst, Die areas |
+| Block outline | about 2:1, channels at most 12 um; goal at most 245,510 um2 | 713.718 x 343.980 um, 245,505 um2 (2.07:1), channels 11.88 and 11.928 um | `mesh signoff 12` (goals pass), doc/spec.rst, Die areas |
 | Free M7 for the chip | a third of the tracks | 33.6% reserved as blockage stripes with no wire in them | make m7-share (clean 4) |
 | SLVT share | at most 35% of cells | `xp` 9.4%, `mesh` 2.4%, whole design 8.7% | make slvt-share (clean 4) |
-| Static IR drop per rail at 1.25 x peak power | 3% (0.6% `xp`, 1.8% `mesh`) | `xp` VDD 0.46%, VSS 0.43% (`xp signoff 14`); `mesh` VDD 1.28%, VSS 1.37% (`mesh signoff 11`) (estimates, SRAMs at 3 mW) | doc/spec.rst, Power plan |
-| Power at the peak workload (saturated window, busiest copy) | report | `xp` 34.57 mW at `u_xp6` (`xp signoff 14`); `mesh` 290.8 mW, with each partition at 34.57 mW (`mesh signoff 11`) (estimates) | runs/port_defects.rst |
-| Mutants caught | 26 of 30, 14 of 20 in control | `xp` 28 and 19 (`xp signoff 14`), `mesh` 27 and 17 (`mesh signoff 11`); survivors listed | runs/bench_mutants.rst |
-| Coverage | 90% lines and branches | `xp` 100% and 100% (`xp signoff 14`), `mesh` 100% and 99.7% (`mesh signoff 11`) | signoff coverage |
-| DRC, LVS, antennas | clean | `xp`: pass (`xp signoff 14`); `mesh`: routing and LVS pass, DRC pass on the windows that the tool draws (`mesh signoff 11`); the kit has no antenna rules | runs/clean_run.rst |
+| Static IR drop per rail at 1.25 x peak power | 3% (0.6% `xp`, 1.8% `mesh`) | `xp` VDD 0.46%, VSS 0.43% (`xp signoff 14`); `mesh` VDD 1.28%, VSS 1.37% (`mesh signoff 12`) (estimates, SRAMs at 3 mW) | doc/spec.rst, Power plan |
+| Power at the peak workload (saturated window, busiest copy) | report | `xp` 34.57 mW at `u_xp6` (`xp signoff 14`); `mesh` 290.8 mW, with each partition at 34.57 mW (`mesh signoff 12`) (estimates) | runs/port_defects.rst |
+| Mutants caught | 26 of 30, 14 of 20 in control | `xp` 28 and 19 (`xp signoff 14`), `mesh` 27 and 17 (`mesh signoff 12`); survivors listed | runs/bench_mutants.rst |
+| Coverage | 90% lines and branches | `xp` 100% and 100% (`xp signoff 14`), `mesh` 100% and 99.7% (`mesh signoff 12`) | signoff coverage |
+| DRC, LVS, antennas | clean | `xp`: pass (`xp signoff 14`); `mesh`: routing and LVS pass, DRC pass on the windows that the tool draws (`mesh signoff 12`); the kit has no antenna rules | runs/clean_run.rst |
 | Flat timing across both levels | pass in every mode at SS and FF | setup +34.4 ps at SS, hold +3.1 ps at FF, agent inputs +5.2 ps, all six sections pass (`flat 9`) | runs/clean_run.rst |
 | Scan shift through every chain | every chain passes | `xp` 8 of 8 chains, 4,566 shift cycles; `mesh` with both levels' final netlists 20 of 20 chains, 18,264 shift cycles; a swapped link fails its chain alone (clean 4; cycle counts from clean 2) | make scan-sim |
 | Memory BIST on the whole final netlist | clean run passes, a planted fault fails its macro alone | APB and pin starts pass in 948 and 952 cycles on all 32 macros; a stuck bit in `u_xp5` macro v sets result bit 22 alone (pass in clean 4; cycle counts from clean 2) | make bist-sim, runs/bist_sim.rst |
@@ -82,6 +83,9 @@ coverage (in CI), `make status-skew`, `make scan-en-timing` and `make xsim`
 losses, the narrow run with 5 fails; runs/model_check.rst), and the
 constraints in three modes with `scan_en` timed in shift mode at both
 levels. signoff/pending holds one row (below). The partition is signed off (`xp signoff 14`).
+The top's routed slew repair (`flow/mesh/slew_eco.tcl`, `3a23bb9`) cleared
+the scan-enable slew misses of `mesh signoff 11`: `mesh signoff 12` passes
+every check but the pending row.
 
 Open:
 
@@ -96,14 +100,8 @@ Open:
   `make scan-en-pin-timing` checks the routed top that way
   (runs/port_defects.rst, "The top's `scan_en`"). Other ways out are a
   change to the limits or a test clock for chain 19 on `clk`.
-- `mesh signoff 11` fails its electrical check: after extraction, slew on
-  47 to 63 scan-enable pins of `u_edge2`'s response relay is up to 0.338 ns
-  at SS against 0.32 ns, in every mode. They hang on the `clk` branch of the
-  split `scan_en` network, which carries the hold delay that the pin timing
-  asks for. A slew repair of their drivers on the routed database, as a
-  scripted stage, and the top's sign-off again are still to do
-  (runs/port_defects.rst, "Top sign-off on layout 11").
-- The project's reports on layout 11 (`make reports` by hand, exit 2):
+- The project's reports ran on layout 11 before the slew repair and have
+  not been run again on its final database (`make reports` by hand, exit 2):
   flat timing passes in func and bist (setup +35.5 ps at SS and +311.7 ps
   at FF, hold +8.5 ps at SS and +3.5 ps at FF) and fails in shift on the
   open `scan_en` paths (-533.9 ps at SS, -125.2 ps at FF; hold +18.3 and
@@ -113,12 +111,12 @@ Open:
   reports' self-test fails in its clock case, whose good run is that
   failing clock report. The IR maps were redrawn from `mesh signoff 11` and
   `xp signoff 14` (`make ir-maps`, its self-test passes); the views'
-  read-back on layout 11 had not finished.
+  read-back on layout 11 has not been run to its end.
 - The drain property of the new allocator is not proved: its liveness
   proof over 9.47 million states does not finish
   (`make -C model/murphi drain`).
 - Mutant survivors (runs/bench_mutants.rst; `xp signoff 14` and `mesh
-  signoff 11`): `xp` 5, 14 and control 94;
+  signoff 12`): `xp` 5, 14 and control 94;
   `mesh` 3 (a flit into a full relay, whose outcome rule 10 leaves
   undefined), 13, 15 and control 93, 95 and 104.
 - No single `make signoff` from a clean checkout has passed from start to
@@ -126,7 +124,10 @@ Open:
   `320ce0f` on a partition layout built just before by `make xp`) lost its
   partition sign-off step to the bench fault mended in `ef4c6de`, so `make
   -k` left out the top's sign-off, flat timing and IR maps, which were run
-  by hand; step-mesh took 11,254 s.
+  by hand; step-mesh took 11,254 s. The slew repair stage (`3a23bb9`) was
+  then run by `make build/mesh/final.gds` on that build (about 78 min).
+  The IR maps in doc/images are drawn from `mesh signoff 11`, whose IR
+  figures `mesh signoff 12` repeats.
 - Release 1.0 is not marked; the top's `--release` run has not been run.
 - Written down and not closed: the repair route of leftover router markers
   (`MESH_ROUTE_REPAIR=1`) stops on pins without access points and is off by
